@@ -1,0 +1,84 @@
+{
+  "top": "otb_slice",
+  "files": [
+    "rtl/lib/cell_clk_mux.sv",
+    "rtl/lib/cell_icg.sv",
+    "rtl/lib/cell_rst_sync.sv",
+    "rtl/lib/cell_sync.sv",
+    "rtl/lib/mem_256x128.sv",
+    "rtl/lib/mem_64x256.sv",
+    "rtl/slice/otb_slice.sv",
+    "rtl/slice/slc_chain.sv",
+    "rtl/slice/slc_collar.sv",
+    "rtl/slice/slc_emit.sv",
+    "rtl/slice/slc_load.sv",
+    "rtl/slice/slc_moments.sv",
+    "rtl/slice/slc_ptr.sv",
+    "rtl/slice/slc_read.sv",
+    "rtl/slice/slc_scatter.sv",
+    "rtl/slice/slc_sort_ctrl.sv",
+    "rtl/slice/slc_walk.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "otb_tb",
+    "files": [
+      "rtl/top/otb_apb.sv",
+      "rtl/top/otb_bist_ctrl.sv",
+      "rtl/top/otb_dispatch.sv",
+      "rtl/top/otb_dist.sv",
+      "rtl/top/otb_merge.sv",
+      "rtl/top/otb_top.sv",
+      "tb/otb_model_pkg.sv",
+      "tb/otb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=bank_conflict",
+      "+test=node_stall",
+      "+test=resets",
+      "+test=bist",
+      "+test=level",
+      "+test=framing",
+      "+test=edges",
+      "+test=random_ready"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/otb_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/otb_slice/config.mk",
+    "sdc": [
+      "constraints/otb_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bucket_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

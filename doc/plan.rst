@@ -1,0 +1,360 @@
+Flatbill-OTB design plan
+========================
+
+Flatbill-OTB is the octree builder of a tree-code gravity accelerator. It
+takes buckets of up to 1,024 particles from the particle memory controller,
+sorts each bucket by Morton key, and sends the sorted particles and one FP32
+record for every octree node to the force-evaluation array. It is built in
+ASAP7 at 1.35 GHz (740.7 ps) as eight identical hardened slices with shared
+logic at the top. This plan is the specification of the block's structure.
+What is seen at its ports and registers is in the interface specification.
+
+Operation
+---------
+
+The top dispatches each whole bucket to one slice. The slice writes the bucket
+into its load buffer, sorts it by key in eleven stable radix passes on 6-bit
+digits, two records a cycle, and then walks the sorted keys once. The walk
+sends every particle on a 128-bit stream and the exact integer moment sums of
+every node on a second stream. Both streams travel along a merge chain that
+runs through the slices to the centre of the strip, where the top picks the
+buckets in dispatch order. One shared unit at the top turns the node sums into
+FP32 node records. Eight slices, each taking about 6,900 cycles a bucket,
+sustain one particle a cycle.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top level, module and sign-off configuration
+     - ``otb_top``
+   * - hardened slice
+     - ``otb_slice``, instances ``u_slice_0`` to ``u_slice_7`` from west to
+       east
+   * - slice count
+     - parameter ``SLICES`` of ``otb_top``, 8, legal range 4 to 8
+   * - timing modes
+     - ``func``, ``shift``, ``mbist``
+   * - clocks
+     - ``core_clk`` on ``clk`` (func, mbist), ``apb_clk`` on ``pclk`` (func,
+       mbist), ``scan_clk`` on ``clk`` (shift)
+   * - resets
+     - ``rst_n`` (core), ``presetn`` (APB), both active low
+   * - SRAM wrappers
+     - ``mem_256x128`` around ``fakeram_256x128``, ``mem_64x256`` around
+       ``fakeram7_64x256``
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``otb_dispatch``
+     - top
+     - north skid buffer, Morton key, bucket framing, slice choice, dispatch
+       order FIFO, core copy of ``BUCKET_LEVEL``
+   * - ``otb_dist``
+     - top
+     - register stages along the north band to the slices, and the BIST
+       broadcast
+   * - ``otb_merge``
+     - top
+     - picks the west or east half in dispatch order for each stream, south
+       skid buffers
+   * - ``otb_node_fp``
+     - top
+     - node sums to FP32 node records, one a cycle
+   * - ``otb_bist_ctrl``
+     - top
+     - BIST request handshake and the March C- sequence
+   * - ``otb_apb``
+     - top
+     - the APB register file
+   * - ``slc_load``
+     - slice
+     - writes the bucket into buffer A and counts the first digit
+   * - ``slc_sort_ctrl``
+     - slice
+     - sequences the passes and turns histograms into start pointers
+   * - ``slc_read``
+     - slice
+     - reads two consecutive records a cycle from the source buffer
+   * - ``slc_ptr``
+     - slice
+     - digit stage, 64-entry pointer table and the next digit's histogram
+   * - ``slc_scatter``
+     - slice
+     - crossbar from two lanes into four bank write queues
+   * - ``slc_walk``
+     - slice
+     - reads the sorted bucket, finds leaves and closing cells, sends particles
+   * - ``slc_moments``
+     - slice
+     - leaf and innermost accumulators, moment stack in two macros, node sums
+   * - ``slc_chain``
+     - slice
+     - the slice's stage of the merge chain, one for each stream
+   * - ``slc_collar``
+     - slice
+     - one per macro: input select, input flops, read capture, scan bypass,
+       BIST compare
+
+Sort
+----
+
+The two sort buffers A and B are four ``mem_256x128`` banks each, and record
+i of a buffer lives in bank i mod 4 at word i div 4. Odd passes go from A to
+B and even passes from B to A, so after pass 11 the sorted bucket is in B and
+A is free for the next bucket while the walk reads B.
+
+A pass is a pipeline. The read stage issues records 2j and 2j+1, which always
+lie in different banks. Their words are captured in the collars, the digit
+stage selects the pass's six key bits and registers them beside the pointer
+table, and the pointer stage reads, increments and writes the table for both
+lanes in one cycle. Lane 0 holds the earlier record. With equal digits it gets
+pointer p and lane 1 gets p+1, so the sort is stable and the two destinations
+lie in different banks. The scatter stage routes each record to the write
+queue of its destination bank, or straight into the collar's input flop when
+that queue is empty. A record is therefore written into its destination macro
+5 cycles after its read at the source macro when banks don't conflict. The
+read side stops only when a queue is really full, and the records already in
+flight wait in skid storage after the capture flops.
+
+The histogram of the next pass's digit is counted as records leave the
+pointer stage, so a pass boundary costs only the drain of the queues and the
+prefix sum, at most 24 cycles.
+
+Walk and moments
+----------------
+
+The walk reads the sorted bucket at one record a cycle and compares key i
+with key i+8 to find which cells hold more than eight particles. From these
+comparisons and from the common prefix of neighbouring keys it finds each
+particle's leaf and the cells that close after it. The particle itself goes
+straight to the particle stream.
+
+Moment sums are exact integers relative to each cell's centre. The leaf
+accumulator and the accumulator of the innermost open internal level are
+flops, so a closing leaf never touches the macros. When the walk moves to a
+deeper or shallower internal level, an entry is pushed to or popped from the
+stack in the two ``mem_64x256`` macros (address = level, 512 bits). A full
+uniform bucket makes about 515 nodes and about 220 stack accesses. A child is
+folded into its parent with shifts and adds only, because the centres differ
+by a power of two. The entry's fields are M (26 bits), the three first moments
+(47 bits each) and the six second moments (57 bits each). Below level 5 a
+second moment needs up to 67 bits. We clear its low 10-2l bits whenever a
+child is folded into a parent at level l, so the stored value is exact after
+a shift and the error bound stated in the interface specification holds.
+
+Each closed cell leaves at once as a 659-bit node-sum record into a FIFO of
+two records, which the node chain drains. The walk waits only when that FIFO
+or the particle chain input is full.
+
+Merge chain and node unit
+-------------------------
+
+Each slice holds one stage of each chain (particles and node sums). A stage
+forwards its upstream neighbour's records or, on its turn, its own, and
+registers them. The four west slices flow east and the four mirrored east
+slices flow west, so the two halves meet at the centre. A slice's turn comes
+from a count of the upstream buckets it still has to forward, which the
+dispatch stages raise and forwarded last records lower. No global signal is
+needed, and a slice can fill its stage before its turn, so a bucket handover
+costs no more than a cycle.
+
+The last slice of each half leaves on its south-edge copy of the downstream
+ports, straight into ``otb_merge`` in the south band. ``otb_merge`` follows
+the dispatch order FIFO separately for each stream, restores x, y and z from
+the key, and passes node sums through ``otb_node_fp``. That unit takes the
+sums about the cell's first particle in exact integers and only then rounds
+to FP32, so a tight group far from its cell centre keeps its second moments.
+
+Cycle budget
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - load, overlapped with the previous bucket's walk
+     - 1,024
+   * - 11 passes of 512 cycles plus at most 24 each
+     - 5,896
+   * - walk at one particle a cycle, last closes, chain and merge latency
+     - about 1,060
+   * - last record accepted to last record out (goal 8,192)
+     - about 6,960
+
+A slice is free for the next bucket as soon as pass 11 has read A. The next
+bucket's pass 1 writes B, so it waits for the walk. The slice period is thus
+the longer of load and walk plus the passes, about 6,940 cycles. Eight
+slices then take 8 × 1,024 records in 6,940 cycles, 1.18 a cycle, which leaves
+about 15% margin over the one record a cycle that the north port offers.
+
+The particle output carries each bucket in 1,024 of every 1,024 cycles, so it
+has no margin at all. The walk streams particles at one a cycle while the
+node FIFO drains, and the next bucket's slice fills its chain stage before its
+turn, so the handover between buckets costs at most a cycle. The testbench
+measures the output rate separately from the input rate.
+
+Test
+----
+
+Each macro sits behind an ``slc_collar``. Read data goes from the macro pins
+through the scan bypass mux into the capture flop and nothing else, and
+compare, select and all other logic come after that flop. Macro inputs are
+driven from collar flops placed within 20 um of the pins. In test the bypass
+makes the capture flops observe the collar's input flops.
+
+``otb_bist_ctrl`` sits at the west end. It runs March C- (10N) on 256
+addresses at the core clock and broadcasts address, operation and background
+through one register stage per slice along the north band. Each collar makes
+its own expected word and keeps a sticky fail flag. A 64-word macro acts only
+on addresses below 64. The run takes 2,560 March cycles plus the pipeline and
+the handshakes, about 2,600 cycles against the 4,000 allowed.
+
+Every flop is on one of 32 scan chains. Chains 4s to 4s+3 pass through slice
+s and take the top flops near it, stitched in strip order from west to east.
+A lockup latch sits wherever a chain leaves one clock-tree branch for another.
+Clock gates have their test enable on ``scan_en``, and in test the APB domain
+is clocked from ``clk``.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the north centre. A top trunk along the strip carries
+it to each slice's clock pin, and each slice builds its own tree with the
+SRAM clock pins on the register tree. The top tree is balanced against the
+slice's measured insertion delay. ``apb_clk`` serves only the APB register
+file and the APB side of its synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - scheme
+   * - BIST request and its acknowledge
+     - both
+     - four-phase handshake, two-stage synchronizers
+   * - BIST end event
+     - core to APB
+     - handshake
+   * - BIST fail flags
+     - core to APB
+     - held stable, copied at the synchronized end event
+   * - ``BUCKET_LEVEL`` request, acknowledge and data
+     - both
+     - four-phase handshake, data held stable under the request
+   * - status counters and the overlong-bucket event count
+     - core to APB
+     - Gray code, two-stage synchronizer per bit
+   * - each domain's reset state
+     - both
+     - two-stage synchronizer
+
+Every flop resets synchronously, because ASAP7's scan flops have no
+asynchronous reset. ``rst_n`` passes a two-stage synchronizer and a register
+pipeline that reaches every slice, eight cycles in all. ``presetn`` passes a
+two-stage synchronizer in the APB clock. The minimum lengths in the interface
+specification follow from these depths. A core reset must be seen by the APB
+side (two ``pclk`` synchronizer stages plus one to act), so it lasts at least 6
+``pclk`` cycles. An APB reset must be seen by the core side and must clear the
+APB side's handshake flops, so it lasts 16 ``pclk`` cycles.
+
+Floorplan
+---------
+
+The die is a strip of about 8:1, roughly 1,620 by 202 um at first, with the
+particle input on the north edge, both outputs on the south edge and APB and
+test on the west edge. The outline is fixed at RTL freeze from the measured
+cell area at 63% slice utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - contents
+   * - slices
+     - eight of about 190 by 170 um, one row, channels of at most 10 um
+     - slices 0 to 3 in R0, 4 to 7 in MY
+   * - north band
+     - about 12 um
+     - input port and dispatch at the centre, distribution and BIST stages,
+       reset pipeline, scan routes
+   * - south band
+     - about 20 um
+     - merge, ``otb_node_fp`` and the output ports at the centre
+   * - west end
+     - about 30 um
+     - APB register file, BIST controller, reset synchronizers, APB clock mux,
+       scan port buffers
+
+Inside a slice the eight banks stand in two rows of 84 um. The fakeram pins
+all lie on one 84 um edge on M4, so each bank column faces a logic channel:
+A0 and A1 (MY) and B0 and B1 (R0) face channel C1, A2 and A3 (MY) and B2 and
+B3 (R0) face channel C2. Collars, capture flops and write queues of those
+banks sit in those channels. East of the banks lie the digit and pointer
+stages, then the walk and moments, and the two ``mem_64x256`` stand at the east
+edge with their pins facing west. Load, BIST, scan and configuration pins are
+on the north edge, the chain's upstream and downstream ports on the west and
+east edges, and the south-edge copy of the downstream ports on the south edge.
+About 800 chain wires cross each slice from west to east over the macros on
+M6.
+
+Power
+-----
+
+Slices route signals on M1 to M6, the top on M1 to M7, and M8 and M9 carry
+only power. The slice grid has M1 and M2 follow-pins and M5 and M6 straps,
+with a macro grid on M5 over the fakerams' M4 rails. The top joins the slices'
+M6 straps through M7 to an M8 and M9 mesh, fed from a bump array at a 50 um
+pitch per rail. The 3% static IR drop is split into 2% at the top and 1%
+inside a slice, using 5 mW per ``fakeram_256x128`` and 3 mW per
+``fakeram7_64x256``.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells (estimate)
+     - flops (budget)
+   * - slice: sort (tables, lanes, queues)
+     - 12,000
+     - 3,300
+   * - slice: walk, moments, chain stages
+     - 14,000
+     - 4,300
+   * - slice: collars, BIST compare, clock gates
+     - 9,000
+     - 3,200
+   * - top: dispatch, distribution, merge, ports
+     - 7,000
+     - 2,500
+   * - top: ``otb_node_fp``
+     - 18,000
+     - 3,500
+   * - top: APB, BIST controller, synchronizers
+     - 5,000
+     - 1,000
+   * - whole block with eight slices
+     - about 310,000
+     - about 93,000
+
+The flop budget follows from the scan plan. Four chains of at most 3,000
+flops pass through each slice and take a share of the top's flops, so a
+slice can hold about 10,800 flops and the top about 7,000. The measured counts
+of the first synthesis are recorded in the run records.

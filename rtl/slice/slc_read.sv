@@ -1,0 +1,142 @@
+// Read side of a sort pass. Pair j (records 2j and 2j+1) is read from banks
+// 0 and 1 or 2 and 3 at word j/2, one pair a cycle. Pairs leave the bank
+// capture flops into a four-slot shift FIFO whose slot 0 is the digit stage.
+// A pair is issued only while every pair in flight still has a slot there,
+// so nothing is lost when the write side holds.
+module slc_read (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic [10:0]  count,
+  output logic         active,
+  output logic         idle,
+  output logic [3:0]   rd_ce,
+  output logic [7:0]   rd_word,
+  input  logic [127:0] src_rdata [4],
+  output logic         push,
+  output logic [127:0] cap_data0,
+  output logic [127:0] cap_data1,
+  output logic         cap_v1,
+  input  logic         pop,
+  output logic [3:0]   fifo_valid,
+  output logic         head_v1,
+  output logic [127:0] head_data0,
+  output logic [127:0] head_data1
+);
+
+  logic [8:0]   pair;
+  logic [8:0]   last_pair;
+  logic         last_single;
+  logic         issue;
+  logic         issue_v1;
+  logic [2:0]   credit;
+  logic [2:0]   pipe_valid;
+  logic [2:0]   pipe_v1;
+  logic [2:0]   pipe_odd;
+  logic [3:0]   slot_v1;
+  logic [127:0] slot_data0 [4];
+  logic [127:0] slot_data1 [4];
+  logic [3:0]   valid_above;
+  logic [3:0]   valid_below;
+
+  // issue
+  assign issue    = active && (credit != 3'd4 || pop);
+  assign issue_v1 = !(last_single && pair == last_pair);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (issue && pair == last_pair) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pair        <= '0;
+      last_pair   <= 9'((count - 11'd1) >> 1);
+      last_single <= count[0];
+    end else if (issue) begin
+      pair <= pair + 9'd1;
+    end
+  end
+
+  assign rd_ce   = issue ? (pair[0] ? {issue_v1, 3'b100} : {2'b00, issue_v1, 1'b1}) : 4'b0000;
+  assign rd_word = pair[8:1];
+
+  // pairs in flight or queued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= '0;
+    end else begin
+      credit <= credit + 3'(issue) - 3'(pop);
+    end
+  end
+
+  assign idle = !active && credit == 3'd0;
+
+  // macro and capture stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_valid <= '0;
+    end else begin
+      pipe_valid <= {pipe_valid[1:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_v1  <= {pipe_v1[1:0], issue_v1};
+    pipe_odd <= {pipe_odd[1:0], pair[0]};
+  end
+
+  assign push      = pipe_valid[2];
+  assign cap_v1    = pipe_v1[2];
+  assign cap_data0 = pipe_odd[2] ? src_rdata[2] : src_rdata[0];
+  assign cap_data1 = pipe_odd[2] ? src_rdata[3] : src_rdata[1];
+
+  // skid FIFO, slot 0 is the digit stage
+  assign valid_above = {1'b0, fifo_valid[3:1]};
+  assign valid_below = {fifo_valid[2:0], 1'b1};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n) begin
+        fifo_valid[k] <= 1'b0;
+      end else if (pop) begin
+        fifo_valid[k] <= valid_above[k] || (push && fifo_valid[k]);
+      end else begin
+        fifo_valid[k] <= fifo_valid[k] || (push && valid_below[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (pop && valid_above[k]) begin
+        slot_v1[k]    <= slot_v1[k + 1];
+        slot_data0[k] <= slot_data0[k + 1];
+        slot_data1[k] <= slot_data1[k + 1];
+      end else if (push && (pop || !fifo_valid[k])) begin
+        slot_v1[k]    <= cap_v1;
+        slot_data0[k] <= cap_data0;
+        slot_data1[k] <= cap_data1;
+      end
+    end
+    if (push && (pop || !fifo_valid[3])) begin
+      slot_v1[3]    <= cap_v1;
+      slot_data0[3] <= cap_data0;
+      slot_data1[3] <= cap_data1;
+    end
+  end
+
+  assign head_v1    = slot_v1[0];
+  assign head_data0 = slot_data0[0];
+  assign head_data1 = slot_data1[0];
+
+  a_credit_range: assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'd4);
+  a_no_overflow:  assert property (@(posedge clk) disable iff (!rst_n) push |-> pop || !fifo_valid[3]);
+  a_pop_head:     assert property (@(posedge clk) disable iff (!rst_n) pop |-> fifo_valid[0]);
+
+endmodule
