@@ -1,0 +1,273 @@
+// Bucket dispatch at the north port. We decide a cycle ahead whether the next
+// record may be taken, so in_ready comes straight from a flop and an accepted
+// record never waits. A bucket's first record is let in only when a slice, an
+// order FIFO entry and the BIST hold allow it, and its slice is chosen before
+// it arrives. Records leave with the Morton key in place of x, y and z, framed
+// at in_last or at the 1,024th record.
+module otb_dispatch #(
+  parameter int SLICES = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              in_valid,
+  output logic              in_ready,
+  input  logic [127:0]      in_data,
+  input  logic              in_last,
+
+  output logic              ld_valid,
+  output logic              ld_first,
+  output logic              ld_last,
+  output logic [2:0]        ld_slice,
+  output logic [4:0]        ld_level,
+  output logic [126:0]      ld_data,
+  input  logic [SLICES-1:0] ld_free,
+
+  output logic              order_push,
+  output logic              order_half,
+  input  logic              order_pop,
+
+  input  logic              bist_hold,
+  output logic              quiet,
+  input  logic [15:0]       buckets_out,
+
+  input  logic              apb_rst_n,
+  input  logic              level_req,
+  input  logic [4:0]        level_data,
+  output logic              level_ack,
+  output logic              error_req,
+  input  logic              error_ack,
+  output logic [15:0]       buckets_in_gray
+);
+
+  localparam int WEST = (SLICES + 1) / 2;
+
+  logic              apb_up;
+  logic              level_req_sync;
+  logic              error_ack_sync;
+  logic [4:0]        level_q;
+
+  logic              accept;
+  logic              start;
+  logic              close;
+  logic              overflow;
+  logic              open_q;
+  logic              open_d;
+  logic [9:0]        count_q;
+
+  logic [SLICES-1:0] claim_q;
+  logic [SLICES-1:0] avail;
+  logic [SLICES-1:0] avail_after;
+  logic [SLICES-1:0] next_onehot;
+  logic [2:0]        next_q;
+  logic [2:0]        pick_now;
+  logic [2:0]        pick_after;
+  logic [4:0]        occupancy_q;
+  logic              go_now;
+  logic              go_after;
+
+  logic              held_q;
+  logic [15:0]       buckets_in_q;
+  logic [15:0]       buckets_in_d;
+  logic              error_pending_q;
+  logic              error_launch;
+  logic [62:0]       key;
+
+  // crossings
+  cell_sync u_sync_apb_rst (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_rst_n),
+    .q     (apb_up)
+  );
+
+  cell_sync u_sync_level_req (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (level_req),
+    .q     (level_req_sync)
+  );
+
+  cell_sync u_sync_error_ack (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (error_ack),
+    .q     (error_ack_sync)
+  );
+
+  // level copy
+  // The copy returns to 0 while the APB side is in reset, so a bucket that
+  // starts before the resend uses level 0 after either reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_ack <= 1'b0;
+      level_q   <= 5'd0;
+    end else begin
+      level_ack <= level_req_sync;
+      if (!apb_up) begin
+        level_q <= 5'd0;
+      end else if (level_req_sync && !level_ack) begin
+        level_q <= level_data;
+      end
+    end
+  end
+
+  // bucket framing
+  assign accept   = in_valid & in_ready;
+  assign start    = accept & ~open_q;
+  assign close    = accept & (in_last | (count_q == 10'd1023));
+  assign overflow = accept & ~in_last & (count_q == 10'd1023);
+  assign open_d   = accept ? ~close : open_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_q  <= 1'b0;
+      count_q <= 10'd0;
+    end else if (accept) begin
+      open_q  <= ~close;
+      count_q <= close ? 10'd0 : count_q + 10'd1;
+    end
+  end
+
+  // slice choice
+  function automatic logic [2:0] pick(input logic [SLICES-1:0] free,
+                                      input logic [2:0]        last);
+    logic [SLICES-1:0] above;
+    logic              found;
+    pick  = 3'd0;
+    found = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      above[s] = free[s] && (3'(s) > last);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (!found && (|above ? above[s] : free[s])) begin
+        pick  = 3'(s);
+        found = 1'b1;
+      end
+    end
+  endfunction
+
+  assign next_onehot = SLICES'(1) << next_q;
+  assign avail       = ld_free & ~claim_q;
+  assign avail_after = avail & ~next_onehot;
+  assign pick_now    = pick(avail, ld_slice);
+  assign pick_after  = pick(avail_after, next_q);
+
+  // A claim covers the round trip of ld_free through the stages and ends
+  // when the slice is seen busy.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claim_q <= '0;
+      next_q  <= 3'd0;
+    end else begin
+      claim_q <= (claim_q & ld_free) | (start ? next_onehot : '0);
+      next_q  <= start ? pick_after : pick_now;
+    end
+  end
+
+  // order FIFO occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy_q <= 5'd0;
+    end else begin
+      occupancy_q <= occupancy_q + 5'(start) - 5'(order_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_push <= 1'b0;
+    end else begin
+      order_push <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      order_half <= (next_q >= 3'(WEST));
+    end
+  end
+
+  // ready one cycle ahead
+  assign go_now   = (|avail) & (occupancy_q < 5'd16) & ~bist_hold;
+  assign go_after = (|avail_after) & (occupancy_q < 5'd15) & ~bist_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= open_d | (start ? go_after : go_now);
+    end
+  end
+
+  // Morton key
+  always_comb begin
+    for (int i = 0; i < 21; i++) begin
+      key[3*i+2] = in_data[i];
+      key[3*i+1] = in_data[21+i];
+      key[3*i]   = in_data[42+i];
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ld_valid <= 1'b0;
+      ld_slice <= 3'(SLICES - 1);
+    end else begin
+      ld_valid <= accept;
+      if (start) begin
+        ld_slice <= next_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      ld_first <= start;
+      ld_last  <= close;
+      ld_data  <= {in_data[126:63], key};
+    end
+    if (start) begin
+      ld_level <= level_q;
+    end
+  end
+
+  // BIST hold
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_q <= 1'b0;
+      quiet  <= 1'b0;
+    end else begin
+      held_q <= bist_hold & ~open_d;
+      quiet  <= held_q & (occupancy_q == 5'd0) & (buckets_in_q == buckets_out);
+    end
+  end
+
+  // BUCKETS_IN
+  assign buckets_in_d = buckets_in_q + 16'(close);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buckets_in_q    <= 16'd0;
+      buckets_in_gray <= 16'd0;
+    end else begin
+      buckets_in_q    <= buckets_in_d;
+      buckets_in_gray <= buckets_in_d ^ (buckets_in_d >> 1);
+    end
+  end
+
+  // overflow event towards ERROR
+  assign error_launch = error_pending_q & ~error_req & ~error_ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !apb_up) begin
+      error_pending_q <= 1'b0;
+      error_req       <= 1'b0;
+    end else begin
+      error_pending_q <= (error_pending_q & ~error_launch) | overflow;
+      error_req       <= error_launch | (error_req & ~error_ack_sync);
+    end
+  end
+
+endmodule

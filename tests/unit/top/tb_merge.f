@@ -1,0 +1,2 @@
+../../../rtl/top/otb_merge.sv
+tb_merge.sv
