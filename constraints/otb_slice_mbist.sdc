@@ -1,0 +1,3 @@
+# otb_slice, memory BIST mode
+set sdc_mode mbist
+source [file join [file dirname [info script]] otb_slice.sdc]

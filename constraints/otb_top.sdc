@@ -1,0 +1,113 @@
+# otb_top constraints for the mode in sdc_mode (func, shift or mbist); ps and fF
+
+set core_period 740.7
+set apb_period 10000.0
+set scan_period 10000.0
+
+# clocks
+if {$sdc_mode eq "shift"} {
+  create_clock -name scan_clk -period $scan_period [get_ports clk]
+} else {
+  create_clock -name core_clk -period $core_period [get_ports clk]
+  create_clock -name apb_clk -period $apb_period [get_ports pclk]
+}
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# test controls
+if {$sdc_mode eq "shift"} {
+  # Shift runs with the macros bypassed and the APB side clocked from clk.
+  set_case_analysis 1 [get_ports test_mode]
+  # Every scan flop shifts and every clock gate is held open.
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Functional and BIST operation never enter test mode.
+  set_case_analysis 0 [get_ports test_mode]
+  # Scan flops capture and clock gates follow their enables.
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$sdc_mode eq "mbist"} {
+  # The collars take address, data and controls from the BIST broadcast.
+  set_case_analysis 1 [get_pins *u_slice_*/bist_en]
+}
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# port budgets, in shift every port against scan_clk
+if {$sdc_mode eq "shift"} {
+  set scan [at_mean_arrival scan_clk]
+  set shift_budget [expr {0.4 * $scan_period}]
+  set_input_delay {*}$scan -max $shift_budget [all_inputs -no_clocks]
+  set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$scan -max $shift_budget [all_outputs]
+  set_output_delay {*}$scan -min 0 [all_outputs]
+} else {
+  set core [at_mean_arrival core_clk]
+  set apb [at_mean_arrival apb_clk]
+
+  # particle input (north)
+  set north_inputs [get_ports {in_valid in_data* in_last}]
+  set_input_delay {*}$core -max 300 $north_inputs
+  set_input_delay {*}$core -min 0 $north_inputs
+  set_output_delay {*}$core -max 370 [get_ports in_ready]
+  set_output_delay {*}$core -min 0 [get_ports in_ready]
+
+  # node and particle outputs (south)
+  set south_ready [get_ports {out_node_ready out_part_ready}]
+  set_input_delay {*}$core -max 300 $south_ready
+  set_input_delay {*}$core -min 0 $south_ready
+  set south_outputs [get_ports {out_node_valid out_node_data* out_node_last out_part_valid out_part_data* out_part_last}]
+  set_output_delay {*}$core -max 335 $south_outputs
+  set_output_delay {*}$core -min 0 $south_outputs
+
+  # APB (west)
+  set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+  set_input_delay {*}$apb -max 5000 $apb_inputs
+  set_input_delay {*}$apb -min 0 $apb_inputs
+  set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+  set_output_delay {*}$apb -max 5000 $apb_outputs
+  set_output_delay {*}$apb -min 0 $apb_outputs
+
+  # test ports (west)
+  set test_budget [expr {0.4 * $core_period}]
+  set test_inputs [get_ports {test_mode scan_en scan_in*}]
+  set_input_delay {*}$core -max $test_budget $test_inputs
+  set_input_delay {*}$core -min 0 $test_inputs
+  set_output_delay {*}$core -max $test_budget [get_ports scan_out*]
+  set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+  # resets
+  set resets [get_ports {rst_n presetn}]
+  set reset_budget [expr {0.4 * $core_period}]
+  set_input_delay {*}$core -max $reset_budget $resets
+  set_input_delay {*}$core -min 0 $resets
+  # rst_n and presetn may fall at any time and enter each domain through a
+  # synchronizer, so in place of the budget they get a bound on the wire to it.
+  set_max_delay -ignore_clock_latency $core_period -from $resets
+  # The synchronizer's first stage may sample either value, so hold has no meaning there.
+  set_false_path -hold -from $resets
+
+  # core_clk and apb_clk crossings
+  # Every crossing ends in a synchronizer or in data held by a synchronized
+  # handshake. One core period keeps the wire from eating the settling time.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_clk]
+  # As above, for the APB side's requests, level copy and reset into the core.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks core_clk]
+  # The clocks have no fixed phase, so hold across them has no meaning.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+  # As above, from the APB side.
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+}

@@ -1,0 +1,3 @@
+# otb_top, scan shift mode
+set sdc_mode shift
+source [file join [file dirname [info script]] otb_top.sdc]
