@@ -1,0 +1,71 @@
+# Synthesis of one level: gatesyn tools/synth.tcl TOP OUT_DIR SDC SOURCE_LIST [BLACK_BOXES [BLOCK_LIBS]]
+lassign $argv top out sdc source_list black_boxes block_libs
+file mkdir $out
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
+
+# libraries: slow corner, every threshold but the SRAM one, macros last
+# SLVT stays a small share because its leakage is priced; the cell count
+# script holds it to the specification's cap after each run.
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt {LVT RVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+foreach block_lib $block_libs {
+  read_liberty $block_lib
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+flow_source $platform/setRC.tcl
+
+# cells
+# The platform's own list (thin cells, scan flops and clock gates), then the
+# flops that have no scan twin of the same output polarity, falling-edge and
+# asynchronous flops, and latches.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL*}
+# The clock gate wrapper places ICGx2 itself, and no gates are inferred: an
+# inferred gate would leave its test enable off scan_en and stop the shift.
+unset_dont_use ICGx2_ASAP7_75t_*
+
+# sources
+set files {}
+foreach line [split [string trim [read [set list [open $source_list]]]] "\n"] {
+  lappend files $line
+}
+close $list
+set box_options {}
+foreach box $black_boxes {
+  lappend box_options -blackbox $box
+}
+read_rtl -top $top {*}$box_options {*}$files
+
+# Registers keep their names, values and polarity so that equivalence and
+# sign-off's register-by-register checks can pair them with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $sdc
+
+synthesize -stages $out/stages
+
+# reports
+report_results > $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
+report_cell_usage > $out/cells.txt
+report_checks -path_count 20 -format end > $out/endpoints.txt
+report_checks -path_count 5 > $out/paths.txt
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  report_checks -to [all_registers -clock $name] -path_count 3 > $out/paths_$name.txt
+}
+
+write_netlist $out/$top.v
