@@ -1,0 +1,20 @@
+# LEF and the Liberty view of the one corner in CORNERS for the level above
+
+# The level's own constraints are read, not the flow's written copy, which
+# names the slow corner's library in its driving cells.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ABSTRACT_SOURCE).odb 1_2_yosys.sdc
+estimate_parasitics -placement
+
+# With no drive at the ports the arcs count from the clock pin itself, so the
+# top does not see the driving cell twice.
+set_drive 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(ABSTRACT_DIR)
+set corner $::env(CORNERS)
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if { $corner == [lindex $::env(ABSTRACT_CORNERS) 0] } {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,191 @@
+# Layout of both levels from the synthesized netlist to detailed placement
+
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+-include $(LAYOUT_ROOT)/tools/layout.mk
+
+FLOW_HOME     ?= /opt/orfs/flow
+PNR_EXE       ?= openroad
+PICTURE_EXE   ?= openroad
+PNR_BUILD     ?= $(LAYOUT_ROOT)/build/pnr
+PNR_THREADS   ?= 8
+SYNTH_BUILD   ?= $(if $(SYNTH_DIR),$(SYNTH_DIR),$(LAYOUT_ROOT)/build/synth)
+
+NETLIST_otb_slice ?= $(SYNTH_BUILD)/otb_slice/otb_slice.v
+NETLIST_otb_top   ?= $(SYNTH_BUILD)/otb_top/otb_top.v
+SDC_otb_slice     ?= $(LAYOUT_ROOT)/constraints/otb_slice_func.sdc
+SDC_otb_top       ?= $(LAYOUT_ROOT)/constraints/otb_top_func.sdc
+
+# The top reads the placed slice's views and scan report, copied only when
+# they differ
+SLICE_VIEWS = $(PNR_BUILD)/otb_top/slice_views
+PNR_EXTRA_VARS_otb_top ?= SLICE_VIEWS=$(SLICE_VIEWS) SCAN_BLOCK_REPORT=$(SLICE_VIEWS)/scan_chains.txt
+LEVEL_INPUTS_otb_top = $(SLICE_VIEWS)/views.md5
+
+pnr_work    = $(PNR_BUILD)/$(1)
+pnr_results = $(PNR_BUILD)/$(1)/results/asap7/$(1)/base
+pnr_config  = $(LAYOUT_ROOT)/flow/$(1)/config.mk
+
+pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(call pnr_config,$(1)) WORK_HOME=$(call pnr_work,$(1)) \
+  FLOW_ROOT=$(LAYOUT_ROOT) NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) \
+  $(PNR_TOOL_VARS) $(PNR_EXTRA_VARS_$(1))
+
+# A script in the level's flow environment; fails when the script fails
+pnr_run = $(call pnr_make,$(1)) -s SHELL=/bin/bash .SHELLFLAGS='-o pipefail -c' \
+  RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) run
+
+# stages: settings and hook scripts
+STAGE_VARS_2_1_floorplan = DIE_AREA CORE_AREA UTILIZATION_TARGET MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER POST_FLOORPLAN_TCL
+STAGE_VARS_2_2_floorplan_macro = SLICE_[A-Z0-9_]+ TOP_[A-Z0-9_]+ MACRO_[A-Z0-9_]+
+STAGE_VARS_2_3_floorplan_tapcell = TAPCELL_TCL
+STAGE_VARS_2_4_floorplan_pdn = PDN_TCL POST_PDN_TCL PIN_[A-Z0-9_]+
+STAGE_VARS_3_1_place_gp_skip_io = SCAN_[A-Z0-9_]+ POST_GLOBAL_PLACE_SKIP_IO_TCL
+STAGE_VARS_3_2_place_iop =
+STAGE_VARS_3_3_place_gp = PLACE_DENSITY[A-Z0-9_]* GPL_[A-Z0-9_]+ CELL_PAD_[A-Z0-9_]+
+STAGE_VARS_3_4_place_resized = TNS_END_PERCENT DONT_BUFFER_PORTS BUFFER_PORTS_ARGS \
+  MAX_[A-Z0-9_]*FANOUT[A-Z0-9_]* SLEW_MARGIN CAP_MARGIN
+STAGE_VARS_3_5_place_dp = DPL_[A-Z0-9_]+
+
+STAGE_FILES_2_1_floorplan = flow/floorplan.tcl flow/scan_swap.tcl
+STAGE_FILES_2_2_floorplan_macro = flow/$(1)/macro_place.tcl
+STAGE_FILES_2_3_floorplan_tapcell =
+STAGE_FILES_2_4_floorplan_pdn = flow/$(1)/pdn.tcl flow/pins.tcl
+STAGE_FILES_3_1_place_gp_skip_io = flow/scan_stitch.tcl
+STAGE_FILES_3_2_place_iop =
+STAGE_FILES_3_3_place_gp =
+STAGE_FILES_3_4_place_resized =
+STAGE_FILES_3_5_place_dp =
+
+PNR_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+ALL_STAGE_VARS = $(foreach stage,$(PNR_STAGES),$(STAGE_VARS_$(stage)))
+
+config_settings = awk -f $(LAYOUT_ROOT)/flow/settings.awk $(1)
+settings_pattern = ^(override )?(export )?($(subst $() ,|,$(strip $(1))))[[:space:]]*[:?+]?=
+
+# Content stamps
+# A stage runs again only when the content of its inputs changed: the stage
+# before, its hook scripts and the config.mk lines that set its variables.
+# Lines that no stage names count for the first. $(1) level, $(2) stage,
+# $(3) stamp file.
+define stamp_recipe
+	@mkdir -p $(dir $(3))
+	@{ $(if $(STAGE_VARS_$(2)),$(call config_settings,$(call pnr_config,$(1))) \
+	     | grep -E '$(call settings_pattern,$(STAGE_VARS_$(2)))' ;) \
+	   $(if $(STAGE_FILES_$(2)),cd $(LAYOUT_ROOT) && md5sum $(call STAGE_FILES_$(2),$(1)) ;) true ; } > $(3).new
+	@if cmp -s $(3).new $(3); then rm $(3).new; else mv $(3).new $(3); echo "Stage $(2) of $(1): inputs changed"; fi
+endef
+
+define pnr_level
+$(call pnr_work,$(1))/stamps/%.sig: FORCE
+	$$(call stamp_recipe,$(1),$$*,$$@)
+
+$(call pnr_work,$(1))/stamps/1_synth.sig: FORCE
+	@mkdir -p $$(dir $$@)
+	@{ $(call config_settings,$(call pnr_config,$(1))) \
+	     | grep -vE '$(call settings_pattern,$(ALL_STAGE_VARS))' ; \
+	   cat $(wildcard $(LAYOUT_ROOT)/tools/layout.mk) /dev/null ; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Stage 1_synth of $(1): settings changed"; fi
+
+# netlist and constraints, copied only when they differ
+$(call pnr_results,$(1))/1_2_yosys.v: $(NETLIST_$(1)) FORCE
+	@mkdir -p $$(dir $$@)
+	@cmp -s $$< $$@ || cp $$< $$@
+
+# The constraints are sourced where they lie, so that the files they source
+# are found; their hashes make the copy change with any of them.
+$(call pnr_results,$(1))/1_2_yosys.sdc: $(SDC_$(1)) FORCE
+	@mkdir -p $$(dir $$@)
+	@{ md5sum $$(dir $$<)*.sdc | sed 's/^/# /'; echo "source $$<"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call pnr_results,$(1))/1_synth.odb: $(call pnr_results,$(1))/1_2_yosys.v \
+    $(call pnr_results,$(1))/1_2_yosys.sdc $(call pnr_work,$(1))/stamps/1_synth.sig $(LEVEL_INPUTS_$(1))
+	$$(call pnr_make,$(1)) do-1_synth
+
+$(call pnr_results,$(1))/2_1_floorplan.odb: $(call pnr_results,$(1))/1_synth.odb \
+    $(call pnr_work,$(1))/stamps/2_1_floorplan.sig
+	$$(call pnr_make,$(1)) do-2_1_floorplan
+
+$(call pnr_results,$(1))/2_2_floorplan_macro.odb: $(call pnr_results,$(1))/2_1_floorplan.odb \
+    $(call pnr_work,$(1))/stamps/2_2_floorplan_macro.sig
+	$$(call pnr_make,$(1)) do-2_2_floorplan_macro
+
+$(call pnr_results,$(1))/2_3_floorplan_tapcell.odb: $(call pnr_results,$(1))/2_2_floorplan_macro.odb \
+    $(call pnr_work,$(1))/stamps/2_3_floorplan_tapcell.sig
+	$$(call pnr_make,$(1)) do-2_3_floorplan_tapcell
+
+$(call pnr_results,$(1))/2_floorplan.odb: $(call pnr_results,$(1))/2_3_floorplan_tapcell.odb \
+    $(call pnr_work,$(1))/stamps/2_4_floorplan_pdn.sig
+	$$(call pnr_make,$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(call pnr_results,$(1))/3_2_place_iop.odb: $(call pnr_results,$(1))/2_floorplan.odb \
+    $(call pnr_work,$(1))/stamps/3_1_place_gp_skip_io.sig
+	$$(call pnr_make,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+$(call pnr_results,$(1))/3_3_place_gp.odb: $(call pnr_results,$(1))/3_2_place_iop.odb \
+    $(call pnr_work,$(1))/stamps/3_3_place_gp.sig
+	$$(call pnr_make,$(1)) do-3_3_place_gp
+
+$(call pnr_results,$(1))/3_4_place_resized.odb: $(call pnr_results,$(1))/3_3_place_gp.odb \
+    $(call pnr_work,$(1))/stamps/3_4_place_resized.sig
+	$$(call pnr_make,$(1)) do-3_4_place_resized
+
+$(call pnr_results,$(1))/3_place.odb: $(call pnr_results,$(1))/3_4_place_resized.odb \
+    $(call pnr_work,$(1))/stamps/3_5_place_dp.sig
+	$$(call pnr_make,$(1)) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Views for the level above, one session a corner
+$(call pnr_work,$(1))/abstract/$(1).lef: $(call pnr_results,$(1))/3_place.odb $(LAYOUT_ROOT)/flow/abstract.tcl
+	for corner in slow fast; do \
+	  ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$$(@D) ABSTRACT_CORNERS="slow fast" \
+	    $$(call pnr_run,$(1),$(LAYOUT_ROOT)/flow/abstract.tcl,abstract_$$$$corner) CORNERS=$$$$corner || exit 1; \
+	done
+
+# DEF for the picture and sign-off's early run
+$(call pnr_results,$(1))/%.def: $(call pnr_results,$(1))/%.odb
+	ODB=$$< DEF=$$@ $$(call pnr_run,$(1),$(LAYOUT_ROOT)/flow/write_def.tcl,write_def_$$*)
+
+$(call pnr_work,$(1))/%.png: $(call pnr_results,$(1))/%.def $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+	DEF=$$< PNG=$$@ QT_QPA_PLATFORM=offscreen $$(call pnr_run,$(1),$(LAYOUT_ROOT)/scripts/layout_picture.tcl,picture_$$*) \
+	  OPENROAD_EXE=$$(shell command -v $(PICTURE_EXE))
+
+.PHONY: pnr-$(1)-floorplan pnr-$(1)-place pnr-$(1)-abstract pnr-$(1)-check pnr-$(1)-report pnr-$(1)-pictures pnr-$(1)-clean
+pnr-$(1)-floorplan: $(call pnr_results,$(1))/2_floorplan.odb
+pnr-$(1)-place: $(call pnr_results,$(1))/3_place.odb
+pnr-$(1)-abstract: $(call pnr_work,$(1))/abstract/$(1).lef
+
+pnr-$(1)-check: $(call pnr_results,$(1))/3_place.odb
+	ODB=$$< $$(call pnr_run,$(1),$(LAYOUT_ROOT)/scripts/check_floorplan.tcl,check_floorplan)
+
+pnr-$(1)-report: $(call pnr_results,$(1))/3_place.odb
+	ODB=$$< $$(call pnr_run,$(1),$(LAYOUT_ROOT)/scripts/placed_report.tcl,placed_report)
+
+$(call pnr_work,$(1))/%_centre.png: $(call pnr_results,$(1))/%.def $(LAYOUT_ROOT)/scripts/layout_picture.tcl
+	DEF=$$< PNG=$$@ PICTURE_SHARE=0.15 QT_QPA_PLATFORM=offscreen \
+	  $$(call pnr_run,$(1),$(LAYOUT_ROOT)/scripts/layout_picture.tcl,picture_$$*_centre) \
+	  OPENROAD_EXE=$$(shell command -v $(PICTURE_EXE))
+
+pnr-$(1)-pictures: $(call pnr_work,$(1))/2_floorplan.png $(call pnr_work,$(1))/3_place.png \
+  $(if $(filter otb_top,$(1)),$(call pnr_work,$(1))/3_place_centre.png)
+
+pnr-$(1)-clean:
+	rm -rf $(call pnr_work,$(1))
+endef
+
+$(SLICE_VIEWS)/views.md5: $(PNR_BUILD)/otb_slice/abstract/otb_slice.lef FORCE
+	@mkdir -p $(@D)
+	@for file in $(<D)/otb_slice.lef $(<D)/otb_slice_slow.lib $(<D)/otb_slice_fast.lib \
+	    $(call pnr_results,otb_slice)/scan_chains.txt; do \
+	  cmp -s $$file $(@D)/$$(basename $$file) || cp $$file $(@D)/; done
+	@cd $(@D) && md5sum otb_slice.lef otb_slice_slow.lib otb_slice_fast.lib scan_chains.txt > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach level,otb_slice otb_top,$(eval $(call pnr_level,$(level))))
+
+.PRECIOUS: $(PNR_BUILD)/%.def
+
+.PHONY: FORCE
+FORCE:

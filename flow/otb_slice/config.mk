@@ -1,0 +1,79 @@
+# otb_slice layout settings
+
+export DESIGN_NAME = otb_slice
+export PLATFORM    = asap7
+
+# libraries and corners
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib \
+                         $(LIB_DIR)/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform bars every scan flop and clock gate. We keep the plain flops
+# with a Q output out instead, because only DFFHQN and DFFLQN have scan twins.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+                                 DFFHQx4* DFFLQx4* DFFASRHQN* SDFL*
+
+# floorplan
+# Two rows of 84 um banks, the channel between them and 1 um at each edge
+# give the height. The width is four bank columns, the stack column,
+# channels C1 and C2 and the logic east of the banks. The row channel carries
+# the chain and lane wires that M6 over the banks cannot hold alone.
+export DIE_AREA  = 0 0 190.08 180.9
+export CORE_AREA = 0.54 0.54 189.54 180.36
+export SLICE_MACRO_Y       = 0.96
+export SLICE_ROW_GAP       = 10.8
+export SLICE_EDGE_GAP      = 0.54
+export SLICE_CHANNEL_C1    = 22.0
+export SLICE_CHANNEL_C2    = 22.0
+export SLICE_COLLAR_DEPTH    = 4.0
+export SLICE_COLLAR_DENSITY  = 0.6
+export SLICE_COLLAR_BIN_PINS = 32
+export SLICE_COLLAR_BIN_SPAN = 10.0
+export SLICE_COLLAR_BIN_EDGE = 1.0
+export SLICE_BANK_PATTERN  = g_bank\\?\[([0-3])\\?\]\.u_collar_([ab])\.
+export SLICE_STACK_PATTERN = u_stack_(lo|hi)\.
+export UTILIZATION_TARGET  = 63
+
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO  = 1.0 1.0
+
+# pins, first matching side wins
+export PIN_SIDES = north {clk rst_n ld_* up_start bist_* scan_* test_mode idle} \
+                   west {up_*} east {dn_*} south {ex_*}
+export PIN_LAYERS = north M5 south M5 west M6 east M6
+export PIN_AVOID_MACROS = north
+# The south copy of the chain leaves from the logic east of the banks.
+export PIN_SPANS = south {113.0 189.54}
+
+# routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# scan
+export SCAN_CHAINS        = 4
+export SCAN_MAX_LENGTH    = 3000
+export SCAN_SYNC_PATTERN  = *.meta*
+
+# hooks
+FLOW_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FLOW_SCRIPTS       = $(FLOW_ROOT)/flow
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/otb_slice/macro_place.tcl
+export PDN_TCL            = $(FLOW_SCRIPTS)/otb_slice/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY  = 0.70
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,69 @@
+# otb_top layout settings
+
+export DESIGN_NAME = otb_top
+export PLATFORM    = asap7
+
+# libraries and corners
+# SLICE_VIEWS holds the placed slice's LEF and one Liberty view a corner.
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/otb_slice.lef
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/otb_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/otb_slice_fast.lib
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
+                                 DFFHQx4* DFFLQx4* DFFASRHQN* SDFL*
+
+# floorplan
+# Eight slices in one row on one pitch, with the south band under them, the
+# north band above and the west end for APB, BIST and the scan ports. All
+# offsets are multiples of 0.432 um across and 8.64 um up, so that the
+# slices' sites and pin tracks fall on the top's.
+export DIE_AREA  = 0 0 1613.52 210.6
+export CORE_AREA = 0.54 0.54 1612.98 210.06
+export TOP_SLICE_X       = 30.24
+export TOP_SLICE_Y       = 17.28
+export TOP_SLICE_PITCH   = 198.72
+export TOP_SLICE_PATTERN = u_slice_([0-9]+)
+export UTILIZATION_TARGET = 63
+
+# The row halo across is over half a channel, so the channels between slices
+# keep no rows: they carry the chain wires from slice to slice and the
+# clock and broadcast drops, and the bands hold the top's logic.
+export MACRO_ROWS_HALO_X = 4.5
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO  = 1.0 1.0
+
+# pins
+export PIN_SIDES = north {clk in_*} south {out_*} \
+                   west {pclk presetn rst_n apb_* test_mode scan_*}
+export PIN_LAYERS = north M5 south M5 west M6
+export PIN_SPANS = north {776.0 838.0} south {760.0 854.0} west {18.0 195.0}
+
+# routing
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# scan
+export SCAN_CHAINS       = 32
+export SCAN_MAX_LENGTH   = 3000
+export SCAN_SYNC_PATTERN = *.meta*
+export SCAN_BLOCK_CHAINS = 4
+
+# hooks
+FLOW_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FLOW_SCRIPTS        = $(FLOW_ROOT)/flow
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/otb_top/macro_place.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/otb_top/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# placement
+export PLACE_DENSITY  = 0.70
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

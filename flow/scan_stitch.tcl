@@ -1,0 +1,259 @@
+# Scan chains by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set scan_insts {}
+set blocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [string match SDFH* [$master getName]] } {
+    lappend scan_insts $inst
+  } elseif { [$master isBlock] && [$master findMTerm "scan_in\[0\]"] != "NULL" } {
+    lappend blocks $inst
+  }
+}
+# A quick placement gives the flops places to stitch by. The flow's own
+# global placement follows with the chain nets in place.
+if { [llength $scan_insts] > 0 && ![[lindex $scan_insts 0] isPlaced] } {
+  global_placement -density [place_density_with_lb_addon]
+}
+
+proc centre_x { inst } {
+  set box [$inst getBBox]
+  return [expr { ([$box xMin] + [$box xMax]) / 2 }]
+}
+
+proc is_buffer { inst } {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Clock source of a flop: the port or cell behind its clock pin, past
+# buffers and clock gates
+proc clock_source { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    if { [is_buffer $driver] } {
+      set net [[$driver findITerm A] getNet]
+    } elseif { [string match ICG* [[$driver getMaster] getName]] } {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+
+# Net on an output pin, made where the pin drives nothing yet
+proc output_net { block iterm name } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A lockup latch after net, open while the clock of the flop before is low
+proc lockup { block db net clock_net name } {
+  set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $clock_net
+  return [output_net $block [$latch findITerm Q] "${name}_q"]
+}
+
+# The port net of scan_out loses its old driver, a tie or a buffer of one
+proc free_port { block bterm net } {
+  set old [$bterm getNet]
+  if { $old == "NULL" || $old == $net } {
+    return
+  }
+  $bterm disconnect
+  while { $old != "NULL" && [llength [$old getBTerms]] == 0 } {
+    set drivers {}
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if { [$iterm isOutputSignal] } {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if { $loads > 0 || [llength $drivers] != 1
+         || ![regexp {^(BUF|INV|HB|TIE)} [[[lindex $drivers 0] getMaster] getName]] } {
+      break
+    }
+    set driver [lindex $drivers 0]
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
+  }
+}
+
+# Serpentine order of flops, west to east, grouped by clock source
+proc serpentine { flops } {
+  set column_width [expr { round(5.0 * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set column [expr { $x / $column_width }]
+    set along [expr { $column % 2 == 0 ? $y : -$y }]
+    lappend keyed [list $inst [clock_source $inst] $column $along]
+  }
+  set order {}
+  foreach item [lsort -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]] {
+    lappend order [lindex $item 0]
+  }
+  return $order
+}
+
+# Split flops by height into count bands of equal size, north first
+proc bands { flops count } {
+  set sorted [lsort -integer -decreasing -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 1] }]]
+  set total [llength $sorted]
+  set result {}
+  for { set band 0 } { $band < $count } { incr band } {
+    set first [expr { $band * $total / $count }]
+    set last [expr { ($band + 1) * $total / $count - 1 }]
+    lappend result [lmap item [lrange $sorted $first $last] { lindex $item 0 }]
+  }
+  return $result
+}
+
+# Chains
+# Without blocks the flops are split by height into SCAN_CHAINS bands, chain
+# 0 to the north, each walked west to east. Block s from the west carries
+# chains s * SCAN_BLOCK_CHAINS and on, and the level's own flops join the
+# chains of the nearest block ahead of its part, split the same way.
+set chains $::env(SCAN_CHAINS)
+set segments {}
+if { [llength $blocks] == 0 } {
+  foreach band [bands $scan_insts $chains] {
+    lappend segments [list [serpentine $band] "" ""]
+  }
+} else {
+  set per_block $::env(SCAN_BLOCK_CHAINS)
+  set blocks [lmap item [lsort -integer -index 1 [lmap inst $blocks { list $inst [centre_x $inst] }]] {
+    lindex $item 0
+  }]
+  if { [llength $blocks] * $per_block != $chains } {
+    utl::error FLW 932 "[llength $blocks] blocks of $per_block chains do not make $chains chains"
+  }
+  set near [dict create]
+  foreach inst $scan_insts {
+    set x [lindex [$inst getLocation] 0]
+    set best 0
+    for { set index 0 } { $index < [llength $blocks] } { incr index } {
+      if { abs([centre_x [lindex $blocks $index]] - $x) < abs([centre_x [lindex $blocks $best]] - $x) } {
+        set best $index
+      }
+    }
+    dict lappend near $best $inst
+  }
+  for { set index 0 } { $index < [llength $blocks] } { incr index } {
+    set own [expr { [dict exists $near $index] ? [dict get $near $index] : {} }]
+    set part 0
+    foreach band [bands $own $per_block] {
+      lappend segments [list [serpentine $band] [lindex $blocks $index] $part]
+      incr part
+    }
+  }
+}
+
+set report {}
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  lassign [lindex $segments $chain] order child part
+
+  # A synchronizer's first stage must not end the level's part of a chain.
+  set end [expr { [llength $order] - 1 }]
+  for { set i $end } { $i > 0 } { incr i -1 } {
+    if { ![string match $::env(SCAN_SYNC_PATTERN) [[lindex $order $i] getName]] } {
+      break
+    }
+  }
+  if { $i != $end && $end > 0 } {
+    set keep [lindex $order $i]
+    set order [lreplace $order $i $i]
+    lappend order $keep
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if { $scan_in == "NULL" || $scan_out == "NULL" } {
+    utl::error FLW 931 "No scan_in\[$chain\] or scan_out\[$chain\] port"
+  }
+  set previous [$scan_in getNet]
+  if { $previous == "NULL" } {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $previous
+  }
+
+  # SDFH has only QN, so each SI takes the QN before it. A lockup latch goes
+  # where the clock source changes and ahead of a block.
+  set index 0
+  set last_source ""
+  set last_flop ""
+  set latches 0
+  foreach inst $order {
+    set source [clock_source $inst]
+    if { $last_flop != "" && $source != $last_source } {
+      set previous [lockup $block $db $previous [[$last_flop findITerm CLK] getNet] "scan_lockup_${chain}_$latches"]
+      incr latches
+    }
+    set si [$inst findITerm SI]
+    if { [$si getNet] != "NULL" } {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [output_net $block [$inst findITerm QN] "scan_${chain}_$index"]
+    set last_source $source
+    set last_flop $inst
+    incr index
+  }
+
+  if { $child != "" } {
+    if { $last_flop != "" } {
+      set previous [lockup $block $db $previous [[$last_flop findITerm CLK] getNet] "scan_lockup_${chain}_$latches"]
+      incr latches
+    }
+    set child_in [$child findITerm "scan_in\[$part\]"]
+    if { [$child_in getNet] != "NULL" } {
+      $child_in disconnect
+    }
+    $child_in connect $previous
+    set previous [output_net $block [$child findITerm "scan_out\[$part\]"] "scan_${chain}_block"]
+  }
+  free_port $block $scan_out $previous
+  if { [$scan_out getNet] != $previous } {
+    $scan_out connect $previous
+  }
+
+  set through [expr { $child != "" ? " and [$child getName] chain $part" : "" }]
+  lappend report [format "chain %d: %d flops, %d lockup latches%s" $chain [llength $order] $latches $through]
+}
+
+set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+foreach line $report {
+  puts "Scan $line"
+  puts $file $line
+}
+close $file
