@@ -1,0 +1,2 @@
+tb/otb_model_pkg.sv
+tb/otb_tb.sv
