@@ -15,6 +15,7 @@ module otb_tb;
   localparam logic [11:0] REG_ERROR = 12'h01C;
   localparam logic [11:0] REG_BUCKETS_IN = 12'h020;
   localparam logic [11:0] REG_BUCKETS_OUT = 12'h024;
+  localparam realtime APB_DRIVE_DELAY = 1ns;
   localparam logic [31:0] ID_VALUE = 32'h4F54_4201;
 
   // Allowances read from the specification's "a few cycles"
@@ -696,6 +697,9 @@ module otb_tb;
                             output logic [31:0] read_data, output bit error, input bit back_to_back);
     if (!back_to_back)
       @(posedge pclk);
+    // The APB domain clock passes a clock mux in the DUT, so its edge comes
+    // after pclk's: inputs change a little after the edge, as a real master's do.
+    #(APB_DRIVE_DELAY);
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
@@ -705,6 +709,7 @@ module otb_tb;
     else
       apb_pwdata <= 32'(rand64());
     @(posedge pclk);
+    #(APB_DRIVE_DELAY);
     apb_penable <= 1'b1;
     @(posedge pclk);
     while (!apb_pready)
@@ -712,6 +717,7 @@ module otb_tb;
     read_data = apb_prdata;
     error = apb_pslverr;
     apb_done_time = $realtime;
+    #(APB_DRIVE_DELAY);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
   endtask

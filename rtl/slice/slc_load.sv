@@ -104,6 +104,6 @@ module slc_load (
   assign bkt_ready = state == Wait;
   assign load_idle = state == Free;
 
-  a_load_when_free: assert property (@(posedge clk) disable iff (!rst_n) ld_valid |-> state == Free || state == Load);
+  a_load_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ld_valid |-> state == Free || state == Load);
 
 endmodule

@@ -131,8 +131,8 @@ module slc_ptr (
   // chunk read for the prefix sum
   assign pfx_hist = {hist[{pfx_rd_idx, 2'd3}], hist[{pfx_rd_idx, 2'd2}], hist[{pfx_rd_idx, 2'd1}], hist[{pfx_rd_idx, 2'd0}]};
 
-  a_table_ready: assert property (@(posedge clk) disable iff (!rst_n) pop |-> !pfx_wr);
-  a_count_clear: assert property (@(posedge clk) disable iff (!rst_n) pfx_rd |-> !cnt0 && !cnt1);
-  a_load_alone:  assert property (@(posedge clk) disable iff (!rst_n) ld_cnt |-> !(pop && next_en));
+  a_table_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !pfx_wr);
+  a_count_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pfx_rd |-> !cnt0 && !cnt1);
+  a_load_alone:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ld_cnt |-> !(pop && next_en));
 
 endmodule

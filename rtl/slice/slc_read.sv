@@ -135,8 +135,8 @@ module slc_read (
   assign head_data0 = slot_data0[0];
   assign head_data1 = slot_data1[0];
 
-  a_credit_range: assert property (@(posedge clk) disable iff (!rst_n) credit <= 3'd4);
-  a_no_overflow:  assert property (@(posedge clk) disable iff (!rst_n) push |-> pop || !fifo_valid[3]);
-  a_pop_head:     assert property (@(posedge clk) disable iff (!rst_n) pop |-> fifo_valid[0]);
+  a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 3'd4);
+  a_no_overflow:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> pop || !fifo_valid[3]);
+  a_pop_head:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> fifo_valid[0]);
 
 endmodule

@@ -172,6 +172,6 @@ module slc_scatter (
     end
   end
 
-  a_one_source: assert property (@(posedge clk) disable iff (!rst_n) !(grant0 && grant1 && bank0 == bank1));
+  a_one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant0 && grant1 && bank0 == bank1));
 
 endmodule

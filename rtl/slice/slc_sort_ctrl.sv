@@ -210,6 +210,6 @@ module slc_sort_ctrl (
     end
   end
 
-  a_take_loaded: assert property (@(posedge clk) disable iff (!rst_n) sort_take |-> bkt_count != '0);
+  a_take_loaded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sort_take |-> bkt_count != '0);
 
 endmodule

@@ -166,7 +166,9 @@ module otb_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (skid_valid_q) begin
+    if (!rst_n) begin
+      head_last_q <= 1'b0;
+    end else if (skid_valid_q) begin
       if (out_part_ready) begin
         head_last_q <= skid_last_q;
         head_data_q <= skid_data_q;

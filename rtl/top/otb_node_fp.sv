@@ -622,6 +622,7 @@ module otb_node_fp (
 
   assign in_ready = advance;
   assign out_data = {102'd0, head_record};
-  assign out_last = head_last;
+  // The last flag travels unreset beside the data, so it is qualified here
+  assign out_last = head_last & out_valid;
 
 endmodule
