@@ -22,3 +22,24 @@ $(SYNTH_DIR)/%/cells.txt: $(SYNTH_DIR)/$$*/$$*.v scripts/count_cells.py
 $(SYNTH_DIR)/%.sdc: constraints/$$(notdir $$*)_func.sdc constraints/$$(notdir $$*).sdc
 	@mkdir -p $(@D)
 	{ grep -v '^source' $<; cat $(word 2,$^); } > $@
+
+# continuous integration: sign-off's function checks, then the layout as far
+# as the flow goes, with the floorplan check and sign-off's early run on each
+# placed level
+SIGNOFF_OUT = build/signoff
+PLACED_DEF_otb_slice = build/pnr/otb_slice/results/asap7/otb_slice/base/3_place.def
+PLACED_DEF_otb_top = build/pnr/otb_top/results/asap7/otb_top/base/3_place.def
+
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
+	signoff lock
+	signoff run signoff/otb_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_otb_slice
+	signoff run signoff/otb_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_otb_top
+
+ci-layout: synth
+	$(MAKE) pnr-otb_slice-place pnr-otb_slice-check $(PLACED_DEF_otb_slice)
+	signoff run signoff/otb_slice.toml --early $(PLACED_DEF_otb_slice) --out $(SIGNOFF_OUT)/ci_early_otb_slice
+	$(MAKE) pnr-otb_top-place pnr-otb_top-check $(PLACED_DEF_otb_top)
+	signoff run signoff/otb_top.toml --early $(PLACED_DEF_otb_top) --out $(SIGNOFF_OUT)/ci_early_otb_top

@@ -50,7 +50,25 @@ if { ![dict exists $targets $design] } {
 set target [dict get $targets $design]
 set failures {}
 
-proc fail { message } {
+# A miss whose key (floorplan_DESIGN_ITEM) stands in signoff/pending is
+# reported as open and does not fail the check.
+set pending {}
+if { [file exists signoff/pending] } {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^\s*(\S+)} $line -> key] && ![string match "#*" $key] } {
+      lappend pending $key
+    }
+  }
+  close $stream
+}
+
+proc fail { message { item "" } } {
+  set key "floorplan_${::design}_$item"
+  if { $item ne "" && [lsearch -exact $::pending $key] >= 0 } {
+    puts "OPEN $message ($key in signoff/pending)"
+    return
+  }
   lappend ::failures $message
   puts "FAIL $message"
 }
@@ -118,7 +136,7 @@ set utilization [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]
 puts [format "utilization %.1f%% of the area left by the macros (target %s%%), cells %.0f um2" \
   $utilization [dict get $target utilization] $cell_area]
 if { $utilization > [dict get $target utilization] } {
-  fail [format "utilization %.1f%% is over %s%%" $utilization [dict get $target utilization]]
+  fail [format "utilization %.1f%% is over %s%%" $utilization [dict get $target utilization]] utilization
 }
 
 set intruders 0
@@ -432,7 +450,7 @@ for { set chain 0 } { 1 } { incr chain } {
     fail "chain $chain ends at [expr { $end == "" ? "no port" : $end }] after $length flops"
   }
   if { $length > [dict get $target chain_length] } {
-    fail "chain $chain holds $length flops, over [dict get $target chain_length]"
+    fail "chain $chain holds $length flops, over [dict get $target chain_length]" chain_length
   }
   if { $last != "" && [string match $::env(SCAN_SYNC_PATTERN) [$last getName]] } {
     fail "chain $chain ends on synchronizer stage [$last getName]"

@@ -3,8 +3,8 @@ design = "designs/otb_slice.json"
 
 [files]
 synth = "build/synth/otb_slice/otb_slice.v"
-def = "build/pnr/otb_slice/results/6_final.def"
-gds = "build/pnr/otb_slice/results/6_final.gds"
+def = "build/pnr/otb_slice/results/asap7/otb_slice/base/6_final.def"
+gds = "build/pnr/otb_slice/results/asap7/otb_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,3 +25,29 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+
+# slice port budgets: every port is registered inside the slice, and the
+# neighbouring flop is across a channel of at most 10 um, so each side gets
+# half the period (constraints/otb_slice.sdc gives the derivation)
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,10 +1,13 @@
 include = "signoff/otb_top.limits.toml"
 design = "design.json"
 
+[vars]
+slice = "build/pnr/otb_slice"
+
 [files]
 synth = "build/synth/otb_top/otb_top.v"
-def = "build/pnr/otb_top/results/6_final.def"
-gds = "build/pnr/otb_top/results/6_final.gds"
+def = "build/pnr/otb_top/results/asap7/otb_top/base/6_final.def"
+gds = "build/pnr/otb_top/results/asap7/otb_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -28,6 +31,6 @@ model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "otb_slice"
-lef = "build/pnr/otb_slice/views/otb_slice.lef"
-gds = "build/pnr/otb_slice/results/6_final.gds"
-lib = { slow = "build/pnr/otb_slice/views/otb_slice_SS.lib", typical = "build/pnr/otb_slice/views/otb_slice_TT.lib", fast = "build/pnr/otb_slice/views/otb_slice_FF.lib" }
+lef = "$slice/abstract/otb_slice.lef"
+gds = "$slice/results/asap7/otb_slice/base/6_final.gds"
+lib = { slow = "$slice/abstract/otb_slice_slow.lib", fast = "$slice/abstract/otb_slice_fast.lib" }
