@@ -1,0 +1,71 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) in ps, on synthesis estimates or placement parasitics as
+the stage says. Figures rest on the typical-only SRAM timing views with a 10%
+derate, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - record
+   * - synth-1
+     - slice
+     - synthesis
+     - -519
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 82,469 (15,845 flops)
+     - `First synthesis <synth-1.rst>`_
+   * - synth-1
+     - top
+     - synthesis
+     - -4,713
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 95,464 (10,922 flops)
+     - `First synthesis <synth-1.rst>`_
+   * - place-1
+     - slice
+     - detailed placement, global route probe
+     - -381.8
+     - -777,546
+     - -6.3 (ideal clock)
+     - 22,532
+     - not run
+     - 82,469
+     - `First placement <place-1.rst>`_
+   * - place-1
+     - top
+     - detailed placement, global route probe
+     - -1,873
+     - not recorded
+     - +2.1 (ideal clock)
+     - 319,022
+     - not run
+     - 92,631 and 8 slices
+     - `First placement <place-1.rst>`_
+   * - bench-1
+     - top
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `First testbench runs <bench-1.rst>`_
