@@ -27,8 +27,8 @@ $(SYNTH_DIR)/%.sdc: constraints/$$(notdir $$*)_func.sdc constraints/$$(notdir $$
 # as the flow goes, with the floorplan check and sign-off's early run on each
 # placed level
 SIGNOFF_OUT = build/signoff
-PLACED_DEF_otb_slice = build/pnr/otb_slice/results/asap7/otb_slice/base/3_place.def
-PLACED_DEF_otb_top = build/pnr/otb_top/results/asap7/otb_top/base/3_place.def
+PLACED_DEF_otb_slice = $(CURDIR)/build/pnr/otb_slice/results/asap7/otb_slice/base/3_place.def
+PLACED_DEF_otb_top = $(CURDIR)/build/pnr/otb_top/results/asap7/otb_top/base/3_place.def
 
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout
