@@ -4,6 +4,7 @@
 all: synth
 
 include tools/tools.mk
+include tools/sim.mk
 -include flow/flow.mk
 
 # synthesis
@@ -31,7 +32,7 @@ PLACED_DEF_otb_slice = $(CURDIR)/build/pnr/otb_slice/results/asap7/otb_slice/bas
 PLACED_DEF_otb_top = $(CURDIR)/build/pnr/otb_top/results/asap7/otb_top/base/3_place.def
 
 .PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+ci: ci-function xcheck ci-layout
 
 ci-function:
 	signoff lock
