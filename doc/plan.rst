@@ -128,9 +128,12 @@ that queue is empty. A record is therefore written into its destination macro
 read side stops only when a queue is really full, and the records already in
 flight wait in skid storage after the capture flops.
 
-The histogram of the next pass's digit is counted as records leave the
-pointer stage, so a pass boundary costs only the drain of the queues and the
-prefix sum, at most 24 cycles.
+The next pass's start pointers are counted during the current pass. Beside
+the pointer table, one counter per digit value counts the records whose next
+digit is smaller, which is exactly that digit's start pointer in the next
+pass. A pass therefore begins by copying the 64 counters into the table, with
+no histogram and no prefix sum, and a pass boundary costs the drain of the
+write queues and a fixed lead-in of 12 cycles.
 
 Walk and moments
 ----------------
@@ -187,7 +190,7 @@ Cycle budget
      - cycles
    * - load, overlapped with the previous bucket's walk
      - 1,024
-   * - 11 passes of 512 cycles plus at most 24 each
+   * - 11 passes of 512 cycles plus about 24 each (drain and lead-in)
      - 5,896
    * - walk at one particle a cycle, last closes, chain and merge latency
      - about 1,060

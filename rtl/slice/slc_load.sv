@@ -34,9 +34,10 @@ module slc_load (
   state_t state_next;
   logic   take;
   logic   closing;
+  logic   at_end;
 
   assign take    = ld_valid && (state == Free || state == Load);
-  assign closing = take && (ld_last || wr_idx == 10'd1023);
+  assign closing = take && (ld_last || at_end);
 
   always_comb begin
     state_next = state;
@@ -68,22 +69,24 @@ module slc_load (
     if (!rst_n) begin
       state      <= Free;
       ld_free    <= 1'b0;
+      bkt_ready  <= 1'b0;
       bkt_arrive <= 1'b0;
     end else begin
       state      <= state_next;
-      ld_free    <= state_next == Free;
+      ld_free    <= (state == Free && !ld_valid) || (state == Sort && a_release);
+      bkt_ready  <= state_next == Wait;
       bkt_arrive <= take && state == Free;
     end
   end
 
   // record index and bucket facts
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || closing) begin
       wr_idx <= '0;
-    end else if (closing) begin
-      wr_idx <= '0;
+      at_end <= 1'b0;
     end else if (take) begin
       wr_idx <= wr_idx + 10'd1;
+      at_end <= wr_idx == 10'd1022;
     end
   end
 
@@ -99,11 +102,15 @@ module slc_load (
   // write into A and count digit 0
   assign wr_en     = take;
   assign wr_data   = ld_data;
-  assign cnt_en    = take;
+  // A record is only offered while the load takes it, so the count needs
+  // no state.
+  assign cnt_en    = ld_valid;
   assign cnt_digit = ld_data[5:0];
-  assign bkt_ready = state == Wait;
   assign load_idle = state == Free;
 
+  a_end_exact:      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) at_end == (wr_idx == 10'd1023));
+  a_ready_exact:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bkt_ready == (state == Wait));
+  a_free_exact:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n) |-> ld_free == (state == Free));
   a_load_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ld_valid |-> state == Free || state == Load);
 
 endmodule

@@ -12,16 +12,21 @@ module slc_read (
   output logic         idle,
   output logic [3:0]   rd_ce,
   output logic [7:0]   rd_word,
-  input  logic [127:0] src_rdata [4],
+  input  logic         src_b,
+  input  logic [127:0] a_rdata [4],
+  input  logic [127:0] b_rdata [4],
   output logic         push,
   output logic [127:0] cap_data0,
   output logic [127:0] cap_data1,
   output logic         cap_v1,
   input  logic         pop,
   output logic [3:0]   fifo_valid,
+  output logic         head_valid_next,
   output logic         head_v1,
   output logic [127:0] head_data0,
-  output logic [127:0] head_data1
+  output logic [127:0] head_data1,
+  output logic [62:0]  second_key0,
+  output logic [62:0]  second_key1
 );
 
   logic [8:0]   pair;
@@ -29,27 +34,37 @@ module slc_read (
   logic         last_single;
   logic         issue;
   logic         issue_v1;
+  logic         at_last;
+  logic         active_next;
   logic [2:0]   credit;
+  logic [2:0]   credit_next;
   logic [2:0]   pipe_valid;
   logic [2:0]   pipe_v1;
-  logic [2:0]   pipe_odd;
+  logic [1:0]   pipe_odd;
+  logic [3:0]   cap_sel;
   logic [3:0]   slot_v1;
   logic [127:0] slot_data0 [4];
   logic [127:0] slot_data1 [4];
   logic [3:0]   valid_above;
   logic [3:0]   valid_below;
+  logic [3:0]   valid_next;
 
   // issue
-  assign issue    = active && (credit != 3'd4 || pop);
-  assign issue_v1 = !(last_single && pair == last_pair);
+  // The advance is two flops and a gate, so it may reach the read request.
+  assign issue      = active && (credit != 3'd4 || pop);
+  assign issue_v1   = !(last_single && at_last);
+  assign active_next = start || (active && !(issue && at_last));
+  assign credit_next = credit + 3'(issue) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-    end else if (start) begin
-      active <= 1'b1;
-    end else if (issue && pair == last_pair) begin
-      active <= 1'b0;
+      credit <= '0;
+      idle   <= 1'b1;
+    end else begin
+      active <= active_next;
+      credit <= credit_next;
+      idle   <= !active_next && credit_next == 3'd0;
     end
   end
 
@@ -58,24 +73,15 @@ module slc_read (
       pair        <= '0;
       last_pair   <= 9'((count - 11'd1) >> 1);
       last_single <= count[0];
+      at_last     <= count <= 11'd2;
     end else if (issue) begin
-      pair <= pair + 9'd1;
+      pair    <= pair + 9'd1;
+      at_last <= pair + 9'd1 == last_pair;
     end
   end
 
   assign rd_ce   = issue ? (pair[0] ? {issue_v1, 3'b100} : {2'b00, issue_v1, 1'b1}) : 4'b0000;
   assign rd_word = pair[8:1];
-
-  // pairs in flight or queued
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit <= '0;
-    end else begin
-      credit <= credit + 3'(issue) - 3'(pop);
-    end
-  end
-
-  assign idle = !active && credit == 3'd0;
 
   // macro and capture stages
   always_ff @(posedge clk) begin
@@ -88,27 +94,37 @@ module slc_read (
 
   always_ff @(posedge clk) begin
     pipe_v1  <= {pipe_v1[1:0], issue_v1};
-    pipe_odd <= {pipe_odd[1:0], pair[0]};
+    pipe_odd <= {pipe_odd[0], pair[0]};
+    cap_sel  <= 4'b0001 << {src_b, pipe_odd[1]};
   end
 
-  assign push      = pipe_valid[2];
-  assign cap_v1    = pipe_v1[2];
-  assign cap_data0 = pipe_odd[2] ? src_rdata[2] : src_rdata[0];
-  assign cap_data1 = pipe_odd[2] ? src_rdata[3] : src_rdata[1];
+  assign push   = pipe_valid[2];
+  assign cap_v1 = pipe_v1[2];
+
+  // The buffer and the bank pair are chosen by one-hot flops, so the
+  // captured word passes a single AND-OR.
+  always_comb begin
+    cap_data0 = ({128{cap_sel[0]}} & a_rdata[0]) | ({128{cap_sel[1]}} & a_rdata[2]) | ({128{cap_sel[2]}} & b_rdata[0]) | ({128{cap_sel[3]}} & b_rdata[2]);
+    cap_data1 = ({128{cap_sel[0]}} & a_rdata[1]) | ({128{cap_sel[1]}} & a_rdata[3]) | ({128{cap_sel[2]}} & b_rdata[1]) | ({128{cap_sel[3]}} & b_rdata[3]);
+  end
 
   // skid FIFO, slot 0 is the digit stage
   assign valid_above = {1'b0, fifo_valid[3:1]};
   assign valid_below = {fifo_valid[2:0], 1'b1};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (!rst_n) begin
-        fifo_valid[k] <= 1'b0;
-      end else if (pop) begin
-        fifo_valid[k] <= valid_above[k] || (push && fifo_valid[k]);
-      end else begin
-        fifo_valid[k] <= fifo_valid[k] || (push && valid_below[k]);
-      end
+      valid_next[k] = pop ? valid_above[k] || (push && fifo_valid[k]) : fifo_valid[k] || (push && valid_below[k]);
+    end
+  end
+
+  assign head_valid_next = valid_next[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_valid <= '0;
+    end else begin
+      fifo_valid <= valid_next;
     end
   end
 
@@ -135,6 +151,11 @@ module slc_read (
   assign head_data0 = slot_data0[0];
   assign head_data1 = slot_data1[0];
 
+  assign second_key0 = slot_data0[1][62:0];
+  assign second_key1 = slot_data1[1][62:0];
+
+  a_idle_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) idle == (!active && credit == 3'd0));
+  a_last_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active |-> at_last == (pair == last_pair));
   a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 3'd4);
   a_no_overflow:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> pop || !fifo_valid[3]);
   a_pop_head:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> fifo_valid[0]);

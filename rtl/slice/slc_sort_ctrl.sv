@@ -1,9 +1,9 @@
 // Pass sequencer of the slice sort. A loaded bucket in A is sorted by 11
 // stable passes, odd passes from A to B and even passes from B to A, once the
-// previous bucket has released B. Before each pass the histogram is turned
-// into start pointers four bins a cycle in a two-stage pipeline, and the read
-// side starts while the last chunks are still being written, timed so that
-// the first pair reaches the pointer table after the last chunk.
+// previous bucket has released B. The pointer unit keeps the next pass's
+// start pointers as running counts, so a pass begins by copying them into
+// the pointer table, and the read side follows a fixed number of cycles
+// later once the previous pass's writes have drained.
 module slc_sort_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,24 +25,18 @@ module slc_sort_ctrl (
   output logic        next_en,
   output logic        src_b,
   output logic        dst_b,
-  output logic        pfx_rd,
-  output logic [3:0]  pfx_rd_idx,
-  input  logic [39:0] pfx_hist,
-  output logic        pfx_wr,
-  output logic [3:0]  pfx_wr_idx,
-  output logic [39:0] pfx_wr_data,
+  output logic        pass_go,
   output logic        idle
 );
 
-  // The first pair of a pass is read this many cycles after the prefix sum
-  // starts. It reaches the pointer table five cycles later, in the first cycle
-  // that sees the last chunk, and one cycle earlier breaks the sort.
-  localparam logic [4:0] ReadStep = 5'd12;
-  localparam logic [4:0] DoneStep = 5'd17;
+  // The table is ready a cycle after the pass starts. The read side waits
+  // longer to keep each pass boundary at the length the cycle budget
+  // assumes, and a lower value would shorten every boundary by as much.
+  localparam logic [3:0] ReadStep = 4'd12;
 
   typedef enum logic [1:0] {
     Idle,
-    Prefix,
+    Setup,
     Run,
     Finish
   } state_t;
@@ -51,24 +45,13 @@ module slc_sort_ctrl (
   logic        b_held;
   logic [4:0]  level;
   logic        release_due;
-  logic        pfx_go;
-  logic [4:0]  step;
-  logic        pfx_done;
-  logic        s1_valid;
-  logic [3:0]  s1_idx;
-  logic [9:0]  s1_h0;
-  logic [9:0]  s1_h01;
-  logic [9:0]  s1_h2;
-  logic [9:0]  s1_h23;
-  logic [9:0]  acc;
-  logic [9:0]  h [4];
+  logic [3:0]  step;
 
   // pass sequence
   assign sort_take = state == Idle && bkt_ready && !b_held;
-  assign rd_start  = state == Prefix && step >= ReadStep && wr_idle;
-  assign pfx_go    = sort_take || (state == Run && rd_idle && pass != 4'd11);
-  assign a_release = release_due && !rd_active && pfx_done;
-  assign next_en   = pass != 4'd11;
+  assign rd_start  = state == Setup && step == ReadStep && wr_idle;
+  assign pass_go   = sort_take || (state == Run && rd_idle && next_en);
+  assign a_release = release_due && !rd_active;
   assign idle      = state == Idle && !b_held;
 
   always_ff @(posedge clk) begin
@@ -78,17 +61,17 @@ module slc_sort_ctrl (
       case (state)
         Idle: begin
           if (sort_take) begin
-            state <= Prefix;
+            state <= Setup;
           end
         end
-        Prefix: begin
+        Setup: begin
           if (rd_start) begin
             state <= Run;
           end
         end
         Run: begin
           if (rd_idle) begin
-            state <= pass == 4'd11 ? Finish : Prefix;
+            state <= pass == 4'd11 ? Finish : Setup;
           end
         end
         default: begin
@@ -100,13 +83,17 @@ module slc_sort_ctrl (
     end
   end
 
+  // A pass other than the last counts the next digit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass <= '0;
+      pass    <= '0;
+      next_en <= 1'b0;
     end else if (sort_take) begin
-      pass <= 4'd1;
-    end else if (pfx_go) begin
-      pass <= pass + 4'd1;
+      pass    <= 4'd1;
+      next_en <= 1'b1;
+    end else if (pass_go) begin
+      pass    <= pass + 4'd1;
+      next_en <= pass != 4'd10;
     end
   end
 
@@ -165,51 +152,18 @@ module slc_sort_ctrl (
     end
   end
 
-  // prefix sum, stage 1: chunk read and pair sums
+  // lead-in of a pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step <= DoneStep;
-    end else if (pfx_go) begin
-      step <= 5'd1;
-    end else if (!pfx_done) begin
-      step <= step + 5'd1;
+      step <= ReadStep;
+    end else if (pass_go) begin
+      step <= 4'd1;
+    end else if (step != ReadStep) begin
+      step <= step + 4'd1;
     end
   end
 
-  assign pfx_done   = step == DoneStep;
-  assign pfx_rd     = pfx_go || step < 5'd16;
-  assign pfx_rd_idx = pfx_go ? 4'd0 : step[3:0];
-  assign {h[3], h[2], h[1], h[0]} = pfx_hist;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s1_valid <= 1'b0;
-    end else begin
-      s1_valid <= pfx_rd;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s1_idx <= pfx_rd_idx;
-    s1_h0  <= h[0];
-    s1_h01 <= h[0] + h[1];
-    s1_h2  <= h[2];
-    s1_h23 <= h[2] + h[3];
-  end
-
-  // stage 2: running base and table write
-  assign pfx_wr      = s1_valid;
-  assign pfx_wr_idx  = s1_idx;
-  assign pfx_wr_data = {acc + s1_h01 + s1_h2, acc + s1_h01, acc + s1_h0, acc};
-
-  always_ff @(posedge clk) begin
-    if (pfx_go) begin
-      acc <= '0;
-    end else if (s1_valid) begin
-      acc <= acc + s1_h01 + s1_h23;
-    end
-  end
-
+  a_next_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass != '0 |-> next_en == (pass != 4'd11));
   a_take_loaded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sort_take |-> bkt_count != '0);
 
 endmodule

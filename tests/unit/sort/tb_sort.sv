@@ -224,7 +224,7 @@ module tb_sort;
         take_cycle = cycle;
         sort_n     = int'(u_dut.bkt_count);
       end
-      if (u_dut.u_sort_ctrl.pfx_go) begin
+      if (u_dut.u_sort_ctrl.pass_go) begin
         pass_start[u_dut.u_sort_ctrl.sort_take ? 1 : int'(u_dut.u_sort_ctrl.pass) + 1] = cycle;
       end
       if (u_dut.srt_done) begin
