@@ -90,28 +90,31 @@ module otb_slice (
   logic         next_en;
   logic         src_b;
   logic         dst_b;
-  logic         pfx_rd;
-  logic [3:0]   pfx_rd_idx;
-  logic [39:0]  pfx_hist;
-  logic         pfx_wr;
-  logic [3:0]   pfx_wr_idx;
-  logic [39:0]  pfx_wr_data;
+  logic         pass_go;
   logic         sort_idle;
 
   logic [3:0]   rd_ce;
   logic [7:0]   rd_word;
-  logic [127:0] src_rdata [4];
   logic         push;
   logic [127:0] cap_data0;
   logic [127:0] cap_data1;
   logic         cap_v1;
   logic         adv;
+  logic         block_next;
+  logic         head_valid_next;
   logic [3:0]   fifo_valid;
   logic         head_v1;
   logic [127:0] head_data0;
   logic [127:0] head_data1;
+  logic [62:0]  second_key0;
+  logic [62:0]  second_key1;
+  logic [1:0]   next_bank;
+  logic         next_one_bank;
   logic [9:0]   ptr0;
   logic [9:0]   ptr1;
+  logic [3:0]   hot0;
+  logic [3:0]   hot1;
+  logic         one_bank;
   logic [3:0]   wr_ce;
   logic [7:0]   wr_word [4];
   logic [127:0] wr_data [4];
@@ -197,101 +200,106 @@ module otb_slice (
 
   // pass sequence
   slc_sort_ctrl u_sort_ctrl (
-    .clk         (clk),
-    .rst_n       (rst_n_q),
-    .bkt_ready   (bkt_ready),
-    .bkt_count   (bkt_count),
-    .bkt_level   (bkt_level),
-    .sort_take   (sort_take),
-    .a_release   (a_release),
-    .wk_done     (wk_done),
-    .srt_done    (srt_done),
-    .srt_count   (srt_count),
-    .srt_level   (srt_level),
-    .rd_start    (rd_start),
-    .rd_count    (rd_count),
-    .rd_active   (rd_active),
-    .rd_idle     (rd_idle),
-    .wr_idle     (wr_idle),
-    .pass        (pass),
-    .next_en     (next_en),
-    .src_b       (src_b),
-    .dst_b       (dst_b),
-    .pfx_rd      (pfx_rd),
-    .pfx_rd_idx  (pfx_rd_idx),
-    .pfx_hist    (pfx_hist),
-    .pfx_wr      (pfx_wr),
-    .pfx_wr_idx  (pfx_wr_idx),
-    .pfx_wr_data (pfx_wr_data),
-    .idle        (sort_idle)
+    .clk       (clk),
+    .rst_n     (rst_n_q),
+    .bkt_ready (bkt_ready),
+    .bkt_count (bkt_count),
+    .bkt_level (bkt_level),
+    .sort_take (sort_take),
+    .a_release (a_release),
+    .wk_done   (wk_done),
+    .srt_done  (srt_done),
+    .srt_count (srt_count),
+    .srt_level (srt_level),
+    .rd_start  (rd_start),
+    .rd_count  (rd_count),
+    .rd_active (rd_active),
+    .rd_idle   (rd_idle),
+    .wr_idle   (wr_idle),
+    .pass      (pass),
+    .next_en   (next_en),
+    .src_b     (src_b),
+    .dst_b     (dst_b),
+    .pass_go   (pass_go),
+    .idle      (sort_idle)
   );
 
   // pass pipeline
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      src_rdata[b] = src_b ? b_rdata[b] : a_rdata[b];
-    end
-  end
-
   slc_read u_read (
-    .clk        (clk),
-    .rst_n      (rst_n_q),
-    .start      (rd_start),
-    .count      (rd_count),
-    .active     (rd_active),
-    .idle       (rd_idle),
-    .rd_ce      (rd_ce),
-    .rd_word    (rd_word),
-    .src_rdata  (src_rdata),
-    .push       (push),
-    .cap_data0  (cap_data0),
-    .cap_data1  (cap_data1),
-    .cap_v1     (cap_v1),
-    .pop        (adv),
-    .fifo_valid (fifo_valid),
-    .head_v1    (head_v1),
-    .head_data0 (head_data0),
-    .head_data1 (head_data1)
+    .clk             (clk),
+    .rst_n           (rst_n_q),
+    .start           (rd_start),
+    .count           (rd_count),
+    .active          (rd_active),
+    .idle            (rd_idle),
+    .rd_ce           (rd_ce),
+    .rd_word         (rd_word),
+    .src_b           (src_b),
+    .a_rdata         (a_rdata),
+    .b_rdata         (b_rdata),
+    .push            (push),
+    .cap_data0       (cap_data0),
+    .cap_data1       (cap_data1),
+    .cap_v1          (cap_v1),
+    .pop             (adv),
+    .fifo_valid      (fifo_valid),
+    .head_valid_next (head_valid_next),
+    .head_v1         (head_v1),
+    .head_data0      (head_data0),
+    .head_data1      (head_data1),
+    .second_key0     (second_key0),
+    .second_key1     (second_key1)
   );
 
   slc_ptr u_ptr (
-    .clk         (clk),
-    .rst_n       (rst_n_q),
-    .pass        (pass),
-    .next_en     (next_en),
-    .fifo_valid  (fifo_valid),
-    .push        (push),
-    .push_key0   (cap_data0[62:0]),
-    .push_key1   (cap_data1[62:0]),
-    .pop         (adv),
-    .head_v1     (head_v1),
-    .ptr0        (ptr0),
-    .ptr1        (ptr1),
-    .ld_cnt      (load_cnt),
-    .ld_digit    (load_digit),
-    .pfx_rd      (pfx_rd),
-    .pfx_rd_idx  (pfx_rd_idx),
-    .pfx_hist    (pfx_hist),
-    .pfx_wr      (pfx_wr),
-    .pfx_wr_idx  (pfx_wr_idx),
-    .pfx_wr_data (pfx_wr_data)
+    .clk             (clk),
+    .rst_n           (rst_n_q),
+    .pass            (pass),
+    .next_en         (next_en),
+    .pass_go         (pass_go),
+    .fifo_valid      (fifo_valid),
+    .push            (push),
+    .push_key0       (cap_data0[62:0]),
+    .push_key1       (cap_data1[62:0]),
+    .push_v1         (cap_v1),
+    .second_key0     (second_key0),
+    .second_key1     (second_key1),
+    .pop             (adv),
+    .head_valid_next (head_valid_next),
+    .block_next      (block_next),
+    .head_v1         (head_v1),
+    .next_bank       (next_bank),
+    .next_one_bank   (next_one_bank),
+    .ptr0            (ptr0),
+    .ptr1            (ptr1),
+    .hot0            (hot0),
+    .hot1            (hot1),
+    .one_bank        (one_bank),
+    .ld_cnt          (load_cnt),
+    .ld_digit        (load_digit)
   );
 
   slc_scatter u_scatter (
-    .clk        (clk),
-    .rst_n      (rst_n_q),
-    .head_valid (fifo_valid[0]),
-    .head_v1    (head_v1),
-    .head_data0 (head_data0),
-    .head_data1 (head_data1),
-    .adv        (adv),
-    .ptr0       (ptr0),
-    .ptr1       (ptr1),
-    .wr_ce      (wr_ce),
-    .wr_word    (wr_word),
-    .wr_data    (wr_data),
-    .idle       (wr_idle),
-    .clash      (clash)
+    .clk           (clk),
+    .rst_n         (rst_n_q),
+    .head_valid    (fifo_valid[0]),
+    .head_v1       (head_v1),
+    .head_data0    (head_data0),
+    .head_data1    (head_data1),
+    .adv           (adv),
+    .block_next    (block_next),
+    .next_bank     (next_bank),
+    .next_one_bank (next_one_bank),
+    .ptr0          (ptr0),
+    .ptr1          (ptr1),
+    .hot0          (hot0),
+    .hot1          (hot1),
+    .one_bank      (one_bank),
+    .wr_ce         (wr_ce),
+    .wr_word       (wr_word),
+    .wr_data       (wr_data),
+    .idle          (wr_idle),
+    .clash         (clash)
   );
 
   // bank requests

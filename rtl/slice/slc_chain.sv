@@ -1,8 +1,7 @@
-// One stage of a merge chain. The stage forwards its upstream neighbour's
-// records, or injects the slice's own bucket once every upstream bucket that
-// was dispatched ahead of it has passed. For this we count the upstream
-// buckets still to come, copy the count when an own bucket arrives, and run
-// the copy down with every upstream last record that leaves the stage.
+// One stage of a merge chain. It forwards upstream records, or injects the
+// slice's own bucket once every upstream bucket dispatched ahead of it has
+// been taken in, as counted from up_start and the upstream last records. The
+// output register and a spare entry let both readies come from flops.
 module slc_chain #(
   parameter int W = 128
 ) (
@@ -36,119 +35,87 @@ module slc_chain #(
 );
 
   logic         out_valid_q;
-  logic [W-1:0] out_data_q;
-  logic         out_last_q;
-  logic         skid_valid_q;
-  logic [W-1:0] skid_data_q;
-  logic         skid_last_q;
+  logic [W:0]   out_q;
+  logic         spare_valid_q;
+  logic [W:0]   spare_q;
   logic         up_ready_q;
+  logic         own_ready_q;
+  logic         up_done_q;
   logic [4:0]   ahead_q;
   logic [1:0]   turn_valid_q;
   logic [4:0]   turn_count_q [2];
 
   logic         advance;
   logic         out_free;
-  logic         inject;
   logic         up_fire;
-  logic         take_skid;
-  logic         take_up;
-  logic         take_own;
-  logic         fwd_last;
+  logic         own_fire;
+  logic         fire;
+  logic [W:0]   in_record;
+  logic         spare_valid_d;
   logic         own_done;
-  logic         skid_fill;
-  logic         skid_valid_d;
-  logic [4:0]   ahead_d;
+  logic [4:0]   arrive_count;
   logic [1:0]   turn_valid_d;
   logic [4:0]   turn_count_d [2];
-  logic [4:0]   arrive_count;
+  logic         inject_d;
 
-  // downstream handshake
-  // The two ready inputs only select between holding and loading the
-  // registers below, so they reach nothing but flop inputs.
-  assign advance  = dn_ready & ex_ready;
-  assign out_free = ~out_valid_q | advance;
-
-  // turn
-  assign inject    = turn_valid_q[0] & (turn_count_q[0] == 5'd0);
+  // handshakes
+  // Only one of the two readies is high in a cycle, so the registered own
+  // ready picks the source and the inputs see nothing but selects.
+  assign advance   = dn_ready & ex_ready;
+  assign out_free  = ~out_valid_q | advance;
   assign up_fire   = up_valid & up_ready_q;
-  assign take_skid = out_free & ~inject & skid_valid_q;
-  assign take_up   = out_free & ~inject & ~skid_valid_q & up_fire;
-  assign own_ready = out_free & inject;
-  assign take_own  = own_ready & own_valid;
-  assign fwd_last  = (take_skid & skid_last_q) | (take_up & up_last);
-  assign own_done  = take_own & own_last;
+  assign own_fire  = own_valid & own_ready_q;
+  assign fire      = up_fire | own_fire;
+  assign in_record = own_ready_q ? {own_last, own_data} : {up_last, up_data};
+  assign own_done  = own_fire & own_last;
 
-  // output register
+  // output register and spare entry
+  // A record can only arrive while the spare is empty, so the spare simply
+  // loads whenever it is empty and holds otherwise.
+  assign spare_valid_d = ~out_free & (spare_valid_q | fire);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-    end else if (out_free) begin
-      out_valid_q <= take_skid | take_up | take_own;
+      out_valid_q   <= 1'b0;
+      spare_valid_q <= 1'b0;
+    end else begin
+      out_valid_q   <= ~out_free | spare_valid_q | fire;
+      spare_valid_q <= spare_valid_d;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_skid) begin
-      out_data_q <= skid_data_q;
-      out_last_q <= skid_last_q;
-    end else if (take_up) begin
-      out_data_q <= up_data;
-      out_last_q <= up_last;
-    end else if (take_own) begin
-      out_data_q <= own_data;
-      out_last_q <= own_last;
+    if (out_free) begin
+      out_q <= spare_valid_q ? spare_q : in_record;
+    end
+    if (!spare_valid_q) begin
+      spare_q <= in_record;
     end
   end
 
   assign dn_valid = out_valid_q;
-  assign dn_data  = out_data_q;
-  assign dn_last  = out_last_q;
+  assign dn_data  = out_q[W-1:0];
+  assign dn_last  = out_q[W];
   assign ex_valid = out_valid_q;
-  assign ex_data  = out_data_q;
-  assign ex_last  = out_last_q;
-
-  // skid buffer
-  // up_ready is registered, so a record sent in the cycle after the stage
-  // filled up lands here. It also holds an upstream record while we inject.
-  assign skid_fill    = up_fire & ~take_up;
-  assign skid_valid_d = skid_fill | (skid_valid_q & ~take_skid);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_valid_q <= 1'b0;
-      up_ready_q   <= 1'b0;
-    end else begin
-      skid_valid_q <= skid_valid_d;
-      up_ready_q   <= ~skid_valid_d;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_fill) begin
-      skid_data_q <= up_data;
-      skid_last_q <= up_last;
-    end
-  end
-
-  assign up_ready = up_ready_q;
+  assign ex_data  = out_q[W-1:0];
+  assign ex_last  = out_q[W];
 
   // upstream bucket count
+  // An upstream last record is counted in the cycle after it was taken. Its
+  // stage closes the upstream port for that cycle, so a record of a later
+  // bucket can never slip in ahead of an own bucket whose turn it opens.
   // An up_start in the same cycle as bkt_arrive belongs to a bucket
-  // dispatched after the own one, because bkt_arrive trails its record by at
-  // most one cycle more than up_start trails its own, so it stays out of the
-  // copy.
-  assign ahead_d      = ahead_q + 5'(up_start) - 5'(fwd_last);
-  assign arrive_count = ahead_q - 5'(fwd_last);
+  // dispatched after the own one and stays out of the copy.
+  assign arrive_count = ahead_q - 5'(up_done_q);
 
-  // own bucket turns, oldest in slot 0
   always_comb begin
     turn_valid_d    = turn_valid_q;
-    turn_count_d[0] = turn_count_q[0] - 5'(fwd_last & turn_valid_q[0]);
-    turn_count_d[1] = turn_count_q[1] - 5'(fwd_last & turn_valid_q[1]);
+    turn_count_d[0] = turn_count_q[0] - 5'(up_done_q & turn_valid_q[0]);
+    turn_count_d[1] = turn_count_q[1] - 5'(up_done_q & turn_valid_q[1]);
 
     if (own_done) begin
       turn_valid_d    = {1'b0, turn_valid_q[1]};
-      turn_count_d[0] = turn_count_q[1];
+      turn_count_d[0] = turn_count_d[1];
     end
 
     if (bkt_arrive) begin
@@ -162,21 +129,32 @@ module slc_chain #(
     end
   end
 
+  assign inject_d = turn_valid_d[0] & (turn_count_d[0] == 5'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      up_done_q       <= 1'b0;
       ahead_q         <= '0;
       turn_valid_q    <= '0;
       turn_count_q[0] <= '0;
       turn_count_q[1] <= '0;
+      up_ready_q      <= 1'b0;
+      own_ready_q     <= 1'b0;
     end else begin
-      ahead_q         <= ahead_d;
+      up_done_q       <= up_fire & up_last;
+      ahead_q         <= ahead_q + 5'(up_start) - 5'(up_done_q);
       turn_valid_q    <= turn_valid_d;
       turn_count_q[0] <= turn_count_d[0];
       turn_count_q[1] <= turn_count_d[1];
+      up_ready_q      <= ~spare_valid_d & ~inject_d & ~(up_fire & up_last);
+      own_ready_q     <= ~spare_valid_d & inject_d;
     end
   end
 
-  assign idle = ~out_valid_q & ~skid_valid_q & ~|turn_valid_q & (ahead_q == 5'd0);
+  assign up_ready  = up_ready_q;
+  assign own_ready = own_ready_q;
+
+  assign idle = ~out_valid_q & ~spare_valid_q & ~up_done_q & ~|turn_valid_q & (ahead_q == 5'd0);
 
   // checks
   a_turn_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -186,6 +164,9 @@ module slc_chain #(
     bkt_arrive |-> !(&turn_valid_q) || own_done);
 
   a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    fwd_last |-> ahead_q != 5'd0);
+    up_done_q |-> ahead_q != 5'd0);
+
+  a_spare_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fire |-> !spare_valid_q);
 
 endmodule

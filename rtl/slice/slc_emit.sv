@@ -59,16 +59,13 @@ module slc_emit (
   logic         part_last;
 
   logic         ev_valid;
-  logic         ev_ready;
+  logic         ev_take;
   logic [62:0]  ev_key;
   logic [15:0]  ev_mass;
-  logic [9:0]   ev_index;
   logic [4:0]   ev_level;
-  logic [4:0]   ev_next_level;
-  logic [4:0]   ev_close_level;
-  logic [4:0]   ev_bucket_level;
-  logic         ev_first;
+  logic [4:0]   ev_close;
   logic         ev_last;
+  logic [4:0]   bucket_level;
 
   logic         stk_ce;
   logic         stk_we;
@@ -100,16 +97,13 @@ module slc_emit (
     .part_data       (part_data),
     .part_last       (part_last),
     .ev_valid        (ev_valid),
-    .ev_ready        (ev_ready),
+    .ev_take         (ev_take),
     .ev_key          (ev_key),
     .ev_mass         (ev_mass),
-    .ev_index        (ev_index),
     .ev_level        (ev_level),
-    .ev_next_level   (ev_next_level),
-    .ev_close_level  (ev_close_level),
-    .ev_bucket_level (ev_bucket_level),
-    .ev_first        (ev_first),
+    .ev_close        (ev_close),
     .ev_last         (ev_last),
+    .bucket_level    (bucket_level),
     .idle            (walk_idle)
   );
 
@@ -117,16 +111,13 @@ module slc_emit (
     .clk             (clk),
     .rst_n           (rst_n),
     .ev_valid        (ev_valid),
-    .ev_ready        (ev_ready),
+    .ev_take         (ev_take),
     .ev_key          (ev_key),
     .ev_mass         (ev_mass),
-    .ev_index        (ev_index),
     .ev_level        (ev_level),
-    .ev_next_level   (ev_next_level),
-    .ev_close_level  (ev_close_level),
-    .ev_bucket_level (ev_bucket_level),
-    .ev_first        (ev_first),
+    .ev_close        (ev_close),
     .ev_last         (ev_last),
+    .bucket_level    (bucket_level),
     .stk_ce          (stk_ce),
     .stk_we          (stk_we),
     .stk_addr        (stk_addr),
@@ -139,7 +130,7 @@ module slc_emit (
     .idle            (moments_idle)
   );
 
-  // moment stack, low and high halves of each 512-bit level entry
+  // moment stack, low and high halves of each 512-bit word
   slc_collar #(
     .W  (256),
     .AW (6)

@@ -1,29 +1,20 @@
-// Moment sums of the octree nodes. A three-stage multiply pipeline adds every
-// particle into the leaf accumulator, and each finished leaf waits in a short
-// leaf queue. A sequencer then works through the closes: it sends the leaf,
-// folds it into the innermost open internal level (held in flops), and for
-// every internal level that closes it sends that level and folds it into its
-// parent, which it pops from the stack macros beforehand. When the next leaf
-// opens deeper internal levels, the last fold of the close is written straight
-// to the stack instead of the innermost accumulator.
-module slc_moments #(
-  parameter int LEAF_QUEUE = 2,
-  parameter int NODE_QUEUE = 2
-) (
+// Moment sums of the octree nodes. Particle products fill two leaf banks by
+// turns, and every close becomes an operation that sends a node and folds it
+// into its parent, one a cycle through three slots so that a parent on the
+// stack is read three cycles ahead. The innermost open level lives in flops,
+// and a pushed level keeps its first particle in stack words 32 and up.
+module slc_moments (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         ev_valid,
-  output logic         ev_ready,
+  output logic         ev_take,
   input  logic [62:0]  ev_key,
   input  logic [15:0]  ev_mass,
-  input  logic [9:0]   ev_index,
   input  logic [4:0]   ev_level,
-  input  logic [4:0]   ev_next_level,
-  input  logic [4:0]   ev_close_level,
-  input  logic [4:0]   ev_bucket_level,
-  input  logic         ev_first,
+  input  logic [4:0]   ev_close,
   input  logic         ev_last,
+  input  logic [4:0]   bucket_level,
 
   output logic         stk_ce,
   output logic         stk_we,
@@ -39,786 +30,902 @@ module slc_moments #(
   output logic         idle
 );
 
-  // leaf queue entry
-  typedef struct packed {
-    logic [25:0]            mass;
-    logic [2:0][39:0]       first;
-    logic [5:0][59:0]       second;
-    logic [62:0]            key;
-    logic [9:0]             index;
-    logic [10:0]            count;
-    logic [4:0]             level;
-    logic [4:0]             close_level;
-    logic [4:0]             next_level;
-    logic [4:0]             bucket_level;
-    logic                   last;
-  } leaf_t;
-
-  // node queue entry
-  // Second moments are kept in 60 bits: exact for a leaf, divided by 2^k for
-  // an internal node below level 5. They are widened to 67 bits on the way out.
-  typedef struct packed {
-    logic [25:0]            mass;
-    logic [2:0][46:0]       first;
-    logic [5:0][59:0]       second;
-    logic [62:0]            key;
-    logic [4:0]             level;
-    logic                   leaf;
-    logic [9:0]             index;
-    logic [10:0]            count;
-    logic                   last;
-  } node_t;
-
-  // sequencer states
-  typedef enum logic [1:0] {
-    S_LEAF = 2'd0,
-    S_PREP = 2'd1,
-    S_WAIT = 2'd2,
-    S_GO   = 2'd3
-  } seq_t;
-
-  localparam logic [1:0] BASE_INNER = 2'd0;
-  localparam logic [1:0] BASE_STACK = 2'd1;
-  localparam logic [1:0] BASE_ZERO  = 2'd2;
+  localparam logic [1:0] OP_LEAF  = 2'd0;
+  localparam logic [1:0] OP_INNER = 2'd1;
+  localparam logic [1:0] OP_KEY   = 2'd2;
 
   // second-moment pairs: xx, yy, zz, xy, xz, yz
   localparam int PAIR_A [6] = '{0, 1, 2, 0, 0, 1};
   localparam int PAIR_B [6] = '{0, 1, 2, 1, 2, 2};
 
+  // stack word of a level's sums, and of its first particle
+  localparam int KEY_WORD = 32;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] kind;
+    logic [4:0] level;
+    logic       on_stack;  // leaf: push the innermost level; inner: parent on the stack
+    logic       inner;   // leaf: fold into the innermost level
+    logic       last;
+  } op_t;
+
+  logic [4:0]         level_l;
+
   //--------------------------------------------------------------------------
-  // multiply pipeline
+  // particle products
   //--------------------------------------------------------------------------
 
-  logic                     stall;
-  logic                     prev_close_q;
+  logic               take;
+  logic               ev_closes;
+  logic               prev_closed_q;
 
-  logic                     x_valid_q;
-  logic signed [20:0]       x_offset_q [3];
-  logic signed [36:0]       x_first_q [3];
-  logic [15:0]              x_mass_q;
-  logic [62:0]              x_key_q;
-  logic [9:0]               x_index_q;
-  logic [4:0]               x_level_q;
-  logic [4:0]               x_close_level_q;
-  logic [4:0]               x_next_level_q;
-  logic [4:0]               x_bucket_level_q;
-  logic                     x_last_q;
-  logic                     x_close_q;
-  logic                     x_open_q;
+  logic [20:0]        ev_mask;
+  logic [2:0]         ev_sign;
+  logic [2:0]         ev_side;
+  logic signed [20:0] ev_offset [3];
 
-  logic                     y_valid_q;
-  logic signed [56:0]       y_second_q [6];
-  logic signed [36:0]       y_first_q [3];
-  logic [15:0]              y_mass_q;
-  logic [62:0]              y_key_q;
-  logic [9:0]               y_index_q;
-  logic [4:0]               y_level_q;
-  logic [4:0]               y_close_level_q;
-  logic [4:0]               y_next_level_q;
-  logic [4:0]               y_bucket_level_q;
-  logic                     y_last_q;
-  logic                     y_close_q;
-  logic                     y_open_q;
+  logic               d_valid_q;
+  logic signed [20:0] d_offset_q [3];
+  logic [15:0]        d_mass_q;
+  logic [62:0]        d_key_q;
+  logic [2:0]         d_side_q;
+  logic [4:0]         d_level_q;
+  logic [4:0]         d_close_q;
+  logic               d_last_q;
+  logic               d_closes_q;
+  logic               d_open_q;
+  logic               d_go;
+  logic               d_free;
+  logic               gen_accept;
 
-  logic [25:0]              acc_mass_q;
-  logic signed [39:0]       acc_first_q [3];
-  logic signed [59:0]       acc_second_q [6];
-  logic [62:0]              acc_key_q;
-  logic [9:0]               acc_index_q;
-  logic [10:0]              acc_count_q;
+  logic               w_valid_q;
+  logic [15:0]        w_mass_q;
+  logic signed [36:0] w_first_q [3];
+  logic signed [20:0] w_offset_q [3];
+  logic               w_open_q;
+  logic               w_close_q;
+  logic               w_last_q;
+  logic               w_free;
 
-  logic signed [20:0]       offset [3];
-  logic                     ev_close;
-  logic [25:0]              sum_mass;
-  logic signed [39:0]       sum_first [3];
-  logic signed [59:0]       sum_second [6];
-  leaf_t                    leaf_new;
+  logic               mac;
+  logic               leaf_exec;
+  logic [9:0]         mac_index_q;
+  logic [25:0]        mac_mass;
+  logic signed [39:0] mac_first [3];
+  logic signed [59:0] mac_second [6];
 
-  localparam int LQ_AW = (LEAF_QUEUE > 1) ? $clog2(LEAF_QUEUE) : 1;
-  localparam int NQ_AW = (NODE_QUEUE > 1) ? $clog2(NODE_QUEUE) : 1;
+  logic [62:0]        next_key_q;
+  logic [9:0]         next_begin_q;
+  logic [2:0]         next_side_q;
 
-  leaf_t                    lq_data_q [LEAF_QUEUE];
-  logic [LQ_AW:0]           lq_count_q;
-  logic [LQ_AW-1:0]         lq_wr_q;
-  logic [LQ_AW-1:0]         lq_rd_q;
-  logic                     lq_push;
-  logic                     lq_pop;
-  leaf_t                    lq_head;
+  // two leaf banks, used by turns
+  logic [25:0]        bank_mass_q [2];
+  logic signed [39:0] bank_first_q [2][3];
+  logic signed [59:0] bank_second_q [2][6];
+  logic [62:0]        bank_key_q [2];
+  logic [9:0]         bank_begin_q [2];
+  logic [9:0]         bank_end_q [2];
+  logic [2:0]         bank_side_q [2];
+  logic [1:0]         bank_wait_q;
+  logic               mac_bank_q;
+  logic               leaf_bank_q;
+  logic               mac_target;
 
-  assign stall    = y_valid_q & y_close_q & (lq_count_q == (LQ_AW+1)'(LEAF_QUEUE));
-  assign ev_ready = ~stall;
-  assign ev_close = ev_last | (ev_close_level <= ev_level);
+  logic               closed_ready;
+  logic [25:0]        closed_mass;
+  logic signed [39:0] closed_first [3];
+  logic signed [59:0] closed_second [6];
+  logic [62:0]        closed_key;
+  logic [9:0]         closed_begin;
+  logic [9:0]         closed_end;
+
+  assign level_l   = bucket_level;
+  assign ev_closes = ev_last | (ev_close <= ev_level);
 
   // offset from the leaf centre
-  // For leaf level l below 21 the offset keeps the coordinate bits under bit
-  // 20-l and carries the inverted bit 20-l as its sign; at level 21 it is 0.
+  // Below leaf level l the offset keeps the coordinate bits under bit 20-l
+  // and carries the inverted bit 20-l as its sign; at level 21 it is 0. The
+  // bit 21-l tells the leaf's half of its parent.
   always_comb begin
+    for (int b = 0; b < 21; b++) begin
+      ev_mask[b] = b + int'(ev_level) < 20;
+    end
     for (int a = 0; a < 3; a++) begin
       logic [20:0] coord;
       logic        half;
+      logic        parent_half;
 
       for (int b = 0; b < 21; b++) begin
         coord[b] = ev_key[3*b + 2 - a];
       end
-      half = coord[5'd20 - ev_level];
+      half        = 1'b1;
+      parent_half = 1'b0;
       for (int b = 0; b < 21; b++) begin
-        if (ev_level == 5'd21) begin
-          offset[a][b] = 1'b0;
-        end else if (5'(b) < 5'd20 - ev_level) begin
-          offset[a][b] = coord[b];
-        end else begin
-          offset[a][b] = ~half;
+        if (b + int'(ev_level) == 20) begin
+          half = coord[b];
+        end
+        if (b + int'(ev_level) == 21) begin
+          parent_half = coord[b];
+        end
+      end
+      ev_sign[a] = ~half;
+      ev_side[a] = parent_half;
+      for (int b = 0; b < 21; b++) begin
+        ev_offset[a][b] = ev_mask[b] ? coord[b] : ev_sign[a];
+      end
+    end
+  end
+
+  // stage D: offsets
+  assign d_free = ~d_valid_q | d_go;
+  assign take   = ev_valid & d_free;
+  assign ev_take = take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid_q     <= 1'b0;
+      prev_closed_q <= 1'b1;
+    end else begin
+      d_valid_q <= take | (d_valid_q & ~d_go);
+      if (take) begin
+        prev_closed_q <= ev_closes;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      d_offset_q <= ev_offset;
+      d_mass_q   <= ev_mass;
+      d_key_q    <= ev_key;
+      d_side_q   <= ev_side;
+      d_level_q  <= ev_level;
+      d_close_q  <= ev_close;
+      d_last_q   <= ev_last;
+      d_closes_q <= ev_closes;
+      d_open_q   <= prev_closed_q;
+    end
+  end
+
+  // stage W: mass times offset
+  // An event that closes cells leaves stage D only when the queue of closes
+  // has room for it.
+  assign w_free = ~w_valid_q | mac;
+  assign d_go   = d_valid_q & w_free & gen_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_valid_q <= 1'b0;
+    end else begin
+      w_valid_q <= d_go | (w_valid_q & ~mac);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_go) begin
+      for (int a = 0; a < 3; a++) begin
+        w_first_q[a] <= $signed({1'b0, d_mass_q}) * d_offset_q[a];
+      end
+      w_offset_q <= d_offset_q;
+      w_mass_q   <= d_mass_q;
+      w_open_q   <= d_open_q;
+      w_close_q  <= d_closes_q;
+      w_last_q   <= d_last_q;
+    end
+  end
+
+  // first particle of the open leaf
+  // It waits here from stage W until the leaf's first product, by which time
+  // its bank is free.
+  always_ff @(posedge clk) begin
+    if (d_go && d_open_q) begin
+      next_key_q   <= d_key_q;
+      next_begin_q <= !w_valid_q ? mac_index_q : w_last_q ? 10'd0 : mac_index_q + 10'd1;
+      next_side_q  <= d_side_q;
+    end
+  end
+
+  // stage M: second-moment products
+  // Leaves take the two banks by turns. A closed leaf waits in its bank for
+  // its operation while the next one fills the other bank, so a new leaf
+  // waits only while two closed leaves are still to be sent.
+  assign mac_target = w_open_q ? ~mac_bank_q : mac_bank_q;
+  assign mac        = w_valid_q & (~w_open_q | ~bank_wait_q[mac_target]
+                                   | (leaf_exec & (leaf_bank_q == mac_target)));
+
+  always_comb begin
+    mac_mass = (w_open_q ? 26'd0 : bank_mass_q[mac_bank_q]) + 26'(w_mass_q);
+    for (int a = 0; a < 3; a++) begin
+      mac_first[a] = (w_open_q ? 40'sd0 : bank_first_q[mac_bank_q][a]) + 40'(w_first_q[a]);
+    end
+    for (int i = 0; i < 6; i++) begin
+      mac_second[i] = (w_open_q ? 60'sd0 : bank_second_q[mac_bank_q][i])
+                    + 60'(w_first_q[PAIR_A[i]] * w_offset_q[PAIR_B[i]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (mac && mac_target == 1'(b)) begin
+        bank_mass_q[b]   <= mac_mass;
+        bank_first_q[b]  <= mac_first;
+        bank_second_q[b] <= mac_second;
+        bank_end_q[b]    <= mac_index_q;
+        if (w_open_q) begin
+          bank_key_q[b]   <= next_key_q;
+          bank_begin_q[b] <= next_begin_q;
+          bank_side_q[b]  <= next_side_q;
         end
       end
     end
   end
 
-  // stage X: mass times offset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      x_valid_q    <= 1'b0;
-      prev_close_q <= 1'b1;
-    end else if (!stall) begin
-      x_valid_q <= ev_valid;
-      if (ev_valid) begin
-        prev_close_q <= ev_close;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall && ev_valid) begin
-      for (int a = 0; a < 3; a++) begin
-        x_offset_q[a] <= offset[a];
-        x_first_q[a]  <= $signed({1'b0, ev_mass}) * offset[a];
-      end
-      x_mass_q         <= ev_mass;
-      x_key_q          <= ev_key;
-      x_index_q        <= ev_index;
-      x_level_q        <= ev_level;
-      x_close_level_q  <= ev_close_level;
-      x_next_level_q   <= ev_next_level;
-      x_bucket_level_q <= ev_bucket_level;
-      x_last_q         <= ev_last;
-      x_close_q        <= ev_close;
-      x_open_q         <= ev_first | prev_close_q;
-    end
-  end
-
-  // stage Y: second-moment products
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      y_valid_q <= 1'b0;
-    end else if (!stall) begin
-      y_valid_q <= x_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall && x_valid_q) begin
-      for (int i = 0; i < 6; i++) begin
-        y_second_q[i] <= x_first_q[PAIR_A[i]] * x_offset_q[PAIR_B[i]];
-      end
-      for (int a = 0; a < 3; a++) begin
-        y_first_q[a] <= x_first_q[a];
-      end
-      y_mass_q         <= x_mass_q;
-      y_key_q          <= x_key_q;
-      y_index_q        <= x_index_q;
-      y_level_q        <= x_level_q;
-      y_close_level_q  <= x_close_level_q;
-      y_next_level_q   <= x_next_level_q;
-      y_bucket_level_q <= x_bucket_level_q;
-      y_last_q         <= x_last_q;
-      y_close_q        <= x_close_q;
-      y_open_q         <= x_open_q;
-    end
-  end
-
-  // leaf accumulator
-  always_comb begin
-    sum_mass = (y_open_q ? 26'd0 : acc_mass_q) + 26'(y_mass_q);
-    for (int a = 0; a < 3; a++) begin
-      sum_first[a] = (y_open_q ? 40'sd0 : acc_first_q[a]) + 40'(y_first_q[a]);
-    end
-    for (int i = 0; i < 6; i++) begin
-      sum_second[i] = (y_open_q ? 60'sd0 : acc_second_q[i]) + 60'(y_second_q[i]);
-    end
-
-    leaf_new.mass = sum_mass;
-    for (int a = 0; a < 3; a++) begin
-      leaf_new.first[a] = sum_first[a];
-    end
-    for (int i = 0; i < 6; i++) begin
-      leaf_new.second[i] = sum_second[i];
-    end
-    leaf_new.key          = y_open_q ? y_key_q : acc_key_q;
-    leaf_new.index        = y_open_q ? y_index_q : acc_index_q;
-    leaf_new.count        = y_open_q ? 11'd1 : acc_count_q + 11'd1;
-    leaf_new.level        = y_level_q;
-    leaf_new.close_level  = y_close_level_q;
-    leaf_new.next_level   = y_next_level_q;
-    leaf_new.bucket_level = y_bucket_level_q;
-    leaf_new.last         = y_last_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall && y_valid_q && !y_close_q) begin
-      acc_mass_q  <= leaf_new.mass;
-      acc_key_q   <= leaf_new.key;
-      acc_index_q <= leaf_new.index;
-      acc_count_q <= leaf_new.count;
-      for (int a = 0; a < 3; a++) begin
-        acc_first_q[a] <= sum_first[a];
-      end
-      for (int i = 0; i < 6; i++) begin
-        acc_second_q[i] <= sum_second[i];
-      end
-    end
-  end
-
-  // leaf queue
-  assign lq_push = ~stall & y_valid_q & y_close_q;
-  assign lq_head = lq_data_q[lq_rd_q];
-
-  always_ff @(posedge clk) begin
-    if (lq_push) begin
-      lq_data_q[lq_wr_q] <= leaf_new;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lq_count_q <= '0;
-      lq_wr_q    <= '0;
-      lq_rd_q    <= '0;
+      bank_wait_q <= '0;
+      mac_bank_q  <= 1'b1;
+      leaf_bank_q <= 1'b0;
+      mac_index_q <= '0;
     end else begin
-      lq_count_q <= lq_count_q + ($bits(lq_count_q))'(lq_push) - ($bits(lq_count_q))'(lq_pop);
-      if (lq_push) begin
-        lq_wr_q <= (32'(lq_wr_q) == LEAF_QUEUE - 1) ? '0 : lq_wr_q + 1'b1;
+      for (int b = 0; b < 2; b++) begin
+        if (mac && w_close_q && mac_target == 1'(b)) begin
+          bank_wait_q[b] <= 1'b1;
+        end else if (leaf_exec && leaf_bank_q == 1'(b)) begin
+          bank_wait_q[b] <= 1'b0;
+        end
       end
-      if (lq_pop) begin
-        lq_rd_q <= (32'(lq_rd_q) == LEAF_QUEUE - 1) ? '0 : lq_rd_q + 1'b1;
+      if (leaf_exec) begin
+        leaf_bank_q <= ~leaf_bank_q;
+      end
+      if (mac) begin
+        mac_bank_q  <= mac_target;
+        mac_index_q <= w_last_q ? 10'd0 : mac_index_q + 10'd1;
       end
     end
   end
 
+  // the closed leaf next in turn
+  assign closed_ready = bank_wait_q[leaf_bank_q];
+  assign closed_key   = bank_key_q[leaf_bank_q];
+  assign closed_begin = bank_begin_q[leaf_bank_q];
+  assign closed_end   = bank_end_q[leaf_bank_q];
+  assign closed_mass  = bank_mass_q[leaf_bank_q];
+  assign closed_first = bank_first_q[leaf_bank_q];
+  assign closed_second = bank_second_q[leaf_bank_q];
+
   //--------------------------------------------------------------------------
-  // close sequencer
+  // operation generator
   //--------------------------------------------------------------------------
 
-  seq_t                     state_q;
-  logic [62:0]              ent_key_q;
-  logic [9:0]               ent_index_q;
-  logic [10:0]              ent_count_q;
-  logic [4:0]               ent_close_level_q;
-  logic [4:0]               ent_next_level_q;
-  logic [4:0]               ent_bucket_level_q;
-  logic                     ent_last_q;
-  logic [4:0]               level_q;
-  logic                     go_stack_q;
-  logic [4:0]               open_level_q;
-  logic                     new_bucket_q;
+  // plan: the state the innermost level will have once every operation
+  // generated so far has run
+  logic [4:0]         plan_level_q;
+  logic               plan_valid_q;
+  logic               plan_key_q;
+  logic [20:0]        plan_held_q;
+  logic               gen_busy_q;
+  logic [4:0]         gen_level_q;
+  logic [4:0]         gen_close_q;
+  logic               gen_last_q;
 
-  logic [25:0]              in_mass_q;
-  logic signed [46:0]       in_first_q [3];
-  logic signed [56:0]       in_second_q [6];
-  logic [20:0]              held_q;
-  logic [31:0]              held;
+  // closing events waiting for their operations
+  typedef struct packed {
+    logic [4:0] level;
+    logic [4:0] close;
+    logic       last;
+  } close_t;
 
-  logic                     f2_valid_q;
-  logic [1:0]               f2_base_q;
-  logic                     f2_push_q;
-  logic                     f2_clear_q;
-  logic [4:0]               f2_addr_q;
-  logic [25:0]              f2_mass_q;
-  logic signed [46:0]       f2_first_q [3];
-  logic signed [56:0]       f2_second_q [6];
+  localparam int CLOSES = 3;
 
-  logic [NQ_AW:0]           nq_count_q;
-  logic [NQ_AW-1:0]         nq_wr_q;
-  logic [NQ_AW-1:0]         nq_rd_q;
-  node_t                    nq_data_q [NODE_QUEUE];
-  logic                     reserved_q;
+  close_t             cq_q [CLOSES];
+  logic [1:0]         cq_count_q;
+  logic               cq_empty;
+  logic               cq_push;
+  logic               cq_pop;
+  close_t             cq_head;
+  logic               gen_ready;
+  logic               gen_new;
 
-  // first particle of every open level; level l keeps the key bits below
-  // its own 3l-bit prefix
-  logic [9:0]               open_index_q [21];
-  logic [62:0]              open_key [21];
+  op_t                slot_q [3];
+  logic               freeze;
+  logic               port_x;
 
-  logic [2:0]               free_slots;
-  logic                     port_busy;
-  logic                     issue_leaf;
-  logic                     issue_inner;
-  logic                     prep;
-  logic                     pop;
-  logic                     op_valid;
-  logic                     op_leaf;
-  logic                     op_final;
-  logic [4:0]               op_level;
-  logic [4:0]               op_close_level;
-  logic [4:0]               op_next_level;
-  logic [4:0]               op_bucket_level;
-  logic                     op_last;
-  logic [62:0]              op_key;
-  logic                     op_push;
-  logic                     op_open;
-  logic                     head_inner;
-  logic [4:0]               prep_level;
-  logic                     prep_stack;
-  logic [4:0]               next_open;
-  node_t                    node_new;
-  logic                     nq_push;
-  logic                     nq_pop;
+  logic               leaf_parent;
+  logic               leaf_inner;
+  logic               leaf_push;
+  logic               cascade;
+  logic [4:0]         after_level;
+  logic               after_valid;
+  logic               after_key;
+  logic [20:0]        after_held;
+  op_t                leaf_op;
 
-  // child sums for the fold
-  logic [25:0]              ch_mass;
-  logic signed [46:0]       ch_first [3];
-  logic signed [59:0]       ch_second [6];
-  logic [2:0]               ch_side;
-  logic [25:0]              fold_mass;
-  logic signed [46:0]       fold_first [3];
-  logic signed [56:0]       fold_second [6];
+  logic [4:0]         src_level;
+  logic [4:0]         src_close;
+  logic               src_last;
+  logic               src_key;
+  logic [20:0]        src_held;
+  logic               rop_key;
+  logic               rop_parent;
+  logic               rop_pop;
+  logic               rop_read;
+  logic               rop_done;
+  logic [5:0]         rop_addr;
+  op_t                rop;
+  logic               gen_read_ok;
+  logic               gen_go;
+  logic               leaf_gen;
+  logic               rop_gen;
 
-  logic signed [25:0]       base_mass;
-  logic signed [46:0]       base_first [3];
-  logic signed [56:0]       base_second [6];
-  logic [25:0]              res_mass;
-  logic signed [46:0]       res_first [3];
-  logic signed [56:0]       res_second [6];
-  logic [511:0]             res_packed;
+  // queue of closing events
+  // An event hands its closes over as it leaves stage D, straight to the
+  // generator when nothing waits. Its leaf operation may also run later than
+  // the cycle after its last product, because the leaf waits in its bank.
+  assign cq_empty = cq_count_q == '0;
+  assign cq_head  = cq_empty ? '{level: d_level_q, close: d_close_q, last: d_last_q} : cq_q[0];
+  assign gen_new  = cq_empty ? (d_go & d_closes_q) : 1'b1;
+  assign cq_pop   = ~cq_empty & gen_ready;
+  assign cq_push  = d_go & d_closes_q & ~(cq_empty & gen_ready);
 
-  // node queue room, counting the slot held for an internal close whose
-  // parent is already being read
-  assign free_slots = 3'(NODE_QUEUE) - 3'(nq_count_q) - 3'(reserved_q);
-  assign port_busy  = f2_valid_q & f2_push_q;
-  assign head_inner = lq_head.close_level < lq_head.level;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CLOSES; k++) begin
+      if (cq_pop) begin
+        if (cq_push && 2'(k + 1) == cq_count_q) begin
+          cq_q[k] <= '{level: d_level_q, close: d_close_q, last: d_last_q};
+        end else if (k + 1 < CLOSES) begin
+          cq_q[k] <= cq_q[k + 1];
+        end
+      end else if (cq_push && 2'(k) == cq_count_q) begin
+        cq_q[k] <= '{level: d_level_q, close: d_close_q, last: d_last_q};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cq_count_q <= '0;
+    end else begin
+      cq_count_q <= cq_count_q + 2'(cq_push) - 2'(cq_pop);
+    end
+  end
+
+  // the event's leaf
+  assign leaf_parent = cq_head.level > level_l;
+  assign leaf_inner  = leaf_parent & plan_valid_q & (plan_level_q == cq_head.level - 5'd1);
+  assign leaf_push   = leaf_parent & plan_valid_q & (plan_level_q != cq_head.level - 5'd1);
+  assign cascade     = leaf_parent & (cq_head.close < cq_head.level);
+  assign after_level = leaf_parent ? cq_head.level - 5'd1 : plan_level_q;
+  assign after_valid = leaf_parent | plan_valid_q;
+  assign after_key   = leaf_inner ? plan_key_q : (leaf_parent | plan_key_q);
+
+  always_comb begin
+    after_held = plan_held_q;
+    if (leaf_push) begin
+      after_held[plan_level_q] = 1'b1;
+    end
+  end
+
+  assign leaf_op = '{valid: 1'b1, kind: OP_LEAF, level: cq_head.level, on_stack: leaf_push,
+                     inner: leaf_inner, last: cq_head.last & ~cascade};
+
+  // next internal level to close, from the event or from the cascade in hand
+  assign src_level = gen_busy_q ? gen_level_q : cq_head.level - 5'd1;
+  assign src_close = gen_busy_q ? gen_close_q : cq_head.close;
+  assign src_last  = gen_busy_q ? gen_last_q : cq_head.last;
+  assign src_key   = gen_busy_q ? plan_key_q : after_key;
+  assign src_held  = gen_busy_q ? plan_held_q : after_held;
+
+  // A level popped from the stack gets its first particle back from there
+  // before it is sent.
+  assign rop_key    = ~src_key;
+  assign rop_parent = src_level > level_l;
+  assign rop_pop    = ~rop_key & rop_parent & src_held[rop_parent ? src_level - 5'd1 : 5'd0];
+  assign rop_read   = rop_key | rop_pop;
+  assign rop_done   = ~rop_key & (src_level == src_close);
+  assign rop_addr   = rop_key ? 6'(KEY_WORD) + 6'(src_level) : 6'(src_level - 5'd1);
+  assign rop        = '{valid: 1'b1, kind: rop_key ? OP_KEY : OP_INNER, level: src_level,
+                        on_stack: rop_pop, inner: 1'b0, last: src_last & rop_done};
 
   // issue
-  // An internal close reads the innermost accumulator, so it issues two
-  // cycles after the op before it (the fold of that op lands in between).
-  // Its parent is read from the stack in the first of these cycles and
-  // arrives just in time for the fold.
-  always_comb begin
-    issue_leaf  = 1'b0;
-    issue_inner = 1'b0;
-    prep        = 1'b0;
-    prep_level  = level_q;
-
-    case (state_q)
-      S_LEAF: begin
-        if (lq_count_q != '0) begin
-          if (head_inner) begin
-            issue_leaf = free_slots >= 3'd1;
-            prep       = issue_leaf & ~port_busy & (free_slots >= 3'd2);
-            prep_level = lq_head.level - 5'd1;
-          end else begin
-            issue_leaf = free_slots >= 3'd1;
-          end
-        end
-      end
-      S_PREP: begin
-        prep = ~port_busy & (free_slots >= 3'd1);
-      end
-      S_WAIT: begin
-      end
-      S_GO: begin
-        issue_inner = 1'b1;
-        prep        = (level_q != ent_close_level_q) & ~port_busy & (free_slots >= 3'd1);
-        prep_level  = level_q - 5'd1;
-      end
-    endcase
-  end
-
-  assign held       = 32'(held_q);
-  assign prep_stack = (prep_level != op_bucket_level) & held[prep_level - 5'd1];
-  assign pop        = prep & prep_stack;
-  assign lq_pop     = issue_leaf;
-
-  // current op
-  assign op_valid        = issue_leaf | issue_inner;
-  assign op_leaf         = issue_leaf;
-  assign op_level        = issue_leaf ? lq_head.level : level_q;
-  assign op_close_level  = issue_leaf ? lq_head.close_level : ent_close_level_q;
-  assign op_next_level   = issue_leaf ? lq_head.next_level : ent_next_level_q;
-  assign op_bucket_level = (state_q == S_LEAF) ? lq_head.bucket_level : ent_bucket_level_q;
-  assign op_last         = issue_leaf ? lq_head.last : ent_last_q;
-  assign op_key          = issue_leaf ? lq_head.key : ent_key_q;
-  assign op_final        = op_level == op_close_level;
-  assign op_open         = ~op_last & (op_next_level > op_close_level);
-  assign op_push         = op_final & op_open & (op_close_level != op_bucket_level);
-  assign next_open       = new_bucket_q ? lq_head.bucket_level : open_level_q;
+  // An operation enters slot 2 with its stack read and slot 1 without one, so
+  // that a leaf can run in the cycle after its last product.
+  assign gen_read_ok = ~rop_read | ~port_x;
+  assign gen_go      = gen_busy_q & ~freeze & gen_read_ok;
+  assign gen_ready   = ~gen_busy_q & ~freeze & ~slot_q[2].valid & (~cascade | gen_read_ok);
+  assign gen_accept  = ~d_closes_q | (cq_count_q != 2'(CLOSES));
+  assign leaf_gen    = gen_new & gen_ready;
+  assign rop_gen     = gen_go | (leaf_gen & cascade);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q      <= S_LEAF;
-      new_bucket_q <= 1'b1;
+      plan_level_q <= '0;
+      plan_valid_q <= 1'b0;
+      plan_key_q   <= 1'b1;
+      plan_held_q  <= '0;
+      gen_busy_q   <= 1'b0;
+      gen_level_q  <= '0;
+      gen_close_q  <= '0;
+      gen_last_q   <= 1'b0;
     end else begin
-      case (state_q)
-        S_LEAF: begin
-          if (issue_leaf && head_inner) begin
-            state_q <= prep ? S_WAIT : S_PREP;
+      logic [4:0]  next_level;
+      logic        next_valid;
+      logic        next_key;
+      logic [20:0] next_held;
+
+      next_level = plan_level_q;
+      next_valid = plan_valid_q;
+      next_key   = plan_key_q;
+      next_held  = plan_held_q;
+      if (leaf_gen) begin
+        next_level = after_level;
+        next_valid = after_valid;
+        next_key   = after_key;
+        next_held  = after_held;
+      end
+      if (rop_gen) begin
+        if (rop_key) begin
+          next_key = 1'b1;
+        end else begin
+          if (rop_pop) begin
+            next_held[src_level - 5'd1] = 1'b0;
           end
+          next_key   = next_key & ~rop_pop;
+          next_level = src_level - 5'd1;
+          next_valid = rop_parent;
         end
-        S_PREP: begin
-          if (prep) begin
-            state_q <= S_WAIT;
-          end
-        end
-        S_WAIT: begin
-          state_q <= S_GO;
-        end
-        S_GO: begin
-          if (level_q == ent_close_level_q) begin
-            state_q <= S_LEAF;
-          end else begin
-            state_q <= prep ? S_WAIT : S_PREP;
-          end
-        end
-      endcase
-      if (op_valid && op_final) begin
-        new_bucket_q <= op_last;
+        gen_busy_q  <= ~rop_done;
+        gen_level_q <= rop_key ? src_level : src_level - 5'd1;
+        gen_close_q <= src_close;
+        gen_last_q  <= src_last;
       end
+      plan_level_q <= next_level;
+      plan_valid_q <= next_valid;
+      plan_key_q   <= next_key;
+      plan_held_q  <= next_held;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_leaf) begin
-      ent_key_q          <= lq_head.key;
-      ent_index_q        <= lq_head.index;
-      ent_count_q        <= lq_head.count;
-      ent_close_level_q  <= lq_head.close_level;
-      ent_next_level_q   <= lq_head.next_level;
-      ent_bucket_level_q <= lq_head.bucket_level;
-      ent_last_q         <= lq_head.last;
-      level_q            <= lq_head.level - 5'd1;
-    end else if (issue_inner) begin
-      level_q <= level_q - 5'd1;
-    end
-    if (prep) begin
-      go_stack_q <= prep_stack;
-    end
-    if (op_valid && op_final) begin
-      open_level_q <= op_close_level;
-    end
-  end
+  //--------------------------------------------------------------------------
+  // operation slots
+  //--------------------------------------------------------------------------
 
-  // open-level table
-  for (genvar l = 0; l <= 20; l++) begin : g_open
-    localparam int LOW = 63 - 3 * l;
-
-    logic [LOW-1:0] key_q;
-
-    always_ff @(posedge clk) begin
-      if (issue_leaf && 5'(l) >= next_open && 5'(l) < lq_head.level) begin
-        key_q              <= lq_head.key[LOW-1:0];
-        open_index_q[l]    <= lq_head.index;
-      end
-    end
-
-    if (l == 0) begin : g_full
-      assign open_key[l] = key_q;
-    end else begin : g_part
-      assign open_key[l] = {ent_key_q[62:LOW], key_q};
-    end
-  end
-
-  // stack levels that hold a pushed sum; the others read as zero
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_q <= '0;
-    end else if (op_valid && op_final && op_last) begin
-      held_q <= '0;
-    end else if (op_valid && op_final && op_open) begin
-      for (int l = 0; l <= 20; l++) begin
-        if (op_push && 5'(l) == op_close_level - 5'd1) begin
-          held_q[l] <= 1'b1;
-        end else if (5'(l) >= op_close_level && 5'(l) + 5'd1 < op_next_level) begin
-          held_q[l] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // fold, stage 1: the child's contribution about the parent centre
-  // Parent level p = child level - 1. Below level 5 the parent's second
-  // moments are kept divided by 2^k, k = 10 - 2p, which the spec's truncation
-  // makes exact: only the child's own second moment loses low bits (an
-  // arithmetic shift), the other terms are multiples of 2^k.
-  always_comb begin
-    logic [4:0] parent;
-    logic       low;
-    logic       deep;
-    logic [3:0] drop;
-    logic [4:0] shift_first;
-    logic [4:0] shift_cross;
-    logic [5:0] shift_mass;
-    logic [4:0] side_bit;
-    logic signed [46:0] mass_first;
-    logic signed [56:0] mass_second;
-    logic signed [56:0] own;
-    logic signed [56:0] cross_a;
-    logic signed [56:0] cross_b;
-    logic signed [56:0] corner;
-
-    if (issue_leaf) begin
-      ch_mass = lq_head.mass;
-      for (int a = 0; a < 3; a++) begin
-        ch_first[a] = 47'(signed'(lq_head.first[a]));
-      end
-      for (int i = 0; i < 6; i++) begin
-        ch_second[i] = signed'(lq_head.second[i]);
-      end
-    end else begin
-      ch_mass = in_mass_q;
-      for (int a = 0; a < 3; a++) begin
-        ch_first[a] = in_first_q[a];
-      end
-      for (int i = 0; i < 6; i++) begin
-        ch_second[i] = 60'(in_second_q[i]);
-      end
-    end
-
-    side_bit = 5'd21 - op_level;
-    for (int a = 0; a < 3; a++) begin
-      ch_side[a] = op_key[3 * side_bit + 5'(2 - a)];
-    end
-
-    parent      = op_level - 5'd1;
-    low         = parent < 5'd5;
-    deep        = op_level == 5'd21;
-    drop        = low ? (issue_leaf ? 4'(5'd10 - 2 * parent) : 4'd2) : 4'd0;
-    shift_first = 5'd19 - parent;
-    shift_cross = low ? 5'd9 + parent : 5'd19 - parent;
-    shift_mass  = low ? 6'd28 : 6'd38 - 6'(2 * parent);
-
-    fold_mass = ch_mass;
-    for (int a = 0; a < 3; a++) begin
-      if (deep) begin
-        mass_first = ch_side[a] ? 47'sd0 : -47'(ch_mass);
-      end else begin
-        mass_first = 47'(ch_mass) << shift_first;
-        mass_first = ch_side[a] ? mass_first : -mass_first;
-      end
-      fold_first[a] = ch_first[a] + mass_first;
-    end
-
-    mass_second = 57'(ch_mass) << shift_mass;
-    for (int i = 0; i < 6; i++) begin
-      own     = 57'(ch_second[i] >>> drop);
-      cross_a = 57'(ch_first[PAIR_B[i]]) << shift_cross;
-      cross_a = ch_side[PAIR_A[i]] ? cross_a : -cross_a;
-      cross_b = 57'(ch_first[PAIR_A[i]]) << shift_cross;
-      cross_b = ch_side[PAIR_B[i]] ? cross_b : -cross_b;
-      if (deep) begin
-        corner = (ch_side[PAIR_A[i]] | ch_side[PAIR_B[i]]) ? 57'sd0 : 57'(ch_mass);
-      end else begin
-        corner = (ch_side[PAIR_A[i]] == ch_side[PAIR_B[i]]) ? mass_second : -mass_second;
-      end
-      fold_second[i] = own + cross_a + cross_b + corner;
-    end
-  end
+  // fold controls of the operation in slot 0, decoded on the way in
+  logic               x_deep;
+  logic [1:0]         x_child_bank;
+  logic               x_base_inner;
+  logic               x_base_stack;
+  logic [4:0]         x_shift_first;
+  logic [3:0]         x_shift_cross;
+  logic [4:0]         x_shift_mass;
+  logic [3:0]         x_drop;
+  logic [3:0]         x_scale;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      f2_valid_q <= 1'b0;
-    end else begin
-      f2_valid_q <= op_valid;
+      for (int k = 0; k < 3; k++) begin
+        slot_q[k] <= '0;
+      end
+    end else if (!freeze) begin
+      slot_q[0] <= slot_q[1];
+      slot_q[1] <= leaf_gen ? leaf_op : slot_q[2];
+      slot_q[2] <= rop_gen ? rop : '0;
     end
   end
 
+  // For child level c the parent is c-1. Below parent level 5 the parent
+  // keeps its second moments in units of 2^(10-2p), which moves the cross
+  // and corner shifts down and drops low bits of the child's own term.
   always_ff @(posedge clk) begin
-    if (op_valid) begin
-      f2_mass_q <= fold_mass;
-      for (int a = 0; a < 3; a++) begin
-        f2_first_q[a] <= fold_first[a];
-      end
-      for (int i = 0; i < 6; i++) begin
-        f2_second_q[i] <= fold_second[i];
-      end
-      f2_base_q  <= op_leaf ? BASE_INNER : (go_stack_q ? BASE_STACK : BASE_ZERO);
-      f2_push_q  <= op_push;
-      f2_clear_q <= op_level == op_bucket_level;
-      f2_addr_q  <= op_close_level - 5'd1;
+    if (!freeze) begin
+      logic [4:0] c;
+      logic       low;
+
+      c   = slot_q[1].level;
+      low = c <= 5'd5;
+      x_child_bank  <= (slot_q[1].kind != OP_LEAF) ? 2'b00
+                     : (leaf_bank_q ^ leaf_exec) ? 2'b10 : 2'b01;
+      x_base_inner  <= (slot_q[1].kind == OP_LEAF) & slot_q[1].inner;
+      x_base_stack  <= (slot_q[1].kind == OP_INNER) & slot_q[1].on_stack;
+      x_deep        <= c == 5'd21;
+      x_shift_first <= (c == 5'd21) ? 5'd0 : 5'd20 - c;
+      x_shift_cross <= (c == 5'd21) ? 4'd0 : low ? 4'(c + 5'd8) : 4'(5'd20 - c);
+      x_shift_mass  <= (c == 5'd21) ? 5'd0 : low ? 5'd28 : 5'd20 - c + 5'd20 - c;
+      x_drop        <= !low ? 4'd0 : (slot_q[1].kind == OP_LEAF) ? 4'(5'd12 - c - c) : 4'd2;
+      x_scale       <= (c < 5'd5) ? 4'(5'd10 - c - c) : 4'd0;
     end
   end
 
-  // fold, stage 2: add into the parent
-  always_comb begin
-    case (f2_base_q)
-      BASE_INNER: begin
-        base_mass = in_mass_q;
-        for (int a = 0; a < 3; a++) begin
-          base_first[a] = in_first_q[a];
-        end
-        for (int i = 0; i < 6; i++) begin
-          base_second[i] = in_second_q[i];
-        end
-      end
-      BASE_STACK: begin
-        base_mass = stk_rdata[25:0];
-        for (int a = 0; a < 3; a++) begin
-          base_first[a] = stk_rdata[26 + 47*a +: 47];
-        end
-        for (int i = 0; i < 6; i++) begin
-          base_second[i] = stk_rdata[167 + 57*i +: 57];
-        end
-      end
-      default: begin
-        base_mass = '0;
-        for (int a = 0; a < 3; a++) begin
-          base_first[a] = '0;
-        end
-        for (int i = 0; i < 6; i++) begin
-          base_second[i] = '0;
-        end
-      end
-    endcase
+  //--------------------------------------------------------------------------
+  // slot 0: run the operation
+  //--------------------------------------------------------------------------
 
-    res_mass = base_mass + f2_mass_q;
-    for (int a = 0; a < 3; a++) begin
-      res_first[a] = base_first[a] + f2_first_q[a];
-    end
-    for (int i = 0; i < 6; i++) begin
-      res_second[i] = base_second[i] + f2_second_q[i];
-    end
+  logic [25:0]        in_mass_q;
+  logic signed [46:0] in_first_q [3];
+  logic signed [56:0] in_second_q [6];
+  logic [4:0]         in_level_q;
+  logic               in_valid_q;
+  logic [62:0]        in_key_q;
+  logic [9:0]         in_begin_q;
+  logic               in_key_ok_q;
+  logic [2:0]         in_side_q;
+  logic [20:0]        key_saved_q;
+  logic [9:0]         ev_end_q;
+  logic               tag_valid_q [3];
+  logic [5:0]         tag_addr_q [3];
 
-    res_packed = '0;
-    res_packed[25:0] = res_mass;
-    for (int a = 0; a < 3; a++) begin
-      res_packed[26 + 47*a +: 47] = res_first[a];
-    end
-    for (int i = 0; i < 6; i++) begin
-      res_packed[167 + 57*i +: 57] = res_second[i];
-    end
-  end
+  op_t                x_op;
+  logic               x_leaf;
+  logic               x_inner;
+  logic               x_keyop;
+  logic               x_parent;
+  logic [5:0]         x_addr;
+  logic               x_fresh;
+  logic               x_needs_data;
+  logic               x_save_first;
+  logic               x_ready;
+  logic               x_exec;
+  logic               x_push;
+  logic               x_reread;
+  logic               eager_save;
+  logic [4:0]         save_level;
+  logic               key_write;
+  logic               gen_read;
+  logic               wr_en;
+  logic               rd_en;
+  logic [5:0]         port_addr;
 
-  // innermost internal level
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_mass_q <= '0;
-      for (int a = 0; a < 3; a++) begin
-        in_first_q[a] <= '0;
-      end
-      for (int i = 0; i < 6; i++) begin
-        in_second_q[i] <= '0;
-      end
-    end else if (f2_valid_q) begin
-      if (f2_push_q || f2_clear_q) begin
-        in_mass_q <= '0;
-        for (int a = 0; a < 3; a++) begin
-          in_first_q[a] <= '0;
-        end
-        for (int i = 0; i < 6; i++) begin
-          in_second_q[i] <= '0;
-        end
-      end else begin
-        in_mass_q <= res_mass;
-        for (int a = 0; a < 3; a++) begin
-          in_first_q[a] <= res_first[a];
-        end
-        for (int i = 0; i < 6; i++) begin
-          in_second_q[i] <= res_second[i];
-        end
-      end
-    end
-  end
+  assign x_op         = slot_q[0];
+  assign x_leaf       = x_op.valid & (x_op.kind == OP_LEAF);
+  assign x_inner      = x_op.valid & (x_op.kind == OP_INNER);
+  assign x_keyop      = x_op.valid & (x_op.kind == OP_KEY);
+  assign x_parent     = x_op.level > level_l;
+  assign x_addr       = x_keyop ? 6'(KEY_WORD) + 6'(x_op.level) : 6'(x_op.level - 5'd1);
+  assign x_fresh      = tag_valid_q[2] & (tag_addr_q[2] == x_addr);
+  assign x_needs_data = x_keyop | (x_inner & x_op.on_stack);
+
+  // A level can only be pushed once its first particle is in the stack.
+  assign x_save_first = x_leaf & x_op.on_stack & ~key_saved_q[in_level_q];
+  assign x_ready      = x_op.valid & (~x_needs_data | x_fresh) & ~x_save_first & (~x_leaf | closed_ready);
+  assign node_valid   = x_ready & ~x_keyop;
+  assign x_exec       = x_ready & (x_keyop | node_ready);
+  assign freeze       = x_op.valid & ~x_exec;
+  assign leaf_exec    = x_exec & x_leaf;
+  assign x_push       = x_exec & x_leaf & x_op.on_stack;
+  assign x_reread     = x_op.valid & x_needs_data & ~x_fresh;
+  assign port_x       = x_push | x_save_first | x_reread;
 
   // stack port
-  assign stk_ce    = pop | port_busy;
-  assign stk_we    = port_busy;
-  assign stk_addr  = port_busy ? 6'(f2_addr_q) : 6'(prep_level - 5'd1);
-  assign stk_wdata = res_packed;
+  // Whenever the port is free and slot 0 leaves the innermost level alone,
+  // that level's first particle is written ahead of need, so that a later
+  // push does not wait for it.
+  // An internal level that closes onto a parent with no sums yet hands its
+  // first particle on, so that is the level saved in that cycle.
+  assign gen_read   = rop_gen & rop_read;
+  assign save_level = x_inner ? x_op.level - 5'd1 : in_level_q;
+  assign eager_save = ~port_x & ~gen_read & ~x_keyop & ~key_saved_q[save_level]
+                    & (x_inner ? (x_exec & ~x_op.on_stack & x_parent) : (in_valid_q & in_key_ok_q));
+  assign key_write  = x_save_first | eager_save;
+  assign wr_en      = x_push | key_write;
+  assign rd_en      = x_reread | gen_read;
+  assign port_addr  = x_push ? 6'(in_level_q)
+                    : key_write ? 6'(KEY_WORD) + 6'(x_save_first ? in_level_q : save_level)
+                    : x_reread ? x_addr : rop_addr;
 
-  //--------------------------------------------------------------------------
-  // node queue
-  //--------------------------------------------------------------------------
+  assign stk_ce   = wr_en | rd_en;
+  assign stk_we   = wr_en;
+  assign stk_addr = port_addr;
 
   always_comb begin
-    node_new.mass = ch_mass;
-    for (int a = 0; a < 3; a++) begin
-      node_new.first[a] = ch_first[a];
-    end
-    for (int i = 0; i < 6; i++) begin
-      node_new.second[i] = ch_second[i];
-    end
-    node_new.level = op_level;
-    node_new.leaf  = op_leaf;
-    node_new.last  = op_last & (op_level == op_bucket_level);
-    if (op_leaf) begin
-      node_new.key   = lq_head.key;
-      node_new.index = lq_head.index;
-      node_new.count = lq_head.count;
+    stk_wdata = '0;
+    if (key_write) begin
+      stk_wdata[62:0]  = in_key_q;
+      stk_wdata[72:63] = in_begin_q;
     end else begin
-      node_new.key   = open_key[level_q];
-      node_new.index = open_index_q[level_q];
-      node_new.count = 11'(ent_index_q) + ent_count_q - 11'(open_index_q[level_q]);
+      stk_wdata[25:0] = in_mass_q;
+      for (int a = 0; a < 3; a++) begin
+        stk_wdata[26 + 47*a +: 47] = in_first_q[a];
+      end
+      for (int i = 0; i < 6; i++) begin
+        stk_wdata[167 + 57*i +: 57] = in_second_q[i];
+      end
     end
   end
 
-  assign nq_push = op_valid;
-  assign nq_pop  = node_valid & node_ready;
-
+  // reads in flight; a write to the same word makes them stale
   always_ff @(posedge clk) begin
-    if (nq_push) begin
-      nq_data_q[nq_wr_q] <= node_new;
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        tag_valid_q[k] <= 1'b0;
+        tag_addr_q[k]  <= '0;
+      end
+    end else begin
+      tag_valid_q[0] <= rd_en;
+      tag_addr_q[0]  <= port_addr;
+      for (int k = 1; k < 3; k++) begin
+        tag_valid_q[k] <= tag_valid_q[k-1] & ~(wr_en & (tag_addr_q[k-1] == port_addr));
+        tag_addr_q[k]  <= tag_addr_q[k-1];
+      end
+    end
+  end
+
+  // fold of the child into its parent
+  logic [25:0]        child_mass;
+  logic signed [46:0] child_first [3];
+  logic signed [59:0] child_second [6];
+  logic [25:0]        base_mass;
+  logic signed [46:0] base_first [3];
+  logic signed [56:0] base_second [6];
+  logic [2:0]         side;
+  logic [2:0]         side_next;
+  logic [25:0]        fold_mass;
+  logic [46:0]        fold_first [3];
+  logic [56:0]        fold_second [6];
+
+  // Selects come from flops decoded a cycle ahead, and the halves of the
+  // child are kept beside the leaf banks and the innermost level.
+  always_comb begin
+    child_mass = in_mass_q;
+    for (int a = 0; a < 3; a++) begin
+      child_first[a] = in_first_q[a];
+    end
+    for (int i = 0; i < 6; i++) begin
+      child_second[i] = 60'(in_second_q[i]);
+    end
+    side = in_side_q;
+    for (int b = 0; b < 2; b++) begin
+      if (x_child_bank[b]) begin
+        child_mass = bank_mass_q[b];
+        for (int a = 0; a < 3; a++) begin
+          child_first[a] = 47'(bank_first_q[b][a]);
+        end
+        for (int i = 0; i < 6; i++) begin
+          child_second[i] = bank_second_q[b][i];
+        end
+        side = bank_side_q[b];
+      end
+    end
+
+    if (x_base_inner) begin
+      base_mass = in_mass_q;
+      for (int a = 0; a < 3; a++) begin
+        base_first[a] = in_first_q[a];
+      end
+      for (int i = 0; i < 6; i++) begin
+        base_second[i] = in_second_q[i];
+      end
+    end else if (x_base_stack) begin
+      base_mass = stk_rdata[25:0];
+      for (int a = 0; a < 3; a++) begin
+        base_first[a] = stk_rdata[26 + 47*a +: 47];
+      end
+      for (int i = 0; i < 6; i++) begin
+        base_second[i] = stk_rdata[167 + 57*i +: 57];
+      end
+    end else begin
+      base_mass = '0;
+      for (int a = 0; a < 3; a++) begin
+        base_first[a] = '0;
+      end
+      for (int i = 0; i < 6; i++) begin
+        base_second[i] = '0;
+      end
+    end
+  end
+
+  // One shifted copy of each first moment and two of the mass serve all
+  // terms; every term then only needs its sign. The second moments add five
+  // operands, so they pass three carry-save rows before the one adder, the
+  // mass term with the deepest shifter last.
+  always_comb begin
+    logic [46:0] mass_first;
+    logic [56:0] first_shifted [3];
+    logic [56:0] mass_second;
+
+    mass_first  = 47'(child_mass) << x_shift_first;
+    mass_second = 57'(child_mass) << x_shift_mass;
+    for (int a = 0; a < 3; a++) begin
+      first_shifted[a] = 57'(child_first[a]) << x_shift_cross;
+    end
+
+    fold_mass = base_mass + child_mass;
+
+    for (int a = 0; a < 3; a++) begin
+      logic        neg;
+      logic        zero;
+      logic [46:0] term;
+      logic [46:0] sum;
+      logic [46:0] carry;
+
+      neg   = ~side[a];
+      zero  = x_deep & side[a];
+      term  = zero ? 47'd0 : (mass_first ^ {47{neg}});
+      sum   = base_first[a] ^ child_first[a] ^ term;
+      carry = {(base_first[a][45:0] & child_first[a][45:0]) | (base_first[a][45:0] & term[45:0])
+               | (child_first[a][45:0] & term[45:0]), neg};
+      fold_first[a] = sum + carry;
+    end
+
+    for (int i = 0; i < 6; i++) begin
+      logic        side_a;
+      logic        side_b;
+      logic [56:0] own;
+      logic [56:0] op [3];
+      logic [2:0]  neg;
+      logic [56:0] s1, c1, s2, c2, s3, c3;
+
+      side_a = side[PAIR_A[i]];
+      side_b = side[PAIR_B[i]];
+      own    = 57'(child_second[i] >>> x_drop);
+      neg[0] = ~side_a;
+      neg[1] = ~side_b;
+      neg[2] = ~x_deep & (side_a ^ side_b);
+      op[0]  = (x_deep & side_a) ? 57'd0 : (first_shifted[PAIR_B[i]] ^ {57{neg[0]}});
+      op[1]  = (x_deep & side_b) ? 57'd0 : (first_shifted[PAIR_A[i]] ^ {57{neg[1]}});
+      op[2]  = (x_deep & (side_a | side_b)) ? 57'd0 : (mass_second ^ {57{neg[2]}});
+
+      s1 = base_second[i] ^ own ^ op[0];
+      c1 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[0][55:0])
+            | (own[55:0] & op[0][55:0]), neg[0]};
+      s2 = s1 ^ c1 ^ op[1];
+      c2 = {(s1[55:0] & c1[55:0]) | (s1[55:0] & op[1][55:0]) | (c1[55:0] & op[1][55:0]), neg[1]};
+      s3 = s2 ^ c2 ^ op[2];
+      c3 = {(s2[55:0] & c2[55:0]) | (s2[55:0] & op[2][55:0]) | (c2[55:0] & op[2][55:0]), neg[2]};
+      fold_second[i] = s3 + c3;
+    end
+  end
+
+  // half of its parent that the next innermost level lies in
+  always_comb begin
+    logic [62:0] key;
+    logic [4:0]  level;
+
+    key   = in_key_q;
+    level = in_level_q;
+    if (x_leaf) begin
+      level = x_op.level - 5'd1;
+      if (!x_op.inner) begin
+        key = closed_key;
+      end
+    end else if (x_inner) begin
+      level = x_op.level - 5'd1;
+    end else if (x_keyop) begin
+      key = stk_rdata[62:0];
+    end
+    side_next = '0;
+    for (int c = 1; c <= 20; c++) begin
+      if (int'(level) == c) begin
+        for (int a = 0; a < 3; a++) begin
+          side_next[a] = key[3*(21 - c) + 2 - a];
+        end
+      end
+    end
+  end
+
+  // innermost level and its first particle
+  always_ff @(posedge clk) begin
+    if (x_exec && !x_keyop && x_parent) begin
+      in_mass_q <= fold_mass;
+      for (int a = 0; a < 3; a++) begin
+        in_first_q[a] <= fold_first[a];
+      end
+      for (int i = 0; i < 6; i++) begin
+        in_second_q[i] <= fold_second[i];
+      end
+    end
+    if (leaf_exec && x_parent && !x_op.inner) begin
+      in_key_q   <= closed_key;
+      in_begin_q <= closed_begin;
+    end else if (x_exec && x_keyop) begin
+      in_key_q   <= stk_rdata[62:0];
+      in_begin_q <= stk_rdata[72:63];
+    end
+    if (leaf_exec) begin
+      ev_end_q <= closed_end;
+    end
+    if (x_exec) begin
+      in_side_q <= side_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      nq_count_q <= '0;
-      nq_wr_q    <= '0;
-      nq_rd_q    <= '0;
-      reserved_q <= 1'b0;
+      in_level_q  <= '0;
+      in_valid_q  <= 1'b0;
+      in_key_ok_q <= 1'b1;
+      key_saved_q <= '0;
     end else begin
-      nq_count_q <= nq_count_q + ($bits(nq_count_q))'(nq_push) - ($bits(nq_count_q))'(nq_pop);
-      if (nq_push) begin
-        nq_wr_q <= (32'(nq_wr_q) == NODE_QUEUE - 1) ? '0 : nq_wr_q + 1'b1;
+      if (x_exec) begin
+        if (x_keyop) begin
+          in_key_ok_q <= 1'b1;
+        end else if (x_leaf) begin
+          if (x_parent) begin
+            in_level_q <= x_op.level - 5'd1;
+            in_valid_q <= 1'b1;
+            if (!x_op.inner) begin
+              in_key_ok_q <= 1'b1;
+            end
+          end
+        end else begin
+          in_level_q <= x_op.level - 5'd1;
+          in_valid_q <= x_parent;
+          if (x_op.on_stack) begin
+            in_key_ok_q <= 1'b0;
+          end
+        end
       end
-      if (nq_pop) begin
-        nq_rd_q <= (32'(nq_rd_q) == NODE_QUEUE - 1) ? '0 : nq_rd_q + 1'b1;
+      if (key_write) begin
+        key_saved_q[x_save_first ? in_level_q : save_level] <= 1'b1;
       end
-      reserved_q <= prep | (reserved_q & ~issue_inner);
+      if (x_exec && x_inner) begin
+        key_saved_q[x_op.level] <= 1'b0;
+      end
     end
   end
 
-  // widen to the chain record
+  // node record
   always_comb begin
-    node_t        head;
-    logic [3:0]   scale;
-
-    head  = nq_data_q[nq_rd_q];
-    scale = (~head.leaf && head.level < 5'd5) ? 4'(5'd10 - 2 * head.level) : 4'd0;
-
     node_data = '0;
-    node_data[25:0] = head.mass;
-    for (int a = 0; a < 3; a++) begin
-      node_data[26 + 47*a +: 47] = head.first[a];
+    if (x_leaf) begin
+      node_data[25:0] = closed_mass;
+      for (int a = 0; a < 3; a++) begin
+        node_data[26 + 47*a +: 47] = 47'(closed_first[a]);
+      end
+      for (int i = 0; i < 6; i++) begin
+        node_data[167 + 67*i +: 67] = 67'(closed_second[i]);
+      end
+      node_data[631:569] = closed_key;
+      node_data[637]     = 1'b1;
+      node_data[647:638] = closed_begin;
+      node_data[658:648] = 11'(closed_end) - 11'(closed_begin) + 11'd1;
+    end else begin
+      node_data[25:0] = in_mass_q;
+      for (int a = 0; a < 3; a++) begin
+        node_data[26 + 47*a +: 47] = in_first_q[a];
+      end
+      for (int i = 0; i < 6; i++) begin
+        node_data[167 + 67*i +: 67] = 67'(in_second_q[i]) << x_scale;
+      end
+      node_data[631:569] = in_key_q;
+      node_data[637]     = 1'b0;
+      node_data[647:638] = in_begin_q;
+      node_data[658:648] = 11'(ev_end_q) - 11'(in_begin_q) + 11'd1;
     end
-    for (int i = 0; i < 6; i++) begin
-      node_data[167 + 67*i +: 67] = 67'(signed'(head.second[i])) << scale;
-    end
-    node_data[631:569] = head.key;
-    node_data[636:632] = head.level;
-    node_data[637]     = head.leaf;
-    node_data[647:638] = head.index;
-    node_data[658:648] = head.count;
-    node_last          = head.last;
+    node_data[636:632] = x_op.level;
   end
 
-  assign node_valid = nq_count_q != '0;
+  assign node_last = x_op.last;
 
-  assign idle = ~x_valid_q & ~y_valid_q & (lq_count_q == '0) & (state_q == S_LEAF)
-              & ~f2_valid_q & (nq_count_q == '0);
+  assign idle = ~d_valid_q & ~w_valid_q & ~|bank_wait_q & ~gen_busy_q & (cq_count_q == '0)
+              & ~slot_q[0].valid & ~slot_q[1].valid & ~slot_q[2].valid;
 
   //--------------------------------------------------------------------------
   // checks
   //--------------------------------------------------------------------------
 
-  // Stack accesses per bucket: a pop reads the parent of a closing internal
-  // node and a push happens only where a close opens at least one new
-  // internal node, so a bucket never needs more than two per internal node.
+  a_leaf_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    leaf_exec |-> closed_ready);
+
+  a_leaf_parent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    leaf_exec |-> (x_op.inner ? (in_valid_q && in_level_q == x_op.level - 5'd1)
+                : x_op.on_stack ? (in_valid_q && in_level_q < x_op.level - 5'd1)
+                : !in_valid_q));
+
+  a_inner_level : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    x_exec && x_inner |-> in_valid_q && in_level_q == x_op.level && in_key_ok_q);
+
+  a_push_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    x_save_first |-> in_key_ok_q);
+
+  a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(x_push && key_write) && !(wr_en && rd_en));
+
+  a_slot_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    leaf_gen && !freeze |-> !slot_q[2].valid);
+
+  // Pops and pushes of sums: a pop reads the parent of a closing internal
+  // node and a push happens only where a leaf opens an internal node, so a
+  // bucket never needs more than two per internal node.
   logic [11:0] access_count_q;
   logic [10:0] inner_count_q;
 
@@ -826,26 +933,17 @@ module slc_moments #(
     if (!rst_n) begin
       access_count_q <= '0;
       inner_count_q  <= '0;
-    end else if (op_valid && op_last && op_level == op_bucket_level) begin
+    end else if (x_exec && x_op.last) begin
       access_count_q <= '0;
       inner_count_q  <= '0;
     end else begin
-      access_count_q <= access_count_q + 12'(pop | port_busy);
-      inner_count_q  <= inner_count_q + 11'(issue_inner);
+      access_count_q <= access_count_q + 12'(x_exec && !x_keyop && x_op.on_stack);
+      inner_count_q  <= inner_count_q + 11'(x_exec && x_inner);
     end
   end
 
   a_stack_accesses : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    op_valid && op_last && op_level == op_bucket_level
-      |-> access_count_q + 12'(pop | port_busy) <= {inner_count_q + 11'(issue_inner), 1'b0});
-
-  a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(pop && port_busy));
-
-  a_node_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    nq_push |-> nq_count_q != ($bits(nq_count_q))'(NODE_QUEUE) || nq_pop);
-
-  a_leaf_parent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    issue_leaf |-> lq_head.close_level <= lq_head.level);
+    x_exec && x_op.last
+      |-> access_count_q + 12'(!x_keyop && x_op.on_stack) <= {inner_count_q + 11'(x_inner), 1'b0});
 
 endmodule

@@ -1,12 +1,11 @@
-// Walk over the sorted bucket in B. Records are read at one a cycle into a
-// small receive FIFO and leave from there on the particle stream. Each record
-// that leaves also steps a window of the last nine keys, which compares key i
-// with key i+8 to find the leaf level of every particle. Nine steps after a
-// particle has entered the window its event (key, mass, leaf level, the level
-// down to which its cells close, and the next particle's leaf level) goes to
-// the moment unit. After the last record the window is flushed by nine more
-// steps without a record.
-module slc_walk (
+// Walk over the sorted bucket in B. Each record goes to the particle chain as
+// it is read, a read that the chain cannot take is simply read again, and only
+// key and mass wait in a queue until the key eight places on has given the
+// particle's leaf level. Eight steps without a record finish the last leaves.
+module slc_walk #(
+  parameter int SLOTS = 12,
+  parameter int INFOS = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -24,57 +23,92 @@ module slc_walk (
   output logic         part_last,
 
   output logic         ev_valid,
-  input  logic         ev_ready,
+  input  logic         ev_take,
   output logic [62:0]  ev_key,
   output logic [15:0]  ev_mass,
-  output logic [9:0]   ev_index,
   output logic [4:0]   ev_level,
-  output logic [4:0]   ev_next_level,
-  output logic [4:0]   ev_close_level,
-  output logic [4:0]   ev_bucket_level,
-  output logic         ev_first,
+  output logic [4:0]   ev_close,
   output logic         ev_last,
+  output logic [4:0]   bucket_level,
 
   output logic         idle
 );
 
-  localparam int RF_DEPTH = 5;
-  localparam int WINDOW   = 9;
+  localparam int KW = $clog2(SLOTS + 1);
+  localparam int IW = $clog2(INFOS + 1);
+
+  typedef struct packed {
+    logic [15:0] mass;
+    logic [62:0] key;
+  } entry_t;
+
+  typedef struct packed {
+    logic [4:0] level;
+    logic [4:0] close;
+  } info_t;
 
   logic              active_q;
   logic              pending_q;
   logic [10:0]       count_q;
   logic [4:0]        level_q;
-  logic [10:0]       rd_next_q;
-  logic [2:0]        rd_pipe_q;
-  logic [127:0]      rf_data_q [RF_DEPTH];
-  logic [2:0]        rf_wr_q;
-  logic [2:0]        rf_rd_q;
-  logic [2:0]        rf_count_q;
+  logic [10:0]       rd_idx_q;
+  logic [2:0]        pipe_valid_q;
+  logic [9:0]        pipe_idx_q [3];
   logic [10:0]       step_q;
-  logic [62:0]       win_key_q [WINDOW];
-  logic [15:0]       win_mass_q [WINDOW];
-  logic [20:0]       pair_q [WINDOW-1];
-  logic [4:0]        leaf_level_q;
+  logic [10:0]       out_idx_q;
+  entry_t            slot_q [SLOTS];
+  logic [KW-1:0]     slot_count_q;
+  info_t             info_q [INFOS];
+  logic [IW-1:0]     info_count_q;
+  logic [4:0]        near_q [7];
+  logic [4:0]        pair_q [7];
+  logic [21:0]       pair_min_q;
+  logic [21:0]       pair_max_q;
 
-  logic              issue;
-  logic              arrive;
   logic              start;
-  logic              record_phase;
-  logic              event_phase;
+  logic              in_records;
+  logic              match;
+  logic              room;
+  logic              accept;
+  logic              reject;
+  logic              flush;
   logic              step;
-  logic              walk_end;
-  logic [3:0]        occupancy;
-  logic [127:0]      head;
-  logic [62:0]       head_key;
-  logic [20:0]       pair_new;
-  logic [20:0]       pair_any;
-  logic [4:0]        pair_depth;
-  logic [4:0]        next_level;
-  logic [62:0]       near_diff;
-  logic [4:0]        near_depth;
+  logic              consume;
+  logic [10:0]       issue_idx;
+  logic              issue;
+  entry_t            new_entry;
+  logic [62:0]       prev_key;
+  logic [21:0]       near_new;
+  logic              pair_exists;
+  logic [21:0]       pair_new;
+  logic [21:0]       deepest;
+  logic [4:0]        deepest_count;
+  logic [4:0]        leaf_level;
   logic [4:0]        close_level;
-  logic [10:0]       event_index;
+  logic              info_push;
+  info_t             info_new;
+
+  // count of the set bits of a thermometer code, and the code for a count
+  function automatic logic [4:0] therm_count(logic [21:0] t);
+    logic [4:0] c;
+
+    c = 5'd0;
+    for (int k = 0; k < 22; k++) begin
+      if (t[k]) begin
+        c = 5'(k + 1);
+      end
+    end
+    return c;
+  endfunction
+
+  function automatic logic [21:0] therm(logic [4:0] c);
+    logic [21:0] t;
+
+    for (int k = 0; k < 22; k++) begin
+      t[k] = 5'(k) < c;
+    end
+    return t;
+  endfunction
 
   // bucket start
   assign start = ~active_q & pending_q;
@@ -97,184 +131,207 @@ module slc_walk (
   end
 
   // read issue
-  // A read returns three cycles after its request and the FIFO must have room
-  // for it then, so reads in flight count against the FIFO.
-  assign occupancy = 4'(rf_count_q) + 4'(rd_pipe_q[0]) + 4'(rd_pipe_q[1]) + 4'(rd_pipe_q[2]);
-  assign issue     = active_q & (rd_next_q != count_q) & (occupancy < 4'(RF_DEPTH));
-  assign arrive    = rd_pipe_q[2];
-  assign wk_rd_en  = issue;
-  assign wk_rd_idx = rd_next_q[9:0];
+  // A record that arrives in its turn but cannot be taken is read again at
+  // once, and the reads behind it carry on, so while the chain is blocked
+  // the same three records come round every three cycles.
+  assign in_records = step_q < count_q;
+  assign match      = pipe_valid_q[2] & (pipe_idx_q[2] == step_q[9:0]) & active_q & in_records;
+  assign room       = (slot_count_q != KW'(SLOTS)) & (info_count_q != IW'(INFOS));
+  assign part_valid = match & room;
+  assign accept     = part_valid & part_ready;
+  assign reject     = match & ~accept;
+  assign issue_idx  = reject ? step_q : rd_idx_q;
+  assign issue      = active_q & (issue_idx < count_q);
+  assign wk_rd_en   = issue;
+  assign wk_rd_idx  = issue_idx[9:0];
+  assign part_data  = wk_rd_data;
+  assign part_last  = step_q == count_q - 11'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_pipe_q <= '0;
+      pipe_valid_q <= '0;
     end else begin
-      rd_pipe_q <= {rd_pipe_q[1:0], issue};
+      pipe_valid_q <= {pipe_valid_q[1:0], issue};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_idx_q[0] <= issue_idx[9:0];
+    pipe_idx_q[1] <= pipe_idx_q[0];
+    pipe_idx_q[2] <= pipe_idx_q[1];
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      rd_next_q <= '0;
+      rd_idx_q <= '0;
     end else if (issue) begin
-      rd_next_q <= rd_next_q + 11'd1;
+      rd_idx_q <= issue_idx + 11'd1;
     end
   end
 
-  // receive FIFO
-  always_ff @(posedge clk) begin
-    if (arrive) begin
-      rf_data_q[rf_wr_q] <= wk_rd_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rf_wr_q    <= '0;
-      rf_rd_q    <= '0;
-      rf_count_q <= '0;
-    end else begin
-      if (arrive) begin
-        rf_wr_q <= (rf_wr_q == 3'(RF_DEPTH - 1)) ? 3'd0 : rf_wr_q + 3'd1;
-      end
-      if (step & record_phase) begin
-        rf_rd_q <= (rf_rd_q == 3'(RF_DEPTH - 1)) ? 3'd0 : rf_rd_q + 3'd1;
-      end
-      rf_count_q <= rf_count_q + 3'(arrive) - 3'(step & record_phase);
-    end
-  end
-
-  assign head     = rf_data_q[rf_rd_q];
-  assign head_key = head[62:0];
-
-  // step control
-  // Step s takes record s into the window, for s below the bucket size, and
-  // sends the event of particle s-9, for s of 9 and above.
-  assign record_phase = active_q & (step_q < count_q);
-  assign event_phase  = active_q & (step_q >= 11'(WINDOW));
-  assign part_valid   = record_phase & (rf_count_q != 3'd0) & (~event_phase | ev_ready);
-  assign part_data    = head;
-  assign part_last    = (step_q == count_q - 11'd1);
-  assign step         = record_phase ? (part_valid & part_ready) : (active_q & ev_ready);
-  assign walk_end     = step & (step_q == count_q + 11'(WINDOW - 1));
+  // steps
+  assign flush   = active_q & ~in_records & (step_q < count_q + 11'd8) & (info_count_q != IW'(INFOS));
+  assign step    = accept | flush;
+  assign consume = ev_take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_q <= 1'b0;
     end else if (start) begin
       active_q <= 1'b1;
-    end else if (walk_end) begin
+    end else if (consume && ev_last) begin
       active_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      step_q <= '0;
-    end else if (step) begin
-      step_q <= step_q + 11'd1;
-    end
-  end
-
-  // pair with the key eight places back
-  // Bit 0 marks a real pair, bit l that the pair shares level l.
-  always_comb begin
-    logic [62:0] diff;
-    logic        same;
-
-    diff = win_key_q[7] ^ head_key;
-    same = record_phase & (step_q >= 11'd8);
-    pair_new[0] = same;
-    for (int l = 1; l <= 20; l++) begin
-      same = same & ~|diff[65-3*l -: 3];
-      pair_new[l] = same;
-    end
-  end
-
-  // deepest pair level around particle s-8
-  always_comb begin
-    pair_any = pair_new;
-    for (int j = 0; j < WINDOW - 1; j++) begin
-      pair_any = pair_any | pair_q[j];
-    end
-  end
-
-  always_comb begin
-    pair_depth = 5'd0;
-    for (int l = 0; l <= 20; l++) begin
-      if (pair_any[l]) begin
-        pair_depth = 5'(l + 1);
+      step_q    <= '0;
+      out_idx_q <= '0;
+    end else begin
+      if (step) begin
+        step_q <= step_q + 11'd1;
+      end
+      if (consume) begin
+        out_idx_q <= out_idx_q + 11'd1;
       end
     end
   end
 
-  assign next_level = (pair_depth > level_q) ? pair_depth : level_q;
+  // key queue, oldest in slot 0
+  assign new_entry.key  = wk_rd_data[62:0];
+  assign new_entry.mass = wk_rd_data[78:63];
+  assign prev_key       = slot_q[slot_count_q - KW'(1)].key;
 
-  // common prefix of the event particle and the one after it
-  assign near_diff = win_key_q[WINDOW-1] ^ win_key_q[WINDOW-2];
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (consume) begin
+        if (accept && KW'(k + 1) == slot_count_q) begin
+          slot_q[k] <= new_entry;
+        end else if (k + 1 < SLOTS) begin
+          slot_q[k] <= slot_q[k + 1];
+        end
+      end else if (accept && KW'(k) == slot_count_q) begin
+        slot_q[k] <= new_entry;
+      end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_count_q <= '0;
+    end else begin
+      slot_count_q <= slot_count_q + KW'(accept) - KW'(consume);
+    end
+  end
+
+  // common prefix with the key before
+  // Bit k is set when the two keys share level k. A step without a record
+  // shares nothing.
   always_comb begin
     logic same;
 
-    same = 1'b1;
-    near_depth = 5'd1;
-    for (int l = 1; l <= 21; l++) begin
-      same = same & ~|near_diff[65-3*l -: 3];
-      if (same) begin
-        near_depth = 5'(l + 1);
-      end
+    same = accept & (step_q != 11'd0);
+    near_new[0] = same;
+    for (int k = 1; k < 22; k++) begin
+      same = same & (prev_key[65-3*k -: 3] == new_entry.key[65-3*k -: 3]);
+      near_new[k] = same;
     end
   end
 
-  assign event_index = step_q - 11'(WINDOW);
-  assign close_level = (near_depth > level_q) ? near_depth : level_q;
+  // pair (s-8, s) and the deepest pair around particle s-8
+  // pair_min_q holds the shared levels of keys s-8 to s-1 and pair_max_q the
+  // deepest of the pairs (s-16, s-8) to (s-9, s-1), both as thermometer codes.
+  assign pair_exists   = accept & (step_q >= 11'd8);
+  assign pair_new      = pair_exists ? (pair_min_q & near_new) : 22'd0;
+  assign deepest       = pair_max_q | pair_new;
+  assign deepest_count = therm_count(deepest);
+  assign leaf_level    = (deepest_count > 5'd21) ? 5'd21 : (deepest_count > level_q) ? deepest_count : level_q;
+  assign close_level   = (near_q[0] > level_q) ? near_q[0] : level_q;
+  assign info_push     = step & (step_q >= 11'd8);
+  assign info_new      = '{level: leaf_level, close: close_level};
 
-  // window
   always_ff @(posedge clk) begin
     if (step) begin
-      win_key_q[0]  <= head_key;
-      win_mass_q[0] <= head[78:63];
-      for (int j = 1; j < WINDOW; j++) begin
-        win_key_q[j]  <= win_key_q[j-1];
-        win_mass_q[j] <= win_mass_q[j-1];
+      for (int k = 0; k < 6; k++) begin
+        near_q[k] <= near_q[k + 1];
       end
-      leaf_level_q <= next_level;
+      near_q[6] <= therm_count(near_new);
     end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      for (int j = 0; j < WINDOW - 1; j++) begin
-        pair_q[j] <= '0;
+      for (int k = 0; k < 7; k++) begin
+        pair_q[k] <= '0;
       end
+      pair_max_q <= '0;
     end else if (step) begin
-      pair_q[0] <= pair_new;
-      for (int j = 1; j < WINDOW - 1; j++) begin
-        pair_q[j] <= pair_q[j-1];
+      logic [21:0] older;
+
+      older = '0;
+      for (int k = 0; k < 7; k++) begin
+        older = older | therm(pair_q[k]);
+      end
+      for (int k = 0; k < 6; k++) begin
+        pair_q[k] <= pair_q[k + 1];
+      end
+      pair_q[6]  <= therm_count(pair_new);
+      pair_max_q <= older | pair_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      logic [21:0] shared;
+
+      shared = near_new;
+      for (int k = 1; k < 7; k++) begin
+        shared = shared & therm(near_q[k]);
+      end
+      pair_min_q <= shared;
+    end
+  end
+
+  // event queue, oldest in slot 0
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < INFOS; k++) begin
+      if (consume) begin
+        if (info_push && IW'(k + 1) == info_count_q) begin
+          info_q[k] <= info_new;
+        end else if (k + 1 < INFOS) begin
+          info_q[k] <= info_q[k + 1];
+        end
+      end else if (info_push && IW'(k) == info_count_q) begin
+        info_q[k] <= info_new;
       end
     end
   end
 
-  // event to the moment unit
-  assign ev_valid        = step & event_phase;
-  assign ev_key          = win_key_q[WINDOW-1];
-  assign ev_mass         = win_mass_q[WINDOW-1];
-  assign ev_index        = event_index[9:0];
-  assign ev_level        = leaf_level_q;
-  assign ev_next_level   = next_level;
-  assign ev_last         = (event_index == count_q - 11'd1);
-  assign ev_close_level  = ev_last ? level_q : close_level;
-  assign ev_bucket_level = level_q;
-  assign ev_first        = (event_index == 11'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info_count_q <= '0;
+    end else begin
+      info_count_q <= info_count_q + IW'(info_push) - IW'(consume);
+    end
+  end
 
-  assign idle = ~active_q & ~pending_q & (rf_count_q == 3'd0) & (rd_pipe_q == 3'd0);
+  // event of the oldest particle
+  assign ev_valid     = info_count_q != '0;
+  assign ev_key       = slot_q[0].key;
+  assign ev_mass      = slot_q[0].mass;
+  assign ev_level     = info_q[0].level;
+  assign ev_close     = info_q[0].close;
+  assign ev_last      = out_idx_q == count_q - 11'd1;
+  assign bucket_level = level_q;
+
+  assign idle = ~active_q & ~pending_q & (pipe_valid_q == '0);
 
   // checks
-  // A particle whose cells do not close shares its leaf with the next one.
-  a_leaf_run : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    ev_valid && !ev_last && ev_close_level > ev_level |-> ev_next_level == ev_level);
+  a_event_key : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ev_valid |-> slot_count_q != '0);
 
-  a_fifo_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    arrive |-> rf_count_q != 3'(RF_DEPTH) || (step & record_phase));
+  a_prev_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    accept && step_q != 11'd0 |-> slot_count_q != '0);
 
 endmodule

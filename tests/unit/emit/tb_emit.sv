@@ -481,7 +481,6 @@ module tb_emit;
   int      first_part_cycle;
   int      last_part_cycle;
   int      last_node_cycle;
-  int      max_node_wait;
 
   always_ff @(posedge clk) begin
     if (rst_n && out_part_valid && out_part_ready) begin
@@ -730,17 +729,22 @@ module tb_emit;
     record_t rec [];
     node_t   nodes [$];
     int      access_before;
-    int      dispatch_cycle;
 
     sink_mode = 0;
     make_bucket(1024, 0, 0, 0, rec);
     reference(rec, 1024, 0, nodes);
     first_part_cycle = -1;
     access_before    = stack_access;
-    dispatch_cycle   = cycle;
     dispatch(1, rec, 0, 0);
     drain(200000);
     $display("FIGURE uniform_particle_cycles %0d", last_part_cycle - first_part_cycle + 1);
+    // The output port carries one bucket every 1,024 cycles, so the walk may
+    // lose only a few cycles inside a bucket.
+    if (last_part_cycle - first_part_cycle + 1 > 1030) begin
+      $error("full uniform bucket streamed in %0d cycles, more than 1030",
+             last_part_cycle - first_part_cycle + 1);
+      errors++;
+    end
     $display("FIGURE uniform_node_tail %0d", last_node_cycle - last_part_cycle);
     $display("FIGURE uniform_nodes %0d internal %0d", nodes.size(), ref_inner);
     $display("FIGURE uniform_stack_accesses %0d", stack_access - access_before);
@@ -768,22 +772,42 @@ module tb_emit;
   endtask
 
   task automatic node_stall();
-    record_t rec [];
-    int      e;
+    int e;
+    bit sent;
 
     e = error_count();
     sink_mode = 2;
-    for (int k = 0; k < 6; k++) begin
-      make_bucket((k % 2 == 0) ? 3 : 200, 0, 0, 0, rec);
-      dispatch(k % 2, rec, 0, 0);
-    end
-    repeat (3000) @(posedge clk);
+    sent = 0;
+    fork
+      begin
+        for (int k = 0; k < 6; k++) begin
+          record_t rec [];
+
+          make_bucket((k % 2 == 0) ? 3 : 200, 0, 0, 0, rec);
+          dispatch(k % 2, rec, 0, 0);
+        end
+        sent = 1;
+      end
+    join_none
+    repeat (3000) @(negedge clk);
     $display("node sink stalled: %0d particles out, %0d outstanding, B released %0d/%0d",
              parts_seen, exp_part.size(), released[0], released[1]);
     sink_mode = 0;
+    while (!sent) @(negedge clk);
     drain(200000);
     $display("node sink stalled then released: %s", (error_count() == e) ? "pass" : "FAIL");
   endtask
+
+  // watchdog
+  initial begin
+    int limit;
+
+    if (!$value$plusargs("cycles=%d", limit)) limit = 20000000;
+    repeat (limit) @(posedge clk);
+    $error("watchdog: %0d cycles", limit);
+    $display("TEST FAILED");
+    $finish;
+  end
 
   initial begin
     int seed;
