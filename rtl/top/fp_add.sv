@@ -1,9 +1,11 @@
-// FP32 adder in two stages, round to nearest even. The first stage orders
-// the operands by exponent, aligns the smaller one with guard, round and
-// sticky bits (sticky folded into the lowest bit) and adds or subtracts the
-// significands. With equal exponents a subtraction may come out negative,
-// so the reverse difference is formed beside it and chosen by a significand
-// compare. The second stage normalizes and rounds. An exact zero gives +0.
+// FP32 adder in two stages, round to nearest even. The first stage aligns
+// either operand to the other with guard, round and sticky bits (sticky
+// folded into the lowest bit) and adds or subtracts the significands both
+// ways at once; the exponent compare only picks the result, which keeps it
+// off the path through the shifter. With equal exponents a subtraction may
+// come out negative, so the reverse difference is formed beside it and
+// chosen by a significand compare. The second stage normalizes and rounds.
+// An exact zero gives +0.
 module fp_add (
   input  logic        clk,
   input  logic        enable,
@@ -14,19 +16,16 @@ module fp_add (
 
   logic [23:0] a_significand;
   logic [23:0] b_significand;
+  logic [8:0]  a_over;
+  logic [7:0]  b_over;
   logic        a_first;
   logic        level;
   logic        reverse;
-  logic [7:0]  large_exponent;
-  logic [23:0] large_significand;
-  logic [23:0] small_significand;
   logic        subtract;
-  logic [7:0]  distance;
-  logic [26:0] small_wide;
-  logic [26:0] shifted;
-  logic        lost;
-  logic [26:0] aligned;
-  logic [27:0] direct;
+  logic [26:0] a_aligned;
+  logic [26:0] b_aligned;
+  logic [27:0] a_large;
+  logic [27:0] b_large;
   logic [27:0] swapped;
   logic [27:0] sum;
 
@@ -46,42 +45,39 @@ module fp_add (
   logic        round_up;
   logic [23:0] rounded;
 
-  // order by exponent
+  // exponents
   assign a_significand = (a[30:23] == 8'd0) ? 24'd0 : {1'b1, a[22:0]};
   assign b_significand = (b[30:23] == 8'd0) ? 24'd0 : {1'b1, b[22:0]};
-  assign a_first       = a[30:23] >= b[30:23];
+  assign a_over        = {1'b0, a[30:23]} - {1'b0, b[30:23]};
+  assign b_over        = b[30:23] - a[30:23];
+  assign a_first       = ~a_over[8];
   assign level         = a[30:23] == b[30:23];
   assign subtract      = a[31] ^ b[31];
   assign reverse       = subtract & level & (a_significand < b_significand);
 
-  assign large_exponent    = a_first ? a[30:23] : b[30:23];
-  assign large_significand = a_first ? a_significand : b_significand;
-  assign small_significand = a_first ? b_significand : a_significand;
-  assign distance          = a_first ? a[30:23] - b[30:23] : b[30:23] - a[30:23];
+  // each operand aligned to the other
+  fp_align u_align_b (
+    .significand (b_significand),
+    .distance    (a_over[7:0]),
+    .aligned     (b_aligned)
+  );
 
-  // align
-  assign small_wide = {small_significand, 3'b000};
-
-  always_comb begin
-    if (distance > 8'd26) begin
-      shifted = '0;
-      lost    = |small_wide;
-    end else begin
-      shifted = small_wide >> distance;
-      lost    = |(small_wide & ~(27'h7ffffff << distance));
-    end
-  end
+  fp_align u_align_a (
+    .significand (a_significand),
+    .distance    (b_over),
+    .aligned     (a_aligned)
+  );
 
   // add or subtract
-  assign aligned = {shifted[26:1], shifted[0] | lost};
-  assign direct  = subtract ? {1'b0, large_significand, 3'b000} - {1'b0, aligned} : {1'b0, large_significand, 3'b000} + {1'b0, aligned};
+  assign a_large = subtract ? {1'b0, a_significand, 3'b000} - {1'b0, b_aligned} : {1'b0, a_significand, 3'b000} + {1'b0, b_aligned};
+  assign b_large = subtract ? {1'b0, b_significand, 3'b000} - {1'b0, a_aligned} : {1'b0, b_significand, 3'b000} + {1'b0, a_aligned};
   assign swapped = {1'b0, b_significand, 3'b000} - {1'b0, a_significand, 3'b000};
-  assign sum     = reverse ? swapped : direct;
+  assign sum     = reverse ? swapped : (a_first ? a_large : b_large);
 
   always_ff @(posedge clk) begin
     if (enable) begin
       sum_q      <= sum;
-      exponent_q <= large_exponent;
+      exponent_q <= a_first ? a[30:23] : b[30:23];
       sign_q     <= reverse ? b[31] : (a_first ? a[31] : b[31]);
     end
   end

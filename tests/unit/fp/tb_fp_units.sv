@@ -1,4 +1,4 @@
-// Unit testbench for the FP32 adder, multiplier, converters and reciprocal
+// Unit testbench for the FP32 adder, multiplier, converters and reciprocal steps
 module tb_fp_units;
 
   import fp_reference::*;
@@ -26,16 +26,32 @@ module tb_fp_units;
     .result (add_result)
   );
 
+  logic [12:0] mul_neg;
+  logic [12:0] mul_one;
+  logic [12:0] mul_two;
+
+  fp_booth_digits #(
+    .W (25)
+  ) u_digits (
+    .value ({2'b01, mul_a[22:0]}),
+    .neg   (mul_neg),
+    .one   (mul_one),
+    .two   (mul_two)
+  );
+
   fp_mul u_mul (
     .clk       (clk),
     .enable    (1'b1),
     .a         (mul_a),
+    .a_neg     (mul_neg),
+    .a_one     (mul_one),
+    .a_two     (mul_two),
     .b         (mul_b),
     .increment (1'b0),
     .result    (mul_result)
   );
 
-  // converters
+  // converters: the split form used for T and r, and the one for x0
   logic        wide_sign;
   logic [67:0] wide_size;
   logic [31:0] wide_result;
@@ -45,20 +61,61 @@ module tb_fp_units;
   logic [20:0] point;
   logic [31:0] point_result;
 
-  fp_from_int #(
+  logic [6:0]  wide_zeros;
+  logic [23:0] wide_kept;
+  logic        wide_up;
+  logic [5:0]  mid_zeros;
+  logic [23:0] mid_kept;
+  logic        mid_up;
+
+  fp_leading_zeros #(
     .W (68)
-  ) u_wide (
-    .sign      (wide_sign),
-    .magnitude (wide_size),
-    .result    (wide_result)
+  ) u_wide_zeros (
+    .value (wide_size),
+    .count (wide_zeros)
   );
 
-  fp_from_int #(
+  fp_normalize #(
+    .W (68)
+  ) u_wide_normalize (
+    .value    (wide_size),
+    .zeros    (wide_zeros),
+    .kept     (wide_kept),
+    .round_up (wide_up)
+  );
+
+  fp_round u_wide_round (
+    .sign     (wide_sign),
+    .exponent (8'(127 + 67) - 8'(wide_zeros)),
+    .kept     (wide_kept),
+    .round_up (wide_up),
+    .zero     (wide_zeros == 7'd68),
+    .result   (wide_result)
+  );
+
+  fp_leading_zeros #(
     .W (47)
-  ) u_mid (
-    .sign      (mid_sign),
-    .magnitude (mid_size),
-    .result    (mid_result)
+  ) u_mid_zeros (
+    .value (mid_size),
+    .count (mid_zeros)
+  );
+
+  fp_normalize #(
+    .W (47)
+  ) u_mid_normalize (
+    .value    (mid_size),
+    .zeros    (mid_zeros),
+    .kept     (mid_kept),
+    .round_up (mid_up)
+  );
+
+  fp_round u_mid_round (
+    .sign     (mid_sign),
+    .exponent (8'(127 + 46) - 8'(mid_zeros)),
+    .kept     (mid_kept),
+    .round_up (mid_up),
+    .zero     (mid_zeros == 6'd47),
+    .result   (mid_result)
   );
 
   fp_from_int #(
@@ -69,15 +126,14 @@ module tb_fp_units;
     .result    (point_result)
   );
 
-  // reciprocal, normalized as at the input of the node unit
+  // reciprocal: six steps of four quotient bits, normalized as in the node unit
   logic [25:0] mass;
   logic [4:0]  shift;
+  logic [25:0] divisor;
+  logic [27:0] triple;
+  logic [25:0] partial [7];
   logic [23:0] quotient;
-  logic [24:0] divisor_out;
-  logic [4:0]  shift_out;
-  logic        zero_out;
   logic [31:0] inverse;
-  logic [31:0] one_result;
 
   always_comb begin
     shift = 5'd0;
@@ -88,31 +144,22 @@ module tb_fp_units;
     end
   end
 
-  fp_recip u_recip (
-    .clk         (clk),
-    .enable      (1'b1),
-    .divisor     (mass << shift),
-    .triple      ((28'(mass) + 28'({mass, 1'b0})) << shift),
-    .remainder   (26'((27'd0 - 27'(mass)) << shift)),
-    .shift       (shift),
-    .zero        (mass == 26'd0),
-    .quotient    (quotient),
-    .divisor_out (divisor_out),
-    .shift_out   (shift_out),
-    .zero_out    (zero_out)
-  );
+  assign divisor    = mass << shift;
+  assign triple     = (28'(mass) + 28'({mass, 1'b0})) << shift;
+  assign partial[0] = 26'((27'd0 - 27'(mass)) << shift);
 
-  // 1.0 times the reciprocal with its rounding increment gives inv itself
-  assign inverse = {1'b0, zero_out ? 8'd0 : 8'd101 + 8'(shift_out), quotient[23:1]};
+  for (genvar s = 0; s < 6; s++) begin : g_step
+    fp_recip_step u_step (
+      .partial      (partial[s]),
+      .divisor      (divisor),
+      .triple       (triple),
+      .partial_next (partial[s+1]),
+      .digits       (quotient[23-4*s -: 4])
+    );
+  end
 
-  fp_mul u_one (
-    .clk       (clk),
-    .enable    (1'b1),
-    .a         (32'h3f800000),
-    .b         (inverse),
-    .increment (quotient[0]),
-    .result    (one_result)
-  );
+  // bit 0 is the rounding bit, which carries into the exponent for 2^k
+  assign inverse = (mass == 26'd0) ? 32'd0 : {1'b0, 8'd101 + 8'(shift), quotient[23:1]} + 32'(quotient[0]);
 
   function automatic logic [31:0] random_float(input int low, input int high);
     logic [31:0] value;
@@ -161,7 +208,6 @@ module tb_fp_units;
   endtask
 
   initial begin
-    logic [25:0]  mass_q [7];
     int           seed;
     int           bias;
 
@@ -206,16 +252,8 @@ module tb_fp_units;
     end
     $display("converters: %0d values each", OPERATIONS);
 
-    // reciprocal: six stages, then one more for the multiplier
-    mass_q = '{default: '0};
-    for (int n = 0; n < DIVISIONS + 7; n++) begin
-      @(negedge clk);
-      if (n >= 7) begin
-        report("inverse", one_result, fp_inverse(mass_q[6]), 32'(mass_q[6]), 32'd0);
-      end
-      for (int k = 6; k > 0; k--) begin
-        mass_q[k] = mass_q[k-1];
-      end
+    // reciprocal
+    for (int n = 0; n < DIVISIONS; n++) begin
       case (n % 8)
         0: mass = 26'(n / 8);
         1: mass = 26'd1 << $urandom_range(25, 0);
@@ -224,7 +262,8 @@ module tb_fp_units;
         4: mass = 26'h3ffffff - 26'($urandom_range(1000, 0));
         default: mass = 26'($urandom) >> $urandom_range(25, 0);
       endcase
-      mass_q[0] = mass;
+      @(negedge clk);
+      report("inverse", inverse, fp_inverse(mass), 32'(mass), 32'd0);
     end
     $display("reciprocal: %0d masses", DIVISIONS);
 

@@ -1,9 +1,13 @@
 rtl/top/fp_booth_digits.sv
-rtl/top/fp_booth_sum.sv
+rtl/top/fp_booth_csa.sv
+rtl/top/fp_recip_step.sv
+rtl/top/fp_leading_zeros.sv
+rtl/top/fp_normalize.sv
+rtl/top/fp_round.sv
 rtl/top/fp_from_int.sv
-rtl/top/fp_mul.sv
+rtl/top/fp_align.sv
 rtl/top/fp_add.sv
-rtl/top/fp_recip.sv
+rtl/top/fp_mul.sv
 rtl/top/otb_node_fp.sv
 tests/unit/fp/fp_reference.sv
 tests/unit/fp/tb_fp_units.sv

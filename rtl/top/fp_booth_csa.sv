@@ -1,0 +1,111 @@
+// Multiply-subtract in carry-save form: sum + carry = addend (+ second) - b * m
+// (mod 2^W), with m given by its N radix-4 Booth digits. Each row and the
+// addend have their sign bit inverted and one constant row takes the
+// difference, so no row is sign-extended. The rows are reduced by layers of
+// 3:2 counters and nothing is resolved, which leaves the carry chain to the
+// next stage.
+module fp_booth_csa #(
+  parameter int BW = 49,
+  parameter int AW = 67,
+  parameter int W  = 70,
+  parameter int N  = 11,
+  parameter int ADDENDS = 1
+) (
+  input  logic        [N-1:0]  neg,
+  input  logic        [N-1:0]  one,
+  input  logic        [N-1:0]  two,
+  input  logic signed [BW-1:0] b,
+  input  logic signed [AW-1:0] addend,
+  // read only with two addends
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic signed [AW-1:0] second,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        [W-1:0]  sum,
+  output logic        [W-1:0]  carry
+);
+
+  localparam int ROWS = N + 1 + ADDENDS;
+
+  function automatic int after(input int count, input int layers);
+    after = count;
+    for (int l = 0; l < layers; l++) begin
+      after = 2 * (after / 3) + after % 3;
+    end
+  endfunction
+
+  function automatic int depth(input int count);
+    depth = 0;
+    while (after(count, depth) > 2) begin
+      depth++;
+    end
+  endfunction
+
+  // The inverted sign bits each add 2^p, so the constant row removes them.
+  function automatic logic [W-1:0] offset();
+    offset = '0;
+    for (int j = 0; j < N; j++) begin
+      offset = offset - (W'(1) << (BW + 2 * j));
+    end
+    for (int k = 0; k < ADDENDS; k++) begin
+      offset = offset - (W'(1) << (AW - 1));
+    end
+  endfunction
+
+  localparam int LAYERS = depth(ROWS);
+
+  logic [W-1:0] rows [ROWS];
+  logic [W-1:0] hot;
+
+  // rows of -b * digit
+  for (genvar j = 0; j < N; j++) begin : g_row
+    logic [BW:0] size;
+    logic [BW:0] row;
+
+    assign size    = (one[j] ? {b[BW-1], b} : '0) | (two[j] ? {b, 1'b0} : '0);
+    assign row     = size ^ {(BW + 1){~neg[j]}};
+    assign rows[j] = W'({~row[BW], row[BW-1:0]}) << (2 * j);
+  end
+
+  always_comb begin
+    hot = offset();
+    for (int j = 0; j < N; j++) begin
+      hot[2*j] = ~neg[j];
+    end
+  end
+
+  assign rows[N] = hot;
+  assign rows[N+1] = W'({~addend[AW-1], addend[AW-2:0]});
+
+  if (ADDENDS > 1) begin : g_second
+    assign rows[N+2] = W'({~second[AW-1], second[AW-2:0]});
+  end
+
+  // 3:2 layers, leftovers pass to the next layer
+  for (genvar l = 0; l < LAYERS; l++) begin : g_layer
+    localparam int IN     = after(ROWS, l);
+    localparam int GROUPS = IN / 3;
+    localparam int OUT    = after(ROWS, l + 1);
+
+    logic [W-1:0] in   [IN];
+    logic [W-1:0] next [OUT];
+
+    if (l == 0) begin : g_first
+      assign in = rows;
+    end else begin : g_later
+      assign in = g_layer[l-1].next;
+    end
+
+    for (genvar i = 0; i < GROUPS; i++) begin : g_count
+      assign next[2*i]   = in[3*i] ^ in[3*i+1] ^ in[3*i+2];
+      assign next[2*i+1] = ((in[3*i] & in[3*i+1]) | (in[3*i] & in[3*i+2]) | (in[3*i+1] & in[3*i+2])) << 1;
+    end
+
+    for (genvar i = 3 * GROUPS; i < IN; i++) begin : g_pass
+      assign next[i - GROUPS] = in[i];
+    end
+  end
+
+  assign sum   = g_layer[LAYERS-1].next[0];
+  assign carry = g_layer[LAYERS-1].next[1];
+
+endmodule
