@@ -101,13 +101,35 @@ if {$sdc_mode eq "shift"} {
   set_false_path -hold -from $resets
 
   # core_clk and apb_clk crossings
-  # Every crossing ends in a synchronizer or in data held by a synchronized
-  # handshake. One core period keeps the wire from eating the settling time.
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks apb_clk]
-  # As above, for the APB side's requests, level copy and reset into the core.
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to [get_clocks core_clk]
-  # The clocks have no fixed phase, so hold across them has no meaning.
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-  # As above, from the APB side.
-  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+  # Each crossing ends in the first stage of a synchronizer, or in data that a
+  # synchronized handshake holds still for several cycles before it is
+  # sampled. One core period keeps the wire from eating the settling time and
+  # keeps the skew between the bits of a Gray count below a source period.
+  set core_sync_first [get_pins {u_dispatch.u_sync_apb_rst.meta*/D u_dispatch.u_sync_level_req.meta*/D u_dispatch.u_sync_error_ack.meta*/D u_bist.u_sync_req.meta*/D}]
+  set apb_sync_first [get_pins {u_apb.u_sync_level_ack.meta*/D u_apb.u_sync_bist_end.meta*/D u_apb.u_sync_error_req.meta*/D u_apb.g_gray*.u_sync_*.meta*/D}]
+  set level_copy [get_pins u_dispatch.level_q*/D]
+  set fail_copy [get_pins u_apb.fail_q*/D]
+  set slice_fail [get_pins *u_slice_*/bist_fail*]
+
+  # APB reset, level request and error acknowledge into the core synchronizers
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to $core_sync_first
+  # The two clocks have no fixed phase, so a hold check across them means nothing.
+  set_false_path -hold -from [get_clocks apb_clk] -to $core_sync_first
+
+  # level acknowledge, BIST end, error request and Gray counts into the APB synchronizers
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to $apb_sync_first
+  # No fixed phase, as above.
+  set_false_path -hold -from [get_clocks core_clk] -to $apb_sync_first
+
+  # level_data is held from the request until the acknowledge, and the copy
+  # samples it two synchronizer stages after the request arrives.
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_clk] -to $level_copy
+  # No fixed phase, as above.
+  set_false_path -hold -from [get_clocks apb_clk] -to $level_copy
+
+  # The slices' fail flags stop changing before the BIST end event and are
+  # copied two synchronizer stages after it arrives.
+  set_max_delay -ignore_clock_latency $core_period -through $slice_fail -to $fail_copy
+  # No fixed phase, as above.
+  set_false_path -hold -through $slice_fail -to $fail_copy
 }

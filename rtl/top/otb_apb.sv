@@ -49,8 +49,10 @@ module otb_apb #(
 
   logic                 access;
   logic                 write;
+  logic                 setup;
   logic [9:0]           index;
   logic                 refused;
+  logic [31:0]          read_word;
 
   logic                 core_up;
   logic                 core_up_q;
@@ -153,23 +155,40 @@ module otb_apb #(
     endcase
   end
 
-  assign apb_pslverr = access & refused;
-
   assign fail_word = 80'(fail_q);
 
   always_comb begin
     case (index)
-      ID:          apb_prdata = ID_VALUE;
-      BUCKET_LVL:  apb_prdata = {27'd0, level_q};
-      BIST_STATUS: apb_prdata = {29'd0, |fail_q, busy_q, done_q};
-      BIST_FAIL0:  apb_prdata = fail_word[31:0];
-      BIST_FAIL1:  apb_prdata = fail_word[63:32];
-      BIST_FAIL2:  apb_prdata = {16'd0, fail_word[79:64]};
-      ERROR:       apb_prdata = {31'd0, error_q};
-      BUCKETS_IN:  apb_prdata = {16'd0, buckets_in};
-      BUCKETS_OUT: apb_prdata = {16'd0, buckets_out};
-      default:     apb_prdata = 32'd0;
+      ID:          read_word = ID_VALUE;
+      BUCKET_LVL:  read_word = {27'd0, level_q};
+      BIST_STATUS: read_word = {29'd0, |fail_q, busy_q, done_q};
+      BIST_FAIL0:  read_word = fail_word[31:0];
+      BIST_FAIL1:  read_word = fail_word[63:32];
+      BIST_FAIL2:  read_word = {16'd0, fail_word[79:64]};
+      ERROR:       read_word = {31'd0, error_q};
+      BUCKETS_IN:  read_word = {16'd0, buckets_in};
+      BUCKETS_OUT: read_word = {16'd0, buckets_out};
+      default:     read_word = 32'd0;
     endcase
+  end
+
+  // Read data and the error response are registered in every cycle of a
+  // transfer but its last, so the access phase drives them from flops with
+  // no wait state. A write takes effect at the end of its access phase, one
+  // edge before the next transfer's setup edge samples the registers, so a
+  // read right after a write already sees it.
+  assign setup = apb_psel & ~(apb_penable & apb_pready);
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      apb_prdata  <= 32'd0;
+      apb_pslverr <= 1'b0;
+    end else begin
+      apb_pslverr <= setup & refused;
+      if (setup) begin
+        apb_prdata <= read_word;
+      end
+    end
   end
 
   // BUCKET_LEVEL and its core copy

@@ -16,6 +16,7 @@ module otb_dispatch #(
   input  logic              in_last,
 
   output logic              ld_valid,
+  output logic              ld_fill,
   output logic              ld_first,
   output logic              ld_last,
   output logic [2:0]        ld_slice,
@@ -54,21 +55,23 @@ module otb_dispatch #(
   logic              open_q;
   logic              open_d;
   logic [9:0]        count_q;
+  logic              full_q;
 
   logic [SLICES-1:0] claim_q;
   logic [SLICES-1:0] avail;
-  logic [SLICES-1:0] avail_after;
   logic [SLICES-1:0] next_onehot;
   logic [2:0]        next_q;
-  logic [2:0]        pick_now;
-  logic [2:0]        pick_after;
   logic [4:0]        occupancy_q;
-  logic              go_now;
-  logic              go_after;
+  logic [4:0]        occupancy_same;
+  logic [4:0]        occupancy_up;
+  logic              go;
 
   logic              held_q;
   logic [15:0]       buckets_in_q;
-  logic [15:0]       buckets_in_d;
+  logic              bucket_closed;
+  logic              in_low_full_q;
+  logic [7:0]        in_low_d;
+  logic [7:0]        in_high_d;
   logic              error_pending_q;
   logic              error_launch;
   logic [62:0]       key;
@@ -115,17 +118,20 @@ module otb_dispatch #(
   // bucket framing
   assign accept   = in_valid & in_ready;
   assign start    = accept & ~open_q;
-  assign close    = accept & (in_last | (count_q == 10'd1023));
-  assign overflow = accept & ~in_last & (count_q == 10'd1023);
+  assign close    = accept & (in_last | full_q);
+  assign overflow = accept & ~in_last & full_q;
   assign open_d   = accept ? ~close : open_q;
 
+  // full_q marks the 1,024th record, so the close needs no compare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_q  <= 1'b0;
       count_q <= 10'd0;
+      full_q  <= 1'b0;
     end else if (accept) begin
       open_q  <= ~close;
       count_q <= close ? 10'd0 : count_q + 10'd1;
+      full_q  <= ~close & (count_q == 10'd1022);
     end
   end
 
@@ -149,28 +155,31 @@ module otb_dispatch #(
 
   assign next_onehot = SLICES'(1) << next_q;
   assign avail       = ld_free & ~claim_q;
-  assign avail_after = avail & ~next_onehot;
-  assign pick_now    = pick(avail, ld_slice);
-  assign pick_after  = pick(avail_after, next_q);
 
   // A claim covers the round trip of ld_free through the stages and ends
-  // when the slice is seen busy.
+  // when the slice is seen busy. The choice right after a start may still
+  // name the slice just taken, which is why in_ready stays low for that
+  // one cycle after a bucket of one record.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       claim_q <= '0;
       next_q  <= 3'd0;
     end else begin
       claim_q <= (claim_q & ld_free) | (start ? next_onehot : '0);
-      next_q  <= start ? pick_after : pick_now;
+      next_q  <= pick(avail, ld_slice);
     end
   end
 
   // order FIFO occupancy
+  // Both sums are formed from flops, so the late start only selects.
+  assign occupancy_same = occupancy_q - 5'(order_pop);
+  assign occupancy_up   = occupancy_q + 5'd1 - 5'(order_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy_q <= 5'd0;
     end else begin
-      occupancy_q <= occupancy_q + 5'(start) - 5'(order_pop);
+      occupancy_q <= start ? occupancy_up : occupancy_same;
     end
   end
 
@@ -189,14 +198,13 @@ module otb_dispatch #(
   end
 
   // ready one cycle ahead
-  assign go_now   = (|avail) & (occupancy_q < 5'd16) & ~bist_hold;
-  assign go_after = (|avail_after) & (occupancy_q < 5'd15) & ~bist_hold;
+  assign go = (|avail) & (occupancy_q < 5'd16) & ~bist_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= open_d | (start ? go_after : go_now);
+      in_ready <= open_d | (~start & go);
     end
   end
 
@@ -210,25 +218,29 @@ module otb_dispatch #(
   end
 
   // output register
+  // ld_fill repeats ld_valid for the field enables of the first distribution
+  // stages, so that their fan-out stays off the slice load and start paths.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ld_valid <= 1'b0;
+      ld_fill  <= 1'b0;
       ld_slice <= 3'(SLICES - 1);
     end else begin
       ld_valid <= accept;
+      ld_fill  <= accept;
       if (start) begin
         ld_slice <= next_q;
       end
     end
   end
 
+  // These fields count only with ld_valid, so they load without an enable
+  // and in_valid fans out to the few control flops alone.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      ld_first <= start;
-      ld_last  <= close;
-      ld_data  <= {in_data[126:63], key};
-    end
-    if (start) begin
+    ld_first <= ~open_q;
+    ld_last  <= in_last | full_q;
+    ld_data  <= {in_data[126:63], key};
+    if (!open_q) begin
       ld_level <= level_q;
     end
   end
@@ -244,16 +256,22 @@ module otb_dispatch #(
     end
   end
 
-  // BUCKETS_IN
-  assign buckets_in_d = buckets_in_q + 16'(close);
+  // BUCKETS_IN, counted a cycle late from the output register
+  // The carry into the high byte comes from a flop that marks a full low
+  // byte, so neither half sees a 16-bit carry chain.
+  assign bucket_closed = ld_valid & ld_last;
+  assign in_low_d      = buckets_in_q[7:0] + 8'(bucket_closed);
+  assign in_high_d     = buckets_in_q[15:8] + 8'(bucket_closed & in_low_full_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buckets_in_q    <= 16'd0;
+      in_low_full_q   <= 1'b0;
       buckets_in_gray <= 16'd0;
     end else begin
-      buckets_in_q    <= buckets_in_d;
-      buckets_in_gray <= buckets_in_d ^ (buckets_in_d >> 1);
+      buckets_in_q    <= {in_high_d, in_low_d};
+      in_low_full_q   <= (in_low_d == 8'hFF);
+      buckets_in_gray <= buckets_in_q ^ (buckets_in_q >> 1);
     end
   end
 

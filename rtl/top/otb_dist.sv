@@ -10,6 +10,7 @@ module otb_dist #(
   input  logic                     rst_n,
 
   input  logic                     ld_valid,
+  input  logic                     ld_fill,
   input  logic                     ld_first,
   input  logic                     ld_last,
   input  logic [2:0]               ld_slice,
@@ -45,7 +46,7 @@ module otb_dist #(
 
   localparam int WEST = (SLICES + 1) / 2;
 
-  logic [SLICES-1:0]         st_valid;
+  logic [SLICES-1:0]         st_fill;
   logic [SLICES-1:0]         st_first;
   logic [SLICES-1:0]         st_last;
   logic [SLICES-1:0][2:0]    st_slice;
@@ -70,31 +71,53 @@ module otb_dist #(
 
     // record stage
     // The two slices next to the centre take the dispatch register itself.
+    // Further out, a stage works out one cycle ahead whether its record is
+    // for its own slice or passes on, so the slice's load and start inputs
+    // and the next stage's enable all come straight from flops. The fields
+    // load on any record that the inner stage holds, because a stage only
+    // ever holds a record for one cycle.
     if (POSITION == 0) begin : g_centre
-      assign st_valid[s] = ld_valid & ((ld_slice >= 3'(WEST)) == EAST);
-      assign st_first[s] = ld_first;
-      assign st_last[s]  = ld_last;
-      assign st_slice[s] = ld_slice;
-      assign st_level[s] = ld_level;
-      assign st_data[s]  = ld_data;
+      logic half;
+      logic here;
+
+      assign half              = ((ld_slice >= 3'(WEST)) == EAST);
+      assign here              = ld_valid & half;
+      assign st_fill[s]        = ld_fill & half;
+      assign st_first[s]       = ld_first;
+      assign st_last[s]        = ld_last;
+      assign st_slice[s]       = ld_slice;
+      assign st_level[s]       = ld_level;
+      assign st_data[s]        = ld_data;
+      assign pass_on[s]        = here & (st_slice[s] != 3'(s));
+      assign slice_ld_valid[s] = here & (st_slice[s] == 3'(s));
+      assign slice_up_start[s] = pass_on[s] & st_first[s];
     end else begin : g_stage
-      logic         valid_q;
+      logic         load_q;
+      logic         pass_q;
+      logic         start_q;
       logic         first_q;
       logic         last_q;
       logic [2:0]   slice_q;
       logic [4:0]   level_q;
       logic [126:0] data_q;
+      logic         mine;
+
+      assign mine = (st_slice[INNER] == 3'(s));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          valid_q <= 1'b0;
+          load_q  <= 1'b0;
+          pass_q  <= 1'b0;
+          start_q <= 1'b0;
         end else begin
-          valid_q <= pass_on[INNER];
+          load_q  <= pass_on[INNER] & mine;
+          pass_q  <= pass_on[INNER] & ~mine;
+          start_q <= pass_on[INNER] & ~mine & st_first[INNER];
         end
       end
 
       always_ff @(posedge clk) begin
-        if (pass_on[INNER]) begin
+        if (st_fill[INNER]) begin
           first_q <= st_first[INNER];
           last_q  <= st_last[INNER];
           slice_q <= st_slice[INNER];
@@ -103,17 +126,17 @@ module otb_dist #(
         end
       end
 
-      assign st_valid[s] = valid_q;
-      assign st_first[s] = first_q;
-      assign st_last[s]  = last_q;
-      assign st_slice[s] = slice_q;
-      assign st_level[s] = level_q;
-      assign st_data[s]  = data_q;
+      assign st_fill[s]        = pass_q;
+      assign st_first[s]       = first_q;
+      assign st_last[s]        = last_q;
+      assign st_slice[s]       = slice_q;
+      assign st_level[s]       = level_q;
+      assign st_data[s]        = data_q;
+      assign pass_on[s]        = pass_q;
+      assign slice_ld_valid[s] = load_q;
+      assign slice_up_start[s] = start_q;
     end
 
-    assign pass_on[s]        = st_valid[s] & (st_slice[s] != 3'(s));
-    assign slice_ld_valid[s] = st_valid[s] & (st_slice[s] == 3'(s));
-    assign slice_up_start[s] = pass_on[s] & st_first[s];
     assign slice_ld_last[s]  = st_last[s];
     assign slice_ld_level[s] = st_level[s];
     assign slice_ld_data[s]  = {1'b0, st_data[s]};

@@ -2,8 +2,9 @@
 // dispatched bucket, and the particle and node streams each follow it with a
 // read position of their own, so neither stream waits for the other. An
 // entry is freed once both streams have passed its bucket. Particles leave
-// through a skid buffer with x, y and z restored, and node sums go to the FP
-// unit, whose output stage drives the node port.
+// through a skid buffer with x, y and z restored, and node sums go through a
+// skid buffer of their own to the FP unit, whose output stage drives the
+// node port.
 module otb_merge (
   input  logic         clk,
   input  logic         rst_n,
@@ -56,31 +57,52 @@ module otb_merge (
   logic [4:0]   node_next;
   logic         part_step;
   logic         node_step;
-  logic         part_valid_q;
+  logic         part_valid_d;
+  logic         part_half_d;
+  logic         node_valid_d;
+  logic         node_half_d;
   logic         part_half_q;
-  logic         node_valid_q;
+  logic         part_west_q;
+  logic         part_east_q;
   logic         node_half_q;
+  logic         node_west_q;
+  logic         node_east_q;
   logic         free_step;
 
   logic         part_in_valid;
   logic [126:0] part_in_data;
   logic         part_in_last;
   logic         part_take;
-  logic         part_ready;
-  logic         node_take;
-
+  logic         part_room_q;
   logic         head_valid_q;
+  logic         head_load;
   logic         head_last_q;
   logic [126:0] head_data_q;
   logic         skid_valid_q;
+  logic         skid_next;
   logic         skid_last_q;
   logic [126:0] skid_data_q;
+
+  logic         node_in_valid;
+  logic [658:0] node_in_data;
+  logic         node_in_last;
+  logic         node_take;
+  logic         node_room_q;
+  logic         node_skid_free_q;
+  logic         fp_load;
+  logic         node_skid_valid_q;
+  logic         node_skid_next;
+  logic         node_skid_last_q;
+  logic [658:0] node_skid_data_q;
 
   logic         part_done_q;
   logic         node_done_q;
   logic [7:0]   lead_q;
   logic         bucket_done;
-  logic [15:0]  buckets_out_d;
+  logic         bucket_done_q;
+  logic         out_low_full_q;
+  logic [7:0]   out_low_d;
+  logic [7:0]   out_high_d;
 
   // order FIFO
   always_ff @(posedge clk) begin
@@ -107,80 +129,129 @@ module otb_merge (
   // Both the current and the next entry are looked up from flops, and the
   // last record only selects between them, so a handover costs no cycle. An
   // entry pushed in this cycle shows one cycle later.
-  assign part_step = part_take & part_in_last;
-  assign node_step = node_take & fp_last;
-  assign part_next = part_q + 5'd1;
-  assign node_next = node_q + 5'd1;
+  assign part_step    = part_take & part_in_last;
+  assign node_step    = node_take & node_in_last;
+  assign part_next    = part_q + 5'd1;
+  assign node_next    = node_q + 5'd1;
+  assign part_valid_d = part_step ? (part_next != write_q) : (part_q != write_q);
+  assign node_valid_d = node_step ? (node_next != write_q) : (node_q != write_q);
+  assign part_half_d  = part_step ? half_q[part_next[3:0]] : half_q[part_q[3:0]];
+  assign node_half_d  = node_step ? half_q[node_next[3:0]] : half_q[node_q[3:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_q       <= 5'd0;
-      node_q       <= 5'd0;
-      part_valid_q <= 1'b0;
-      node_valid_q <= 1'b0;
+      part_q      <= 5'd0;
+      node_q      <= 5'd0;
+      part_west_q <= 1'b0;
+      part_east_q <= 1'b0;
+      node_west_q <= 1'b0;
+      node_east_q <= 1'b0;
     end else begin
-      part_q       <= part_step ? part_next : part_q;
-      node_q       <= node_step ? node_next : node_q;
-      part_valid_q <= part_step ? (part_next != write_q) : (part_q != write_q);
-      node_valid_q <= node_step ? (node_next != write_q) : (node_q != write_q);
+      part_q      <= part_step ? part_next : part_q;
+      node_q      <= node_step ? node_next : node_q;
+      part_west_q <= part_valid_d & ~part_half_d;
+      part_east_q <= part_valid_d & part_half_d;
+      node_west_q <= node_valid_d & ~node_half_d;
+      node_east_q <= node_valid_d & node_half_d;
     end
   end
 
+  // The wide selects have registers of their own, so that the readies to
+  // the slices and the valid and last selects are not behind their trees.
   always_ff @(posedge clk) begin
-    part_half_q <= part_step ? half_q[part_next[3:0]] : half_q[part_q[3:0]];
-    node_half_q <= node_step ? half_q[node_next[3:0]] : half_q[node_q[3:0]];
+    part_half_q <= part_half_d;
+    node_half_q <= node_half_d;
   end
 
   // particle select
-  assign part_in_valid   = part_valid_q & (part_half_q ? east_part_valid : west_part_valid);
+  assign part_in_valid   = (part_west_q & west_part_valid) | (part_east_q & east_part_valid);
   assign part_in_data    = part_half_q ? east_part_data : west_part_data;
-  assign part_in_last    = part_half_q ? east_part_last : west_part_last;
-  assign part_take       = part_in_valid & part_ready;
-  assign west_part_ready = part_valid_q & ~part_half_q & part_ready;
-  assign east_part_ready = part_valid_q & part_half_q & part_ready;
-
-  // node select
-  assign fp_valid        = node_valid_q & (node_half_q ? east_node_valid : west_node_valid);
-  assign fp_data         = node_half_q ? east_node_data : west_node_data;
-  assign fp_last         = node_half_q ? east_node_last : west_node_last;
-  assign node_take       = fp_valid & fp_ready;
-  assign west_node_ready = node_valid_q & ~node_half_q & fp_ready;
-  assign east_node_ready = node_valid_q & node_half_q & fp_ready;
+  assign part_in_last    = part_east_q ? east_part_last : west_part_last;
+  assign part_take       = part_in_valid & part_room_q;
+  assign west_part_ready = part_west_q & part_room_q;
+  assign east_part_ready = part_east_q & part_room_q;
 
   // particle skid buffer
-  assign part_ready = ~skid_valid_q;
+  // The skid register follows the input while it is empty and the head
+  // loads whenever it is free or taken, so out_part_ready only enables the
+  // head. part_room_q repeats ~skid_valid_q for the readies alone.
+  assign head_load = ~head_valid_q | out_part_ready;
+  assign skid_next = skid_valid_q ? ~out_part_ready : (~head_load & part_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-    end else if (skid_valid_q) begin
-      if (out_part_ready) begin
-        skid_valid_q <= 1'b0;
-      end
-    end else if (!head_valid_q || out_part_ready) begin
-      head_valid_q <= part_take;
-    end else if (part_take) begin
-      skid_valid_q <= 1'b1;
+      part_room_q  <= 1'b0;
+    end else begin
+      head_valid_q <= skid_valid_q | part_take | (head_valid_q & ~out_part_ready);
+      skid_valid_q <= skid_next;
+      part_room_q  <= ~skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid_q) begin
+      skid_last_q <= part_in_last;
+      skid_data_q <= part_in_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_last_q <= 1'b0;
-    end else if (skid_valid_q) begin
-      if (out_part_ready) begin
-        head_last_q <= skid_last_q;
-        head_data_q <= skid_data_q;
-      end
-    end else if (!head_valid_q || out_part_ready) begin
-      if (part_take) begin
-        head_last_q <= part_in_last;
-        head_data_q <= part_in_data;
-      end
-    end else if (part_take) begin
-      skid_last_q <= part_in_last;
-      skid_data_q <= part_in_data;
+    end else if (head_load) begin
+      head_last_q <= skid_valid_q ? skid_last_q : part_in_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_data_q <= skid_valid_q ? skid_data_q : part_in_data;
+    end
+  end
+
+  // node select and skid buffer into the FP unit
+  // The FP unit's first stage starts from flops, not from the wide select
+  // behind the slice pins, and the readies to the slices come from
+  // node_room_q, not from the FP unit's ready and its enable tree. The
+  // skid state is held three times over, so that the 659-bit select, the
+  // 659-bit enable and the readies each have a flop of their own.
+  assign node_in_valid   = (node_west_q & west_node_valid) | (node_east_q & east_node_valid);
+  assign node_in_data    = node_half_q ? east_node_data : west_node_data;
+  assign node_in_last    = node_east_q ? east_node_last : west_node_last;
+  assign node_take       = node_in_valid & node_room_q;
+  assign west_node_ready = node_west_q & node_room_q;
+  assign east_node_ready = node_east_q & node_room_q;
+
+  assign fp_load        = ~fp_valid | fp_ready;
+  assign node_skid_next = node_skid_valid_q ? ~fp_ready : (~fp_load & node_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fp_valid          <= 1'b0;
+      node_skid_valid_q <= 1'b0;
+      node_skid_free_q  <= 1'b0;
+      node_room_q       <= 1'b0;
+    end else begin
+      fp_valid          <= node_skid_valid_q | node_take | (fp_valid & ~fp_ready);
+      node_skid_valid_q <= node_skid_next;
+      node_skid_free_q  <= ~node_skid_next;
+      node_room_q       <= ~node_skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_skid_free_q) begin
+      node_skid_last_q <= node_in_last;
+      node_skid_data_q <= node_in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fp_load) begin
+      fp_last <= node_skid_valid_q ? node_skid_last_q : node_in_last;
+      fp_data <= node_skid_valid_q ? node_skid_data_q : node_in_data;
     end
   end
 
@@ -220,17 +291,24 @@ module otb_merge (
     end
   end
 
-  assign buckets_out_d = buckets_out + 16'(bucket_done);
+  // The carry into the high byte comes from a flop that marks a full low
+  // byte, so neither half sees a 16-bit carry chain.
+  assign out_low_d  = buckets_out[7:0] + 8'(bucket_done_q);
+  assign out_high_d = buckets_out[15:8] + 8'(bucket_done_q & out_low_full_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead_q           <= 8'd0;
+      bucket_done_q    <= 1'b0;
       buckets_out      <= 16'd0;
+      out_low_full_q   <= 1'b0;
       buckets_out_gray <= 16'd0;
     end else begin
       lead_q           <= lead_q + 8'(part_done_q) - 8'(node_done_q);
-      buckets_out      <= buckets_out_d;
-      buckets_out_gray <= buckets_out_d ^ (buckets_out_d >> 1);
+      bucket_done_q    <= bucket_done;
+      buckets_out      <= {out_high_d, out_low_d};
+      out_low_full_q   <= (out_low_d == 8'hFF);
+      buckets_out_gray <= buckets_out ^ (buckets_out >> 1);
     end
   end
 

@@ -41,18 +41,25 @@ module otb_top #(
   output logic [31:0]  scan_out
 );
 
-  localparam int WEST = (SLICES + 1) / 2;
+  localparam int WEST   = (SLICES + 1) / 2;
+  localparam int BLOCKS = 5;
 
   // clocks and resets
   logic                     apb_clk;
   logic                     apb_rst_n;
   logic                     core_rst_sync_n;
   logic [2:0]               core_rst_trunk_q;
-  logic                     core_rst_n;
+  logic [BLOCKS-1:0]        block_rst_n;
+  logic                     dispatch_rst_n;
+  logic                     dist_rst_n;
+  logic                     merge_rst_n;
+  logic                     fp_rst_n;
+  logic                     bist_rst_n;
   logic [SLICES-1:0]        slice_rst_n;
 
   // dispatch to distribution
   logic                     disp_valid;
+  logic                     disp_fill;
   logic                     disp_first;
   logic                     disp_last;
   logic [2:0]               disp_slice;
@@ -158,7 +165,8 @@ module otb_top #(
 
   // core reset pipeline
   // Two synchronizer stages, three on the trunk and three on each branch
-  // make the eight cycles of the specification, for the top and every slice.
+  // make the eight cycles of the specification. Every slice has a branch,
+  // and so has each block of the top, to keep the fan-out of a branch small.
   cell_rst_sync u_core_rst_sync (
     .clk         (clk),
     .rst_async_n (rst_n),
@@ -169,31 +177,38 @@ module otb_top #(
     core_rst_trunk_q <= {core_rst_trunk_q[1:0], core_rst_sync_n};
   end
 
-  for (genvar b = 0; b <= SLICES; b++) begin : g_rst_branch
+  for (genvar b = 0; b < SLICES + BLOCKS; b++) begin : g_rst_branch
     logic [2:0] branch_q;
 
     always_ff @(posedge clk) begin
       branch_q <= {branch_q[1:0], core_rst_trunk_q[2]};
     end
 
-    if (b == SLICES) begin : g_top
-      assign core_rst_n = branch_q[2];
-    end else begin : g_slice
+    if (b < SLICES) begin : g_slice
       assign slice_rst_n[b] = branch_q[2];
+    end else begin : g_block
+      assign block_rst_n[b - SLICES] = branch_q[2];
     end
   end
+
+  assign dispatch_rst_n = block_rst_n[0];
+  assign dist_rst_n     = block_rst_n[1];
+  assign merge_rst_n    = block_rst_n[2];
+  assign fp_rst_n       = block_rst_n[3];
+  assign bist_rst_n     = block_rst_n[4];
 
   // dispatch and distribution
   otb_dispatch #(
     .SLICES (SLICES)
   ) u_dispatch (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (dispatch_rst_n),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
     .in_data         (in_data),
     .in_last         (in_last),
     .ld_valid        (disp_valid),
+    .ld_fill         (disp_fill),
     .ld_first        (disp_first),
     .ld_last         (disp_last),
     .ld_slice        (disp_slice),
@@ -219,8 +234,9 @@ module otb_top #(
     .SLICES (SLICES)
   ) u_dist (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (dist_rst_n),
     .ld_valid         (disp_valid),
+    .ld_fill          (disp_fill),
     .ld_first         (disp_first),
     .ld_last          (disp_last),
     .ld_slice         (disp_slice),
@@ -679,7 +695,7 @@ module otb_top #(
   // merge and node output
   otb_merge u_merge (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (merge_rst_n),
     .order_push       (order_push),
     .order_half       (order_half),
     .order_pop        (order_pop),
@@ -718,7 +734,7 @@ module otb_top #(
   // comes from a flop and its ready goes only into flops.
   otb_node_fp u_node_fp (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (fp_rst_n),
     .in_valid  (fp_valid),
     .in_ready  (fp_ready),
     .in_data   (fp_data),
@@ -734,7 +750,7 @@ module otb_top #(
     .SLICES (SLICES)
   ) u_bist (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (bist_rst_n),
     .bist_req   (bist_req),
     .bist_end   (bist_end),
     .hold       (ctrl_hold),
