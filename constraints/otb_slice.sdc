@@ -48,22 +48,31 @@ source /opt/signoff/sdc.tcl
 # and a flop of the top or of the neighbouring slice, and both delays count
 # from the mean clock arrival at the registers of their own level. The top's
 # clock tree must therefore reach each slice's clk pin early by the slice's
-# insertion delay (250 ps assumed at the slow corner until the first slice
-# tree is measured), so that the registers on both sides of a port share one
+# insertion delay, so that the registers on both sides of a port share one
 # mean arrival.
 #
-# A port delay of 370 leaves each side 740.7 - 22 - 370 = 348.7 ps for its
-# own part (clock to output, or wire, select and setup). The two parts add up
-# to 697.4 ps of the 718.7 ps between the flops, and the rest (21 ps) covers
-# the channel wire and what flat timing adds. At the slow corner a flop's
-# clock to output is about 80 ps and a buffered wire about 60 ps per 100 um,
-# so each part holds about 400 um of wire:
+# A port delay of D leaves the slice 740.7 - 22 - D ps for its own part
+# (clock to output and wire, or wire, select and setup). The two parts of a
+# path between two levels must add up to no more than the 718.7 ps between
+# the flops less the wire outside. With 370 on both sides they add up to
+# 697.4 ps, and the rest (21 ps) covers the channel wire and what flat timing
+# adds. At the slow corner a flop's clock to output is about 80 ps and a
+# buffered wire about 60 ps per 100 um.
 #
-#   west and east chain ports   neighbour's flop across a channel of 10 um
-#   south ex_* ports            merge registers in the south band, 20 um below
-#                               and at most one slice pitch (190 um) along it
-#   north ports                 the top's register stage in the north band,
-#                               12 um above and within one slice pitch
+# The chain is split unevenly. Its register sits at the downstream edge of
+# each stage, so the forward signals cross the whole slice (190 um) between
+# the up_* pins and that register, and leave it at once through the dn_*
+# pins. The readies run the other way: dn_*_ready is registered at the east
+# edge and up_*_ready crosses the slice to the west pins. The crossing side
+# gets 528.7 ps (delay 190), the side at the register 168.7 ps (delay 550),
+# which again adds up to 697.4 ps.
+#
+#   up_* data, up_*_ready       190   cross the slice
+#   dn_* data, dn_*_ready       550   register at the east pins
+#   south ex_* ports            370   merge registers in the south band, 20 um
+#                                     below and at most one slice pitch along
+#   north ports                 370   the top's register stage in the north
+#                                     band, 12 um above and within one pitch
 #
 # Minimum delays are 0, so each side meets hold on its own with the input
 # arriving at the mean clock edge. Test ports take 40% of the period as at
@@ -87,21 +96,31 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -max $edge_budget $north_outputs
   set_output_delay {*}$core -min 0 $north_outputs
 
-  # upstream chain (west)
+  # upstream chain (west), crossing the slice
+  set cross_budget 190
   set up_inputs [get_ports {up_part_valid up_part_data* up_part_last up_node_valid up_node_data* up_node_last}]
-  set_input_delay {*}$core -max $edge_budget $up_inputs
+  set_input_delay {*}$core -max $cross_budget $up_inputs
   set_input_delay {*}$core -min 0 $up_inputs
   set up_ready [get_ports {up_part_ready up_node_ready}]
-  set_output_delay {*}$core -max $edge_budget $up_ready
+  set_output_delay {*}$core -max $cross_budget $up_ready
   set_output_delay {*}$core -min 0 $up_ready
 
-  # downstream chain (east) and merge exit (south)
-  set down_outputs [get_ports {dn_part_valid dn_part_data* dn_part_last dn_node_valid dn_node_data* dn_node_last ex_part_valid ex_part_data* ex_part_last ex_node_valid ex_node_data* ex_node_last}]
-  set_output_delay {*}$core -max $edge_budget $down_outputs
+  # downstream chain (east), at the chain register
+  set register_budget 550
+  set down_outputs [get_ports {dn_part_valid dn_part_data* dn_part_last dn_node_valid dn_node_data* dn_node_last}]
+  set_output_delay {*}$core -max $register_budget $down_outputs
   set_output_delay {*}$core -min 0 $down_outputs
-  set down_ready [get_ports {dn_part_ready dn_node_ready ex_part_ready ex_node_ready}]
-  set_input_delay {*}$core -max $edge_budget $down_ready
+  set down_ready [get_ports {dn_part_ready dn_node_ready}]
+  set_input_delay {*}$core -max $register_budget $down_ready
   set_input_delay {*}$core -min 0 $down_ready
+
+  # merge exit (south)
+  set exit_outputs [get_ports {ex_part_valid ex_part_data* ex_part_last ex_node_valid ex_node_data* ex_node_last}]
+  set_output_delay {*}$core -max $edge_budget $exit_outputs
+  set_output_delay {*}$core -min 0 $exit_outputs
+  set exit_ready [get_ports {ex_part_ready ex_node_ready}]
+  set_input_delay {*}$core -max $edge_budget $exit_ready
+  set_input_delay {*}$core -min 0 $exit_ready
 
   # test ports (north)
   set test_budget [expr {0.4 * $core_period}]

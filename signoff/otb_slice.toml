@@ -27,13 +27,27 @@ name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
 # slice port budgets: every port is registered inside the slice, and the
-# neighbouring flop is across a channel of at most 10 um, so each side gets
-# half the period (constraints/otb_slice.sdc gives the derivation)
+# neighbouring flop is across a channel of at most 10 um. The chain's
+# forward signals and readies cross the slice on one side of their register
+# and get most of the period there (constraints/otb_slice.sdc gives the
+# derivation); the other ports split the period evenly.
 [[timing.port]]
 name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["up_part_*", "up_node_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.190]
+output_ns = [0.0, 0.190]
+
+[[timing.port]]
+name = ["dn_part_*", "dn_node_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = ["*"]
