@@ -295,8 +295,9 @@ foreach {from_side from to_side to} [dict get $target aligned] {
 
 # Macro pins and their collar flops
 # The flop behind each macro input, through any buffers, sits within reach.
+# Repair may also use the clock inverters and buffers on data nets.
 proc is_buffer { inst } {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
 
 proc driver_flop { net } {
@@ -442,6 +443,7 @@ for { set chain 0 } { 1 } { incr chain } {
     }
   }
   if { $length == 0 } {
+    fail "chain $chain reaches no flop from scan_in\[$chain\]"
     continue
   }
   incr stitched $own
