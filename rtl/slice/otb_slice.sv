@@ -65,6 +65,7 @@ module otb_slice (
   logic         bist_we_q;
   logic         bist_re_q;
   logic         bist_data_q;
+  logic [1:0]   bist_data_bank_q;
 
   logic         load_we;
   logic [9:0]   load_idx;
@@ -106,14 +107,18 @@ module otb_slice (
   logic         head_v1;
   logic [127:0] head_data0;
   logic [127:0] head_data1;
-  logic [62:0]  second_key0;
-  logic [62:0]  second_key1;
-  logic [1:0]   next_bank;
-  logic         next_one_bank;
-  logic [9:0]   ptr0;
-  logic [9:0]   ptr1;
+  logic [5:0]   push_digit0;
+  logic [5:0]   push_digit1;
+  logic [5:0]   push_next0;
+  logic [5:0]   push_next1;
+  logic [3:0]   next_clash;
+  logic [7:0]   word0 [2];
+  logic [7:0]   word1 [2];
   logic [3:0]   hot0;
   logic [3:0]   hot1;
+  logic [3:0]   write_hot0;
+  logic [3:0]   write_hot1;
+  logic [3:0]   queue_hot0;
   logic         one_bank;
   logic [3:0]   wr_ce;
   logic [7:0]   wr_word [4];
@@ -175,6 +180,12 @@ module otb_slice (
     bist_data_q <= bist_data;
   end
 
+  // The March data drives 512 macro input flops in each bank channel, so
+  // each channel has its own copy.
+  always_ff @(posedge clk) begin
+    bist_data_bank_q <= {2{bist_data}};
+  end
+
   // load
   slc_load u_load (
     .clk        (clk),
@@ -230,6 +241,7 @@ module otb_slice (
     .rst_n           (rst_n_q),
     .start           (rd_start),
     .count           (rd_count),
+    .pass            (pass),
     .active          (rd_active),
     .idle            (rd_idle),
     .rd_ce           (rd_ce),
@@ -241,65 +253,72 @@ module otb_slice (
     .cap_data0       (cap_data0),
     .cap_data1       (cap_data1),
     .cap_v1          (cap_v1),
+    .push_digit0     (push_digit0),
+    .push_digit1     (push_digit1),
+    .push_next0      (push_next0),
+    .push_next1      (push_next1),
     .pop             (adv),
+    .block_next      (block_next),
     .fifo_valid      (fifo_valid),
     .head_valid_next (head_valid_next),
     .head_v1         (head_v1),
     .head_data0      (head_data0),
-    .head_data1      (head_data1),
-    .second_key0     (second_key0),
-    .second_key1     (second_key1)
+    .head_data1      (head_data1)
   );
 
   slc_ptr u_ptr (
     .clk             (clk),
     .rst_n           (rst_n_q),
-    .pass            (pass),
     .next_en         (next_en),
     .pass_go         (pass_go),
     .fifo_valid      (fifo_valid),
     .push            (push),
-    .push_key0       (cap_data0[62:0]),
-    .push_key1       (cap_data1[62:0]),
+    .push_digit0     (push_digit0),
+    .push_digit1     (push_digit1),
+    .push_next0      (push_next0),
+    .push_next1      (push_next1),
     .push_v1         (cap_v1),
-    .second_key0     (second_key0),
-    .second_key1     (second_key1),
     .pop             (adv),
     .head_valid_next (head_valid_next),
     .block_next      (block_next),
     .head_v1         (head_v1),
-    .next_bank       (next_bank),
-    .next_one_bank   (next_one_bank),
-    .ptr0            (ptr0),
-    .ptr1            (ptr1),
+    .next_clash      (next_clash),
+    .word0           (word0),
+    .word1           (word1),
     .hot0            (hot0),
     .hot1            (hot1),
+    .write_hot0      (write_hot0),
+    .write_hot1      (write_hot1),
+    .queue_hot0      (queue_hot0),
     .one_bank        (one_bank),
     .ld_cnt          (load_cnt),
     .ld_digit        (load_digit)
   );
 
   slc_scatter u_scatter (
-    .clk           (clk),
-    .rst_n         (rst_n_q),
-    .head_valid    (fifo_valid[0]),
-    .head_v1       (head_v1),
-    .head_data0    (head_data0),
-    .head_data1    (head_data1),
-    .adv           (adv),
-    .block_next    (block_next),
-    .next_bank     (next_bank),
-    .next_one_bank (next_one_bank),
-    .ptr0          (ptr0),
-    .ptr1          (ptr1),
-    .hot0          (hot0),
-    .hot1          (hot1),
-    .one_bank      (one_bank),
-    .wr_ce         (wr_ce),
-    .wr_word       (wr_word),
-    .wr_data       (wr_data),
-    .idle          (wr_idle),
-    .clash         (clash)
+    .clk             (clk),
+    .rst_n           (rst_n_q),
+    .head_valid      (fifo_valid[0]),
+    .head_valid_next (head_valid_next),
+    .head_v1         (head_v1),
+    .head_data0      (head_data0),
+    .head_data1      (head_data1),
+    .adv             (adv),
+    .block_next      (block_next),
+    .next_clash      (next_clash),
+    .word0           (word0),
+    .word1           (word1),
+    .hot0            (hot0),
+    .hot1            (hot1),
+    .write_hot0      (write_hot0),
+    .write_hot1      (write_hot1),
+    .queue_hot0      (queue_hot0),
+    .one_bank        (one_bank),
+    .wr_ce           (wr_ce),
+    .wr_word         (wr_word),
+    .wr_data         (wr_data),
+    .idle            (wr_idle),
+    .clash           (clash)
   );
 
   // bank requests
@@ -348,7 +367,7 @@ module otb_slice (
       .bist_addr  (bist_addr_q),
       .bist_we    (bist_we_q),
       .bist_re    (bist_re_q),
-      .bist_data  (bist_data_q),
+      .bist_data  (bist_data_bank_q[b / 2]),
       .fail       (a_fail[b])
     );
 
@@ -366,7 +385,7 @@ module otb_slice (
       .bist_addr  (bist_addr_q),
       .bist_we    (bist_we_q),
       .bist_re    (bist_re_q),
-      .bist_data  (bist_data_q),
+      .bist_data  (bist_data_bank_q[b / 2]),
       .fail       (b_fail[b])
     );
   end

@@ -8,33 +8,39 @@
 module slc_ptr (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [3:0]  pass,
   input  logic        next_en,
   input  logic        pass_go,
   input  logic [3:0]  fifo_valid,
   input  logic        push,
-  input  logic [62:0] push_key0,
-  input  logic [62:0] push_key1,
+  input  logic [5:0]  push_digit0,
+  input  logic [5:0]  push_digit1,
+  input  logic [5:0]  push_next0,
+  input  logic [5:0]  push_next1,
   input  logic        push_v1,
-  input  logic [62:0] second_key0,
-  input  logic [62:0] second_key1,
   input  logic        pop,
   input  logic        head_valid_next,
   input  logic        block_next,
   input  logic        head_v1,
-  output logic [1:0]  next_bank,
-  output logic        next_one_bank,
-  output logic [9:0]  ptr0,
-  output logic [9:0]  ptr1,
+  output logic [3:0]  next_clash,
+  output logic [7:0]  word0 [2],
+  output logic [7:0]  word1 [2],
   output logic [3:0]  hot0,
   output logic [3:0]  hot1,
+  output logic [3:0]  write_hot0,
+  output logic [3:0]  write_hot1,
+  output logic [3:0]  queue_hot0,
   output logic        one_bank,
   input  logic        ld_cnt,
   input  logic [5:0]  ld_digit
 );
 
+  localparam int Groups = 4;
+
   typedef struct packed {
+    logic       v1;
     logic       same;
+    logic [5:0] next1;
+    logic [5:0] next0;
     logic [5:0] dig1;
     logic [5:0] dig0;
   } digits_t;
@@ -47,13 +53,13 @@ module slc_ptr (
   } hot_t;
 
   typedef struct packed {
+    logic       v1;
     logic       same;
     logic [5:0] next1;
     logic [5:0] next0;
     hot_t       hot;
   } head_t;
 
-  logic [10:0] pass_hot;
   digits_t     push_slot;
   digits_t     slot [1:3];
   digits_t     slot_above [1:3];
@@ -61,31 +67,27 @@ module slc_ptr (
   head_t       head;
   logic [63:0] at0;
   logic [63:0] at1;
-  logic [9:0]  base0;
-  logic [9:0]  base1;
-  logic [1:0]  lane1_bank;
-  logic [7:0]  word1;
-  logic [1:0]  bank1;
-  logic        carry1;
+  logic [3:0]  bank_hot [64];
+  logic [7:0]  base0;
+  logic [7:0]  base1;
+  logic [3:0]  bank0;
+  logic [3:0]  bank1;
+  logic [9:0]  table_plus [64];
+  logic [7:0]  base1_plus;
+  logic [7:0]  dest1;
   logic        advance;
-  logic        copy;
-  logic        inc_same;
-  logic        inc_split;
-  logic        inc_lane1;
+  logic        advance_fifo;
+  logic        advance_out;
+  logic [Groups-1:0] advance_table;
+  logic [Groups-1:0] copy;
   logic        count_en;
+  logic [Groups-1:0] count_v0;
+  logic [Groups-1:0] count_v1;
+  logic [5:0]  count_digit0 [Groups];
+  logic [5:0]  count_digit1 [Groups];
   logic [9:0]  table_q [64];
   logic [9:0]  below [1:63];
   logic [9:0]  start [64];
-
-  // Pass p uses key bits 6p-1:6p-6, pass 11 only bits 62:60.
-  function automatic logic [5:0] digit_of(input logic [62:0] key, input logic [10:0] hot);
-    logic [5:0] d;
-    d = {6{hot[10]}} & {3'b000, key[62:60]};
-    for (int p = 0; p < 10; p++) begin
-      d = d | ({6{hot[p]}} & key[6 * p +: 6]);
-    end
-    return d;
-  endfunction
 
   function automatic hot_t hot_of(input logic [5:0] dig0, input logic [5:0] dig1);
     hot_t h;
@@ -96,38 +98,47 @@ module slc_ptr (
     return h;
   endfunction
 
-  // one-hot pass
-  // The pass changes when it starts, many cycles before its first capture,
-  // so a registered copy is in time.
+  // digits at capture
+  always_comb begin
+    push_slot.dig0  = push_digit0;
+    push_slot.dig1  = push_digit1;
+    push_slot.next0 = push_next0;
+    push_slot.next1 = push_next1;
+    push_slot.v1    = push_v1;
+    push_slot.same  = push_v1 && push_digit0 == push_digit1;
+  end
+
+  // local copies of the advance
+  // The pair leaves the head exactly when these flops are set. Every group of
+  // flops takes its enable from its own copy and not from the read side.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 11; p++) begin
-      pass_hot[p] <= pass == 4'(p + 1);
+    if (!rst_n) begin
+      advance       <= 1'b0;
+      advance_fifo  <= 1'b0;
+      advance_out   <= 1'b0;
+      advance_table <= '0;
+    end else begin
+      advance       <= head_valid_next && !block_next;
+      advance_fifo  <= head_valid_next && !block_next;
+      advance_out   <= head_valid_next && !block_next;
+      advance_table <= {Groups{head_valid_next && !block_next}};
     end
   end
 
-  // digit select at capture
-  always_comb begin
-    push_slot.dig0 = digit_of(push_key0, pass_hot);
-    push_slot.dig1 = digit_of(push_key1, pass_hot);
-    push_slot.same = push_v1 && push_slot.dig0 == push_slot.dig1;
-  end
-
   // digit FIFO, same fill rule as the data skid
-  // Only the head keeps the next pass's digits. They are taken from the key
-  // that moves into the head, the second skid slot or the capture.
   assign slot_above  = '{slot[2], slot[3], '0};
   assign valid_above = {1'b0, fifo_valid[3:2]};
 
   always_ff @(posedge clk) begin
-    if (advance && fifo_valid[1]) begin
-      head <= {slot[1].same, digit_of(second_key1, pass_hot << 1), digit_of(second_key0, pass_hot << 1), hot_of(slot[1].dig0, slot[1].dig1)};
-    end else if (push && (advance || !fifo_valid[0])) begin
-      head <= {push_slot.same, digit_of(push_key1, pass_hot << 1), digit_of(push_key0, pass_hot << 1), hot_of(push_slot.dig0, push_slot.dig1)};
+    if (advance_fifo && fifo_valid[1]) begin
+      head <= {slot[1].v1, slot[1].same, slot[1].next1, slot[1].next0, hot_of(slot[1].dig0, slot[1].dig1)};
+    end else if (push && (advance_fifo || !fifo_valid[0])) begin
+      head <= {push_slot.v1, push_slot.same, push_slot.next1, push_slot.next0, hot_of(push_slot.dig0, push_slot.dig1)};
     end
     for (int k = 1; k < 4; k++) begin
-      if (advance && valid_above[k]) begin
+      if (advance_fifo && valid_above[k]) begin
         slot[k] <= slot_above[k];
-      end else if (push && (advance || !fifo_valid[k])) begin
+      end else if (push && (advance_fifo || !fifo_valid[k])) begin
         slot[k] <= push_slot;
       end
     end
@@ -135,59 +146,63 @@ module slc_ptr (
 
   // pointers of the head pair
   // Lane 1 follows lane 0 on an equal digit, which keeps equal keys in order.
+  // Its word with the carry is picked from the entries' own incremented
+  // words, which are ready before the head is decoded, and the banks are
+  // picked one-hot, so no adder or compare follows the table read.
   always_comb begin
-    base0 = '0;
-    base1 = '0;
+    base0      = '0;
+    base1      = '0;
+    base1_plus = '0;
+    bank0      = '0;
+    bank1      = '0;
     for (int k = 0; k < 64; k++) begin
-      at0[k] = head.hot.high0[k / 8] && head.hot.low0[k % 8];
-      at1[k] = head.hot.high1[k / 8] && head.hot.low1[k % 8];
-      base0  = base0 | ({10{at0[k]}} & table_q[k]);
-      base1  = base1 | ({10{at1[k]}} & table_q[k]);
+      at0[k]        = head.hot.high0[k / 8] && head.hot.low0[k % 8];
+      at1[k]        = head.hot.high1[k / 8] && head.hot.low1[k % 8];
+      bank_hot[k]   = 4'b0001 << table_q[k][1:0];
+      table_plus[k] = table_q[k] + 10'd1;
+      base0         = base0 | ({8{at0[k]}} & table_q[k][9:2]);
+      base1         = base1 | ({8{at1[k]}} & table_q[k][9:2]);
+      base1_plus    = base1_plus | ({8{at1[k]}} & table_plus[k][9:2]);
+      bank0         = bank0 | ({4{at0[k]}} & bank_hot[k]);
+      bank1         = bank1 | ({4{at1[k]}} & bank_hot[k]);
     end
   end
 
-  assign lane1_bank = base1[1:0] + 2'(head.same);
+  assign dest1 = head.same ? base1_plus : base1;
 
   // Only two different digits can put both records into one bank.
-  assign next_bank     = base0[1:0];
-  assign next_one_bank = !head.same && base0[1:0] == base1[1:0];
+  assign next_clash = {4{!head.same}} & bank0 & bank1;
 
-  // The word of lane 1 takes its carry a cycle later, off the bank path,
-  // and the banks are also kept one-hot for the write selects.
+  // pointer stage outputs
+  // Each channel gets its own copy of the words, so no word flop drives
+  // both bank columns. The one-hot banks have further copies that serve only
+  // the bank write selects beside the collars and the record select of the
+  // first queue slot.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      ptr0     <= base0;
-      word1    <= base1[9:2];
-      bank1    <= lane1_bank;
-      carry1   <= head.same && base1[1:0] == 2'b11;
-      hot0     <= 4'b0001 << base0[1:0];
-      hot1     <= 4'b0001 << lane1_bank;
-      one_bank <= next_one_bank;
-    end
-  end
-
-  assign ptr1 = {word1 + 8'(carry1), bank1};
-
-  // local copy of the advance
-  // The pair leaves the head exactly when this flop is set, so the table and
-  // the counts take their enables from here and not from the read side.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance <= 1'b0;
-    end else begin
-      advance <= head_valid_next && !block_next;
+    if (advance_out) begin
+      for (int c = 0; c < 2; c++) begin
+        word0[c] <= base0;
+        word1[c] <= dest1;
+      end
+      hot0       <= bank0;
+      hot1       <= head.same ? {bank1[2:0], bank1[3]} : bank1;
+      write_hot0 <= bank0;
+      write_hot1 <= head.same ? {bank1[2:0], bank1[3]} : bank1;
+      queue_hot0 <= bank0;
+      one_bank   <= next_clash != '0;
     end
   end
 
   // table update, entry by entry
   // The counts move into the table a cycle after the pass starts, so the
-  // copy enable of some 1,300 flops comes from a flop. Nothing pops or
-  // counts for many cycles around it, so the four sources need no priority.
+  // copy enable comes from a flop, one for each group of 16 entries and
+  // counters. Nothing pops or counts for many cycles around it, so the four
+  // sources need no priority.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copy <= 1'b0;
+      copy <= '0;
     end else begin
-      copy <= pass_go;
+      copy <= {Groups{pass_go}};
     end
   end
 
@@ -198,27 +213,44 @@ module slc_ptr (
     end
   end
 
-  assign inc_same  = advance && head.same;
-  assign inc_split = advance && !head.same;
-  assign inc_lane1 = inc_split && head_v1;
-
   always_ff @(posedge clk) begin
     for (int k = 0; k < 64; k++) begin
       logic add2;
       logic add1;
       logic keep;
-      add2       = inc_same && at0[k];
-      add1       = (inc_split && at0[k]) || (inc_lane1 && at1[k]);
-      keep       = !add2 && !add1 && !copy;
-      table_q[k] <= ({10{add2}} & (table_q[k] + 10'd2)) | ({10{add1}} & (table_q[k] + 10'd1))
-                  | ({10{copy}} & start[k]) | ({10{keep}} & table_q[k]);
+      add2       = advance_table[k / 16] && head.same && at0[k];
+      add1       = advance_table[k / 16] && !head.same && (at0[k] || (head.v1 && at1[k]));
+      keep       = !add2 && !add1 && !copy[k / 16];
+      table_q[k] <= ({10{add2}} & (table_q[k] + 10'd2)) | ({10{add1}} & table_plus[k])
+                  | ({10{copy[k / 16]}} & start[k]) | ({10{keep}} & table_q[k]);
     end
   end
 
   // start pointers of the following pass
-  // A load never overlaps a pass that counts, so its digit-0 count shares
-  // the adders of lane 0, and a record offered to the load is always taken.
+  // The next digits of the head reach the counters through one register
+  // stage, a copy for each group, because the counters spread far from the
+  // head. The last count of a pass lands in the cycle the pass ends, one
+  // cycle before the copy. A load never overlaps a pass that counts, so its
+  // digit-0 count shares lane 0, and a record offered to the load is always
+  // taken.
   assign count_en = advance && next_en;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_v0 <= '0;
+      count_v1 <= '0;
+    end else begin
+      count_v0 <= {Groups{ld_cnt || count_en}};
+      count_v1 <= {Groups{count_en && head.v1}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < Groups; g++) begin
+      count_digit0[g] <= ld_cnt ? ld_digit : head.next0;
+      count_digit1[g] <= head.next1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 1; k < 64; k++) begin
@@ -227,12 +259,12 @@ module slc_ptr (
       logic add2;
       logic add1;
       logic keep;
-      less0 = (ld_cnt && ld_digit < 6'(k)) || (count_en && head.next0 < 6'(k));
-      less1 = count_en && head_v1 && head.next1 < 6'(k);
+      less0 = count_v0[k / 16] && count_digit0[k / 16] < 6'(k);
+      less1 = count_v1[k / 16] && count_digit1[k / 16] < 6'(k);
       add2  = less0 && less1;
       add1  = less0 != less1;
       keep  = !less0 && !less1;
-      if (!rst_n || copy) begin
+      if (!rst_n || copy[k / 16]) begin
         below[k] <= '0;
       end else begin
         below[k] <= ({10{add2}} & (below[k] + 10'd2)) | ({10{add1}} & (below[k] + 10'd1)) | ({10{keep}} & below[k]);
@@ -240,12 +272,14 @@ module slc_ptr (
     end
   end
 
-  a_table_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !pass_go && !copy);
-  a_count_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_go || copy |-> !ld_cnt && !count_en);
+  a_table_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !pass_go && copy == '0);
+  a_count_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_go || copy != '0 |-> !ld_cnt && !count_en);
+  a_count_done:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy != '0 |-> count_v0 == '0 && count_v1 == '0);
   a_load_alone:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ld_cnt |-> !(pop && next_en));
-  a_same_lanes:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head.same == (head_v1 && head.hot.high0 == head.hot.high1 && head.hot.low0 == head.hot.low1));
-  a_pass_known:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push || pop |-> pass_hot == 11'(1 << (pass - 4'd1)));
-  a_advance:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance == pop);
+  a_same_lanes:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head.same == (head.v1 && head.hot.high0 == head.hot.high1 && head.hot.low0 == head.hot.low1));
+  a_head_v1:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head.v1 == head_v1);
+  a_advance:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance === pop && advance_fifo === pop && advance_out === pop && advance_table === {Groups{pop}});
   a_head_hot:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> $onehot(head.hot.high0) && $onehot(head.hot.low0));
+  a_copies:      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy === '0 || copy === '1);
 
 endmodule

@@ -2,12 +2,15 @@
 // 0 and 1 or 2 and 3 at word j/2, one pair a cycle. Pairs leave the bank
 // capture flops into a four-slot shift FIFO whose slot 0 is the digit stage.
 // A pair is issued only while every pair in flight still has a slot there,
-// so nothing is lost when the write side holds.
+// so nothing is lost when the write side holds. The digits of both passes
+// are picked in each channel from its own capture flops, so only 24 bits
+// travel east to the pointer table.
 module slc_read (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
   input  logic [10:0]  count,
+  input  logic [3:0]   pass,
   output logic         active,
   output logic         idle,
   output logic [3:0]   rd_ce,
@@ -19,14 +22,17 @@ module slc_read (
   output logic [127:0] cap_data0,
   output logic [127:0] cap_data1,
   output logic         cap_v1,
+  output logic [5:0]   push_digit0,
+  output logic [5:0]   push_digit1,
+  output logic [5:0]   push_next0,
+  output logic [5:0]   push_next1,
   input  logic         pop,
+  input  logic         block_next,
   output logic [3:0]   fifo_valid,
   output logic         head_valid_next,
   output logic         head_v1,
   output logic [127:0] head_data0,
-  output logic [127:0] head_data1,
-  output logic [62:0]  second_key0,
-  output logic [62:0]  second_key1
+  output logic [127:0] head_data1
 );
 
   logic [8:0]   pair;
@@ -42,6 +48,12 @@ module slc_read (
   logic [2:0]   pipe_v1;
   logic [1:0]   pipe_odd;
   logic [3:0]   cap_sel;
+  logic [3:0]   digit_sel;
+  logic [10:0]  pass_west;
+  logic [10:0]  pass_east;
+  logic         pop_ctrl;
+  logic         pop_lane0;
+  logic         pop_lane1;
   logic [3:0]   slot_v1;
   logic [127:0] slot_data0 [4];
   logic [127:0] slot_data1 [4];
@@ -49,12 +61,27 @@ module slc_read (
   logic [3:0]   valid_below;
   logic [3:0]   valid_next;
 
+  // local copies of the advance
+  // Each copy equals the write side's advance. They stand beside the issue
+  // logic and the two lanes of the FIFO, so the pop reaches the read request
+  // and some 1,000 enables from nearby flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_ctrl  <= 1'b0;
+      pop_lane0 <= 1'b0;
+      pop_lane1 <= 1'b0;
+    end else begin
+      pop_ctrl  <= head_valid_next && !block_next;
+      pop_lane0 <= head_valid_next && !block_next;
+      pop_lane1 <= head_valid_next && !block_next;
+    end
+  end
+
   // issue
-  // The advance is two flops and a gate, so it may reach the read request.
-  assign issue      = active && (credit != 3'd4 || pop);
+  assign issue      = active && (credit != 3'd4 || pop_ctrl);
   assign issue_v1   = !(last_single && at_last);
   assign active_next = start || (active && !(issue && at_last));
-  assign credit_next = credit + 3'(issue) - 3'(pop);
+  assign credit_next = credit + 3'(issue) - 3'(pop_ctrl);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,9 +120,10 @@ module slc_read (
   end
 
   always_ff @(posedge clk) begin
-    pipe_v1  <= {pipe_v1[1:0], issue_v1};
-    pipe_odd <= {pipe_odd[0], pair[0]};
-    cap_sel  <= 4'b0001 << {src_b, pipe_odd[1]};
+    pipe_v1   <= {pipe_v1[1:0], issue_v1};
+    pipe_odd  <= {pipe_odd[0], pair[0]};
+    cap_sel   <= 4'b0001 << {src_b, pipe_odd[1]};
+    digit_sel <= 4'b0001 << {src_b, pipe_odd[1]};
   end
 
   assign push   = pipe_valid[2];
@@ -108,13 +136,45 @@ module slc_read (
     cap_data1 = ({128{cap_sel[0]}} & a_rdata[1]) | ({128{cap_sel[1]}} & a_rdata[3]) | ({128{cap_sel[2]}} & b_rdata[1]) | ({128{cap_sel[3]}} & b_rdata[3]);
   end
 
+  // digits of this pass and the next
+  // Banks 0 and 1 face the west channel and banks 2 and 3 the east one. Each
+  // channel has its own copy of the pass, and the digit selects fan out to
+  // 24 gates only, so the long wire to the pointer table carries the
+  // digits alone. The pass changes many cycles before its first capture.
+  function automatic logic [5:0] digit_of(input logic [127:0] record, input logic [10:0] hot);
+    logic [5:0] d;
+    d = {6{hot[10]}} & {3'b000, record[62:60]};
+    for (int p = 0; p < 10; p++) begin
+      d = d | ({6{hot[p]}} & record[6 * p +: 6]);
+    end
+    return d;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 11; p++) begin
+      pass_west[p] <= pass == 4'(p + 1);
+      pass_east[p] <= pass == 4'(p + 1);
+    end
+  end
+
+  always_comb begin
+    push_digit0 = ({6{digit_sel[0]}} & digit_of(a_rdata[0], pass_west)) | ({6{digit_sel[2]}} & digit_of(b_rdata[0], pass_west))
+                | ({6{digit_sel[1]}} & digit_of(a_rdata[2], pass_east)) | ({6{digit_sel[3]}} & digit_of(b_rdata[2], pass_east));
+    push_digit1 = ({6{digit_sel[0]}} & digit_of(a_rdata[1], pass_west)) | ({6{digit_sel[2]}} & digit_of(b_rdata[1], pass_west))
+                | ({6{digit_sel[1]}} & digit_of(a_rdata[3], pass_east)) | ({6{digit_sel[3]}} & digit_of(b_rdata[3], pass_east));
+    push_next0  = ({6{digit_sel[0]}} & digit_of(a_rdata[0], pass_west << 1)) | ({6{digit_sel[2]}} & digit_of(b_rdata[0], pass_west << 1))
+                | ({6{digit_sel[1]}} & digit_of(a_rdata[2], pass_east << 1)) | ({6{digit_sel[3]}} & digit_of(b_rdata[2], pass_east << 1));
+    push_next1  = ({6{digit_sel[0]}} & digit_of(a_rdata[1], pass_west << 1)) | ({6{digit_sel[2]}} & digit_of(b_rdata[1], pass_west << 1))
+                | ({6{digit_sel[1]}} & digit_of(a_rdata[3], pass_east << 1)) | ({6{digit_sel[3]}} & digit_of(b_rdata[3], pass_east << 1));
+  end
+
   // skid FIFO, slot 0 is the digit stage
   assign valid_above = {1'b0, fifo_valid[3:1]};
   assign valid_below = {fifo_valid[2:0], 1'b1};
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      valid_next[k] = pop ? valid_above[k] || (push && fifo_valid[k]) : fifo_valid[k] || (push && valid_below[k]);
+      valid_next[k] = pop_ctrl ? valid_above[k] || (push && fifo_valid[k]) : fifo_valid[k] || (push && valid_below[k]);
     end
   end
 
@@ -130,19 +190,29 @@ module slc_read (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      if (pop && valid_above[k]) begin
+      if (pop_lane0 && valid_above[k]) begin
         slot_v1[k]    <= slot_v1[k + 1];
         slot_data0[k] <= slot_data0[k + 1];
-        slot_data1[k] <= slot_data1[k + 1];
-      end else if (push && (pop || !fifo_valid[k])) begin
+      end else if (push && (pop_lane0 || !fifo_valid[k])) begin
         slot_v1[k]    <= cap_v1;
         slot_data0[k] <= cap_data0;
+      end
+    end
+    if (push && (pop_lane0 || !fifo_valid[3])) begin
+      slot_v1[3]    <= cap_v1;
+      slot_data0[3] <= cap_data0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (pop_lane1 && valid_above[k]) begin
+        slot_data1[k] <= slot_data1[k + 1];
+      end else if (push && (pop_lane1 || !fifo_valid[k])) begin
         slot_data1[k] <= cap_data1;
       end
     end
-    if (push && (pop || !fifo_valid[3])) begin
-      slot_v1[3]    <= cap_v1;
-      slot_data0[3] <= cap_data0;
+    if (push && (pop_lane1 || !fifo_valid[3])) begin
       slot_data1[3] <= cap_data1;
     end
   end
@@ -151,13 +221,13 @@ module slc_read (
   assign head_data0 = slot_data0[0];
   assign head_data1 = slot_data1[0];
 
-  assign second_key0 = slot_data0[1][62:0];
-  assign second_key1 = slot_data1[1][62:0];
-
   a_idle_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) idle == (!active && credit == 3'd0));
   a_last_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active |-> at_last == (pair == last_pair));
   a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 3'd4);
   a_no_overflow:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> pop || !fifo_valid[3]);
+  a_pop_copies:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop_ctrl === pop && pop_lane0 === pop && pop_lane1 === pop);
+  a_pass_known:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> pass_west == 11'(1 << (pass - 4'd1)) && pass_east === pass_west);
+  a_digit_sel:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) digit_sel === cap_sel);
   a_pop_head:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> fifo_valid[0]);
 
 endmodule
