@@ -1,9 +1,12 @@
 // One stage of a merge chain. It forwards upstream records, or injects the
 // slice's own bucket once every upstream bucket dispatched ahead of it has
 // been taken in, as counted from up_start and the upstream last records. The
-// output register and a spare entry let both readies come from flops.
+// output register and a spare entry let both readies come from flops, and the
+// output register loads in groups, each with its own copy of the valid flop,
+// so that the downstream readies drive only a few gates.
 module slc_chain #(
-  parameter int W = 128
+  parameter int W      = 128,
+  parameter int GROUPS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,7 +37,12 @@ module slc_chain #(
   output logic         idle
 );
 
+  localparam int GW = (W + GROUPS) / GROUPS;
+
   logic         out_valid_q;
+  logic         dn_valid_q;
+  logic         ex_valid_q;
+  logic [GROUPS-1:0] out_held_q;
   logic [W:0]   out_q;
   logic         spare_valid_q;
   logic [W:0]   spare_q;
@@ -47,6 +55,8 @@ module slc_chain #(
 
   logic         advance;
   logic         out_free;
+  logic         out_valid_d;
+  logic [W:0]   out_next;
   logic         up_fire;
   logic         own_fire;
   logic         fire;
@@ -74,29 +84,43 @@ module slc_chain #(
   // loads whenever it is empty and holds otherwise.
   assign spare_valid_d = ~out_free & (spare_valid_q | fire);
 
+  assign out_valid_d   = ~out_free | spare_valid_q | fire;
+  assign out_next      = spare_valid_q ? spare_q : in_record;
+
+  // The valid flops that drive the ports drive nothing else.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q   <= 1'b0;
+      dn_valid_q    <= 1'b0;
+      ex_valid_q    <= 1'b0;
+      out_held_q    <= '0;
       spare_valid_q <= 1'b0;
     end else begin
-      out_valid_q   <= ~out_free | spare_valid_q | fire;
+      out_valid_q   <= out_valid_d;
+      dn_valid_q    <= out_valid_d;
+      ex_valid_q    <= out_valid_d;
+      out_held_q    <= {GROUPS{out_valid_d}};
       spare_valid_q <= spare_valid_d;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_q <= spare_valid_q ? spare_q : in_record;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int b = g * GW; b < (g + 1) * GW && b <= W; b++) begin
+        if (!out_held_q[g] || advance) begin
+          out_q[b] <= out_next[b];
+        end
+      end
     end
     if (!spare_valid_q) begin
       spare_q <= in_record;
     end
   end
 
-  assign dn_valid = out_valid_q;
+  assign dn_valid = dn_valid_q;
   assign dn_data  = out_q[W-1:0];
   assign dn_last  = out_q[W];
-  assign ex_valid = out_valid_q;
+  assign ex_valid = ex_valid_q;
   assign ex_data  = out_q[W-1:0];
   assign ex_last  = out_q[W];
 
@@ -168,5 +192,8 @@ module slc_chain #(
 
   a_spare_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fire |-> !spare_valid_q);
+
+  a_valid_copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    dn_valid_q == out_valid_q && ex_valid_q == out_valid_q && out_held_q == {GROUPS{out_valid_q}});
 
 endmodule

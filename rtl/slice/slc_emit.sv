@@ -175,7 +175,8 @@ module slc_emit (
 
   // chain stages
   slc_chain #(
-    .W (128)
+    .W      (128),
+    .GROUPS (4)
   ) u_part_chain (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -201,7 +202,8 @@ module slc_emit (
   );
 
   slc_chain #(
-    .W (659)
+    .W      (659),
+    .GROUPS (16)
   ) u_node_chain (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -38,6 +38,111 @@ module slc_moments (
   localparam int PAIR_A [6] = '{0, 1, 2, 0, 0, 1};
   localparam int PAIR_B [6] = '{0, 1, 2, 1, 2, 2};
 
+  // particle product of each pair, chosen so that every first moment and
+  // every offset feeds two multipliers
+  localparam int MAC_FIRST [6]  = '{0, 1, 2, 1, 0, 2};
+  localparam int MAC_OFFSET [6] = '{0, 1, 2, 0, 2, 1};
+
+  // Radix-4 Booth digits of an offset, {neg, two, one} for each of eleven
+  // digits. The multipliers take them from flops, so that no digit is
+  // decoded on the way into a product.
+  function automatic logic [32:0] booth(input logic signed [20:0] value);
+    logic [22:0] bits;
+
+    bits = {value[20], value, 1'b0};
+    for (int j = 0; j < 11; j++) begin
+      booth[3*j]   = bits[2*j+1] ^ bits[2*j];
+      booth[3*j+1] = (bits[2*j+2] & ~bits[2*j+1] & ~bits[2*j]) | (~bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+      booth[3*j+2] = bits[2*j+2];
+    end
+  endfunction
+
+  // Sum of up to thirteen rows by explicit 3:2 layers and one carry-propagate
+  // adder.
+  function automatic logic [59:0] row_sum(input logic [59:0] rows_in [13]);
+    logic [59:0] rows [13];
+    logic [59:0] next [13];
+    int          count;
+
+    rows  = rows_in;
+    count = 13;
+    while (count > 2) begin
+      int out;
+
+      out = 0;
+      for (int k = 0; k + 2 < count; k += 3) begin
+        next[out]     = rows[k] ^ rows[k+1] ^ rows[k+2];
+        next[out + 1] = ((rows[k] & rows[k+1]) | (rows[k] & rows[k+2]) | (rows[k+1] & rows[k+2])) << 1;
+        out += 2;
+      end
+      for (int k = count - count % 3; k < count; k++) begin
+        next[out] = rows[k];
+        out += 1;
+      end
+      for (int k = 0; k < out; k++) begin
+        rows[k] = next[k];
+      end
+      count = out;
+    end
+    return rows[0] + rows[1];
+  endfunction
+
+  // Product of a multiplicand of xw bits and an offset given by its digits,
+  // plus an addend. Each digit row has its sign bit inverted and one constant
+  // row takes the difference, so no row is sign-extended. The negation bit
+  // of each digit sits in the free low bits of the next row, the last one in
+  // the constant row.
+  function automatic logic signed [59:0] booth_product(input logic signed [36:0] x, input int xw,
+                                                       input logic [32:0] digits,
+                                                       input logic signed [59:0] addend);
+    logic [59:0] rows [13];
+    logic [59:0] fixed;
+
+    fixed = '0;
+    for (int j = 0; j < 11; j++) begin
+      logic [37:0] size;
+      logic [37:0] row;
+
+      size = '0;
+      for (int k = 0; k <= xw; k++) begin
+        size[k] = (digits[3*j] & x[k < xw ? k : xw - 1]) | (digits[3*j+1] & (k == 0 ? 1'b0 : x[k - 1]));
+      end
+      row = '0;
+      for (int k = 0; k < xw; k++) begin
+        row[k] = size[k] ^ digits[3*j+2];
+      end
+      row[xw] = ~(size[xw] ^ digits[3*j+2]);
+      rows[j] = 60'(row) << (2 * j);
+      if (j > 0) begin
+        rows[j][2*j-2] = digits[3*j-1];
+      end
+      fixed = fixed - (60'(1) << (xw + 2 * j));
+    end
+    rows[11] = fixed + (60'(digits[32]) << 20);
+    rows[12] = addend;
+    return row_sum(rows);
+  endfunction
+
+  // Product of a first moment and an offset given by its digits, plus an
+  // addend, with every row sign-extended.
+  function automatic logic signed [59:0] booth_wide(input logic signed [36:0] x, input logic [32:0] digits,
+                                                    input logic signed [59:0] addend);
+    logic [59:0] rows [13];
+
+    for (int j = 0; j < 11; j++) begin
+      logic signed [37:0] size;
+
+      size    = (digits[3*j] ? 38'(x) : 38'sd0) | (digits[3*j+1] ? 38'(x) <<< 1 : 38'sd0);
+      rows[j] = 60'($signed(size ^ {38{digits[3*j+2]}})) << (2 * j);
+    end
+    rows[11] = '0;
+    for (int j = 0; j < 11; j++) begin
+      rows[11][2*j] = digits[3*j+2];
+    end
+    rows[12] = addend;
+    return row_sum(rows);
+  endfunction
+
   // stack word of a level's sums, and of its first particle
   localparam int KEY_WORD = 32;
 
@@ -66,8 +171,10 @@ module slc_moments (
   logic signed [20:0] ev_offset [3];
 
   logic               d_valid_q;
-  logic signed [20:0] d_offset_q [3];
+  logic [32:0]        ev_digits [3];
+  logic [32:0]        d_digits_q [3];
   logic [15:0]        d_mass_q;
+  logic [15:0]        d_factor_q [3];
   logic [62:0]        d_key_q;
   logic [2:0]         d_side_q;
   logic [4:0]         d_level_q;
@@ -82,7 +189,7 @@ module slc_moments (
   logic               w_valid_q;
   logic [15:0]        w_mass_q;
   logic signed [36:0] w_first_q [3];
-  logic signed [20:0] w_offset_q [3];
+  logic [32:0]        w_digits_q [6];
   logic               w_open_q;
   logic               w_close_q;
   logic               w_last_q;
@@ -111,6 +218,8 @@ module slc_moments (
   logic               mac_bank_q;
   logic               leaf_bank_q;
   logic               mac_target;
+  logic [1:0]         acc_keep_q [8];
+  logic [1:0]         acc_keep_d;
 
   logic               closed_ready;
   logic [25:0]        closed_mass;
@@ -154,6 +263,7 @@ module slc_moments (
       for (int b = 0; b < 21; b++) begin
         ev_offset[a][b] = ev_mask[b] ? coord[b] : ev_sign[a];
       end
+      ev_digits[a] = booth(ev_offset[a]);
     end
   end
 
@@ -176,8 +286,11 @@ module slc_moments (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      d_offset_q <= ev_offset;
+      d_digits_q <= ev_digits;
       d_mass_q   <= ev_mass;
+      for (int a = 0; a < 3; a++) begin
+        d_factor_q[a] <= ev_mass;
+      end
       d_key_q    <= ev_key;
       d_side_q   <= ev_side;
       d_level_q  <= ev_level;
@@ -205,9 +318,11 @@ module slc_moments (
   always_ff @(posedge clk) begin
     if (d_go) begin
       for (int a = 0; a < 3; a++) begin
-        w_first_q[a] <= $signed({1'b0, d_mass_q}) * d_offset_q[a];
+        w_first_q[a] <= 37'(booth_product(37'($signed({1'b0, d_factor_q[a]})), 17, d_digits_q[a], 60'sd0));
       end
-      w_offset_q <= d_offset_q;
+      for (int i = 0; i < 6; i++) begin
+        w_digits_q[i] <= d_digits_q[MAC_OFFSET[i]];
+      end
       w_mass_q   <= d_mass_q;
       w_open_q   <= d_open_q;
       w_close_q  <= d_closes_q;
@@ -234,14 +349,42 @@ module slc_moments (
   assign mac        = w_valid_q & (~w_open_q | ~bank_wait_q[mac_target]
                                    | (leaf_exec & (leaf_bank_q == mac_target)));
 
+  // Bit b of each copy is set when the product adds to bank b rather than
+  // opening it. Each field group has its own copy to keep the select loads
+  // low: S2 fields 0 to 5, S1 in 6 and the mass in 7.
   always_comb begin
-    mac_mass = (w_open_q ? 26'd0 : bank_mass_q[mac_bank_q]) + 26'(w_mass_q);
+    logic next_open;
+    logic next_bank;
+
+    next_open  = d_go ? d_open_q : w_open_q;
+    next_bank  = mac ? mac_target : mac_bank_q;
+    acc_keep_d = next_open ? 2'b00 : next_bank ? 2'b10 : 2'b01;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 8; g++) begin
+        acc_keep_q[g] <= '0;
+      end
+    end else if (d_go || mac) begin
+      for (int g = 0; g < 8; g++) begin
+        acc_keep_q[g] <= acc_keep_d;
+      end
+    end
+  end
+
+  always_comb begin
+    mac_mass = ((acc_keep_q[7][0] ? bank_mass_q[0] : 26'd0) | (acc_keep_q[7][1] ? bank_mass_q[1] : 26'd0))
+             + 26'(w_mass_q);
     for (int a = 0; a < 3; a++) begin
-      mac_first[a] = (w_open_q ? 40'sd0 : bank_first_q[mac_bank_q][a]) + 40'(w_first_q[a]);
+      mac_first[a] = ((acc_keep_q[6][0] ? bank_first_q[0][a] : 40'sd0)
+                    | (acc_keep_q[6][1] ? bank_first_q[1][a] : 40'sd0))
+                   + 40'(w_first_q[a]);
     end
     for (int i = 0; i < 6; i++) begin
-      mac_second[i] = (w_open_q ? 60'sd0 : bank_second_q[mac_bank_q][i])
-                    + 60'(w_first_q[PAIR_A[i]] * w_offset_q[PAIR_B[i]]);
+      mac_second[i] = booth_wide(w_first_q[MAC_FIRST[i]], w_digits_q[i],
+                                    (acc_keep_q[i][0] ? bank_second_q[0][i] : 60'sd0)
+                                    | (acc_keep_q[i][1] ? bank_second_q[1][i] : 60'sd0));
     end
   end
 
@@ -491,15 +634,20 @@ module slc_moments (
   //--------------------------------------------------------------------------
 
   // fold controls of the operation in slot 0, decoded on the way in
-  logic               x_deep;
-  logic [1:0]         x_child_bank;
-  logic               x_base_inner;
-  logic               x_base_stack;
-  logic [4:0]         x_shift_first;
-  logic [3:0]         x_shift_cross;
-  logic [4:0]         x_shift_mass;
-  logic [3:0]         x_drop;
+  // Every select has a copy for each half of each field (S2 fields 0 to 5,
+  // S1 axes 6 to 8, the mass in 9), so that no select flop drives more than
+  // about thirty adder bits.
+  logic [2:0]         x_child_q [10][2];
+  logic [1:0]         x_base_q [10][2];
+  logic [4:0]         x_shift_first [2];
+  logic [3:0]         x_shift_cross [3][2];
+  logic [4:0]         x_shift_mass [2];
+  logic [2:0]         x_drop [6][2];
   logic [3:0]         x_scale;
+  logic [2:0]         x_neg_q [6][2];
+  logic [2:0]         x_zero_q [6][2];
+  logic               x_first_neg_q [3][2];
+  logic               x_first_zero_q [3][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -520,19 +668,29 @@ module slc_moments (
     if (!freeze) begin
       logic [4:0] c;
       logic       low;
+      logic [2:0] child;
+      logic [1:0] base;
 
-      c   = slot_q[1].level;
-      low = c <= 5'd5;
-      x_child_bank  <= (slot_q[1].kind != OP_LEAF) ? 2'b00
-                     : (leaf_bank_q ^ leaf_exec) ? 2'b10 : 2'b01;
-      x_base_inner  <= (slot_q[1].kind == OP_LEAF) & slot_q[1].inner;
-      x_base_stack  <= (slot_q[1].kind == OP_INNER) & slot_q[1].on_stack;
-      x_deep        <= c == 5'd21;
-      x_shift_first <= (c == 5'd21) ? 5'd0 : 5'd20 - c;
-      x_shift_cross <= (c == 5'd21) ? 4'd0 : low ? 4'(c + 5'd8) : 4'(5'd20 - c);
-      x_shift_mass  <= (c == 5'd21) ? 5'd0 : low ? 5'd28 : 5'd20 - c + 5'd20 - c;
-      x_drop        <= !low ? 4'd0 : (slot_q[1].kind == OP_LEAF) ? 4'(5'd12 - c - c) : 4'd2;
-      x_scale       <= (c < 5'd5) ? 4'(5'd10 - c - c) : 4'd0;
+      c     = slot_q[1].level;
+      low   = c <= 5'd5;
+      child = (slot_q[1].kind != OP_LEAF) ? 3'b001 : (leaf_bank_q ^ leaf_exec) ? 3'b100 : 3'b010;
+      base  = {(slot_q[1].kind == OP_INNER) & slot_q[1].on_stack, (slot_q[1].kind == OP_LEAF) & slot_q[1].inner};
+      for (int h = 0; h < 2; h++) begin
+        for (int g = 0; g < 10; g++) begin
+          x_child_q[g][h] <= child;
+          x_base_q[g][h]  <= base;
+        end
+        x_shift_first[h] <= (c == 5'd21) ? 5'd0 : 5'd20 - c;
+        for (int a = 0; a < 3; a++) begin
+          x_shift_cross[a][h] <= (c == 5'd21) ? 4'd0 : low ? 4'(c + 5'd8) : 4'(5'd20 - c);
+        end
+        x_shift_mass[h] <= (c == 5'd21) ? 5'd0 : low ? 5'd28 : 5'd20 - c + 5'd20 - c;
+        // the drop is even, so it is kept in steps of two bits
+        for (int i = 0; i < 6; i++) begin
+          x_drop[i][h] <= !low ? 3'd0 : (slot_q[1].kind == OP_LEAF) ? 3'(5'd6 - c) : 3'd1;
+        end
+      end
+      x_scale <= (c < 5'd5) ? 4'(5'd10 - c - c) : 4'd0;
     end
   end
 
@@ -656,59 +814,48 @@ module slc_moments (
   logic [25:0]        base_mass;
   logic signed [46:0] base_first [3];
   logic signed [56:0] base_second [6];
-  logic [2:0]         side;
   logic [2:0]         side_next;
   logic [25:0]        fold_mass;
   logic [46:0]        fold_first [3];
   logic [56:0]        fold_second [6];
 
-  // Selects come from flops decoded a cycle ahead, and the halves of the
-  // child are kept beside the leaf banks and the innermost level.
+  // The halves of the child are kept beside the leaf banks and the innermost
+  // level, and each select is one-hot.
   always_comb begin
-    child_mass = in_mass_q;
+    for (int k = 0; k < 26; k++) begin
+      logic [2:0] child;
+      logic [1:0] base;
+
+      child = x_child_q[9][k / 13];
+      base  = x_base_q[9][k / 13];
+      child_mass[k] = (child[0] & in_mass_q[k]) | (child[1] & bank_mass_q[0][k]) | (child[2] & bank_mass_q[1][k]);
+      base_mass[k]  = (base[0] & in_mass_q[k]) | (base[1] & stk_rdata[k]);
+    end
     for (int a = 0; a < 3; a++) begin
-      child_first[a] = in_first_q[a];
+      for (int k = 0; k < 47; k++) begin
+        logic [2:0] child;
+        logic [1:0] base;
+
+        child = x_child_q[6+a][k / 24];
+        base  = x_base_q[6+a][k / 24];
+        child_first[a][k] = (child[0] & in_first_q[a][k]) | (child[1] & bank_first_q[0][a][k < 40 ? k : 39])
+                          | (child[2] & bank_first_q[1][a][k < 40 ? k : 39]);
+        base_first[a][k]  = (base[0] & in_first_q[a][k]) | (base[1] & stk_rdata[26 + 47*a + k]);
+      end
     end
     for (int i = 0; i < 6; i++) begin
-      child_second[i] = 60'(in_second_q[i]);
-    end
-    side = in_side_q;
-    for (int b = 0; b < 2; b++) begin
-      if (x_child_bank[b]) begin
-        child_mass = bank_mass_q[b];
-        for (int a = 0; a < 3; a++) begin
-          child_first[a] = 47'(bank_first_q[b][a]);
-        end
-        for (int i = 0; i < 6; i++) begin
-          child_second[i] = bank_second_q[b][i];
-        end
-        side = bank_side_q[b];
-      end
-    end
+      for (int k = 0; k < 60; k++) begin
+        logic [2:0] child;
 
-    if (x_base_inner) begin
-      base_mass = in_mass_q;
-      for (int a = 0; a < 3; a++) begin
-        base_first[a] = in_first_q[a];
+        child = x_child_q[i][k / 30];
+        child_second[i][k] = (child[0] & in_second_q[i][k < 57 ? k : 56]) | (child[1] & bank_second_q[0][i][k])
+                           | (child[2] & bank_second_q[1][i][k]);
       end
-      for (int i = 0; i < 6; i++) begin
-        base_second[i] = in_second_q[i];
-      end
-    end else if (x_base_stack) begin
-      base_mass = stk_rdata[25:0];
-      for (int a = 0; a < 3; a++) begin
-        base_first[a] = stk_rdata[26 + 47*a +: 47];
-      end
-      for (int i = 0; i < 6; i++) begin
-        base_second[i] = stk_rdata[167 + 57*i +: 57];
-      end
-    end else begin
-      base_mass = '0;
-      for (int a = 0; a < 3; a++) begin
-        base_first[a] = '0;
-      end
-      for (int i = 0; i < 6; i++) begin
-        base_second[i] = '0;
+      for (int k = 0; k < 57; k++) begin
+        logic [1:0] base;
+
+        base = x_base_q[i][k / 29];
+        base_second[i][k] = (base[0] & in_second_q[i][k]) | (base[1] & stk_rdata[167 + 57*i + k]);
       end
     end
   end
@@ -716,61 +863,73 @@ module slc_moments (
   // One shifted copy of each first moment and two of the mass serve all
   // terms; every term then only needs its sign. The second moments add five
   // operands, so they pass three carry-save rows before the one adder, the
-  // mass term with the deepest shifter last.
+  // mass term with the deepest shifter last. Each half of a shifter output
+  // takes its own copy of the amount.
   always_comb begin
     logic [46:0] mass_first;
     logic [56:0] first_shifted [3];
     logic [56:0] mass_second;
+    logic [46:0] mass_first_h [2];
+    logic [56:0] first_shifted_h [3][2];
+    logic [56:0] mass_second_h [2];
 
-    mass_first  = 47'(child_mass) << x_shift_first;
-    mass_second = 57'(child_mass) << x_shift_mass;
+    for (int h = 0; h < 2; h++) begin
+      mass_first_h[h]  = 47'(child_mass) << x_shift_first[h];
+      mass_second_h[h] = 57'(child_mass) << x_shift_mass[h];
+      for (int a = 0; a < 3; a++) begin
+        first_shifted_h[a][h] = 57'(child_first[a]) << x_shift_cross[a][h];
+      end
+    end
+    mass_first  = {mass_first_h[1][46:24], mass_first_h[0][23:0]};
+    mass_second = {mass_second_h[1][56:29], mass_second_h[0][28:0]};
     for (int a = 0; a < 3; a++) begin
-      first_shifted[a] = 57'(child_first[a]) << x_shift_cross;
+      first_shifted[a] = {first_shifted_h[a][1][56:29], first_shifted_h[a][0][28:0]};
     end
 
     fold_mass = base_mass + child_mass;
 
     for (int a = 0; a < 3; a++) begin
-      logic        neg;
-      logic        zero;
       logic [46:0] term;
       logic [46:0] sum;
       logic [46:0] carry;
 
-      neg   = ~side[a];
-      zero  = x_deep & side[a];
-      term  = zero ? 47'd0 : (mass_first ^ {47{neg}});
+      for (int k = 0; k < 47; k++) begin
+        term[k] = ~x_first_zero_q[a][k / 24] & (mass_first[k] ^ x_first_neg_q[a][k / 24]);
+      end
       sum   = base_first[a] ^ child_first[a] ^ term;
       carry = {(base_first[a][45:0] & child_first[a][45:0]) | (base_first[a][45:0] & term[45:0])
-               | (child_first[a][45:0] & term[45:0]), neg};
+               | (child_first[a][45:0] & term[45:0]), x_first_neg_q[a][0]};
       fold_first[a] = sum + carry;
     end
 
     for (int i = 0; i < 6; i++) begin
-      logic        side_a;
-      logic        side_b;
       logic [56:0] own;
+      logic [56:0] own_h [2];
       logic [56:0] op [3];
-      logic [2:0]  neg;
       logic [56:0] s1, c1, s2, c2, s3, c3;
 
-      side_a = side[PAIR_A[i]];
-      side_b = side[PAIR_B[i]];
-      own    = 57'(child_second[i] >>> x_drop);
-      neg[0] = ~side_a;
-      neg[1] = ~side_b;
-      neg[2] = ~x_deep & (side_a ^ side_b);
-      op[0]  = (x_deep & side_a) ? 57'd0 : (first_shifted[PAIR_B[i]] ^ {57{neg[0]}});
-      op[1]  = (x_deep & side_b) ? 57'd0 : (first_shifted[PAIR_A[i]] ^ {57{neg[1]}});
-      op[2]  = (x_deep & (side_a | side_b)) ? 57'd0 : (mass_second ^ {57{neg[2]}});
+      for (int h = 0; h < 2; h++) begin
+        own_h[h] = 57'(child_second[i] >>> {x_drop[i][h], 1'b0});
+      end
+      own = {own_h[1][56:29], own_h[0][28:0]};
+      for (int k = 0; k < 57; k++) begin
+        logic [2:0] neg;
+        logic [2:0] zero;
+
+        neg  = x_neg_q[i][k / 29];
+        zero = x_zero_q[i][k / 29];
+        op[0][k] = ~zero[0] & (first_shifted[PAIR_B[i]][k] ^ neg[0]);
+        op[1][k] = ~zero[1] & (first_shifted[PAIR_A[i]][k] ^ neg[1]);
+        op[2][k] = ~zero[2] & (mass_second[k] ^ neg[2]);
+      end
 
       s1 = base_second[i] ^ own ^ op[0];
       c1 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[0][55:0])
-            | (own[55:0] & op[0][55:0]), neg[0]};
+            | (own[55:0] & op[0][55:0]), x_neg_q[i][0][0]};
       s2 = s1 ^ c1 ^ op[1];
-      c2 = {(s1[55:0] & c1[55:0]) | (s1[55:0] & op[1][55:0]) | (c1[55:0] & op[1][55:0]), neg[1]};
+      c2 = {(s1[55:0] & c1[55:0]) | (s1[55:0] & op[1][55:0]) | (c1[55:0] & op[1][55:0]), x_neg_q[i][0][1]};
       s3 = s2 ^ c2 ^ op[2];
-      c3 = {(s2[55:0] & c2[55:0]) | (s2[55:0] & op[2][55:0]) | (c2[55:0] & op[2][55:0]), neg[2]};
+      c3 = {(s2[55:0] & c2[55:0]) | (s2[55:0] & op[2][55:0]) | (c2[55:0] & op[2][55:0]), x_neg_q[i][0][2]};
       fold_second[i] = s3 + c3;
     end
   end
@@ -798,6 +957,37 @@ module slc_moments (
         for (int a = 0; a < 3; a++) begin
           side_next[a] = key[3*(21 - c) + 2 - a];
         end
+      end
+    end
+  end
+
+  // Signs of the cross and corner terms, from the child's half of its
+  // parent. They follow slot 0 while it waits, because a leaf's first
+  // product can land in its bank after the leaf has entered slot 0.
+  always_ff @(posedge clk) begin
+    logic [1:0] kind;
+    logic       bank;
+    logic [2:0] side;
+    logic       deep;
+
+    kind = freeze ? slot_q[0].kind : slot_q[1].kind;
+    deep = (freeze ? slot_q[0].level : slot_q[1].level) == 5'd21;
+    bank = leaf_bank_q ^ leaf_exec;
+    if (kind != OP_LEAF) begin
+      side = x_exec ? side_next : in_side_q;
+    end else if (mac && w_open_q && mac_target == bank) begin
+      side = next_side_q;
+    end else begin
+      side = bank_side_q[bank];
+    end
+    for (int h = 0; h < 2; h++) begin
+      for (int a = 0; a < 3; a++) begin
+        x_first_neg_q[a][h]  <= ~side[a];
+        x_first_zero_q[a][h] <= deep & side[a];
+      end
+      for (int i = 0; i < 6; i++) begin
+        x_neg_q[i][h]  <= {~deep & (side[PAIR_A[i]] ^ side[PAIR_B[i]]), ~side[PAIR_B[i]], ~side[PAIR_A[i]]};
+        x_zero_q[i][h] <= {deep & (side[PAIR_A[i]] | side[PAIR_B[i]]), deep & side[PAIR_B[i]], deep & side[PAIR_A[i]]};
       end
     end
   end
