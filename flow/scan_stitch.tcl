@@ -146,6 +146,7 @@ proc bands { flops count } {
 # chains of the nearest block ahead of its part, split the same way.
 set chains $::env(SCAN_CHAINS)
 set segments {}
+set tails {}
 if { [llength $blocks] == 0 } {
   foreach band [bands $scan_insts $chains] {
     lappend segments [list [serpentine $band] "" ""]
@@ -158,6 +159,30 @@ if { [llength $blocks] == 0 } {
   if { [llength $blocks] * $per_block != $chains } {
     utl::error FLW 932 "[llength $blocks] blocks of $per_block chains do not make $chains chains"
   }
+  # The scan_out ports are on the west edge, so each chain ends on one of
+  # the westmost flops. Its path to the port is then short in functional
+  # mode, where the long wire before it is cut by scan_en held low.
+  if { [info exists ::env(SCAN_TAILS_WEST)] && $::env(SCAN_TAILS_WEST) } {
+    set west {}
+    foreach inst $scan_insts {
+      if { ![string match $::env(SCAN_SYNC_PATTERN) [$inst getName]] } {
+        lappend west [list $inst [lindex [$inst getLocation] 0]]
+      }
+    }
+    if { [llength $west] < $chains } {
+      utl::error FLW 933 "[llength $west] flops for $chains chain ends"
+    }
+    set tails [lmap item [lrange [lsort -integer -index 1 $west] 0 [expr { $chains - 1 }]] { lindex $item 0 }]
+    set tails [lmap band [bands $tails $chains] { lindex $band 0 }]
+    set rest {}
+    foreach inst $scan_insts {
+      if { $inst ni $tails } {
+        lappend rest $inst
+      }
+    }
+    set scan_insts $rest
+  }
+
   set near [dict create]
   foreach inst $scan_insts {
     set x [lindex [$inst getLocation] 0]
@@ -241,6 +266,25 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     }
     $child_in connect $previous
     set previous [output_net $block [$child findITerm "scan_out\[$part\]"] "scan_${chain}_block"]
+    set last_clock [[$child findITerm clk] getNet]
+  } elseif { $last_flop != "" } {
+    set last_clock [[$last_flop findITerm CLK] getNet]
+  }
+
+  # west-end flop that ends the chain
+  if { [llength $tails] > 0 } {
+    set tail [lindex $tails $chain]
+    if { $child != "" || $last_flop != "" } {
+      set previous [lockup $block $db $previous $last_clock "scan_lockup_${chain}_$latches"]
+      incr latches
+    }
+    set si [$tail findITerm SI]
+    if { [$si getNet] != "NULL" } {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [output_net $block [$tail findITerm QN] "scan_${chain}_tail"]
+    lappend order $tail
   }
   free_port $block $scan_out $previous
   if { [$scan_out getNet] != $previous } {
@@ -257,3 +301,9 @@ foreach line $report {
   puts $file $line
 }
 close $file
+
+# The constraints name scan pins and lockup latches, which exist from here on.
+# The placement stages read the floorplan's constraints, so those are written
+# again with the scan paths matched.
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+write_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
