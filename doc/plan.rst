@@ -277,10 +277,16 @@ APB side's handshake flops, so it lasts 16 ``pclk`` cycles.
 Floorplan
 ---------
 
-The die is a strip of about 8:1, roughly 1,620 by 202 um at first, with the
+The die is a strip of about 7:1, 1,613.5 by 236.5 um at present, with the
 particle input on the north edge, both outputs on the south edge and APB and
 test on the west edge. The outline is fixed at RTL freeze from the measured
 cell area at 63% slice utilization.
+
+The south band was planned at 20 um for a node unit of about 18,000 cells.
+The unit came out at about 90,000 cells (about 14,000 um2 of cells), and in a
+band of 17 um the placer spread it over 1,000 um of the strip, so pipeline
+stages ended up to 600 um apart and placed timing missed by 2 ns. At 43.2 um
+the unit takes about 400 um at the centre.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +302,7 @@ cell area at 63% slice utilization.
      - input port and dispatch at the centre, distribution and BIST stages,
        reset pipeline, scan routes
    * - south band
-     - about 20 um
+     - 43.2 um
      - merge, ``otb_node_fp`` and the output ports at the centre
    * - west end
      - about 30 um

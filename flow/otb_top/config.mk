@@ -19,11 +19,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* \
 # Eight slices in one row on one pitch, with the south band under them, the
 # north band above and the west end for APB, BIST and the scan ports. All
 # offsets are multiples of 0.432 um across and 8.64 um up, so that the
-# slices' sites and pin tracks fall on the top's.
-export DIE_AREA  = 0 0 1613.52 210.6
-export CORE_AREA = 0.54 0.54 1612.98 210.06
+# slices' sites and pin tracks fall on the top's. The south band is 43.2 um
+# deep, because the node FP unit needs about 16,000 um2 at the centre and a
+# band of 17 um spread it over 1,000 um.
+export DIE_AREA  = 0 0 1613.52 236.52
+export CORE_AREA = 0.54 0.54 1612.98 235.98
 export TOP_SLICE_X       = 30.24
-export TOP_SLICE_Y       = 17.28
+export TOP_SLICE_Y       = 43.2
 export TOP_SLICE_PITCH   = 198.72
 export TOP_SLICE_PATTERN = u_slice_([0-9]+)
 export UTILIZATION_TARGET = 63
@@ -51,6 +53,8 @@ export SCAN_CHAINS       = 32
 export SCAN_MAX_LENGTH   = 3000
 export SCAN_SYNC_PATTERN = *.meta*
 export SCAN_BLOCK_CHAINS = 4
+# Each chain ends on one of the westmost flops, near the scan_out ports.
+export SCAN_TAILS_WEST   = 1
 
 # hooks
 FLOW_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
