@@ -26,8 +26,7 @@ $(SYNTH_DIR)/%.sdc: constraints/$$(notdir $$*)_func.sdc constraints/$$(notdir $$
 
 # continuous integration: sign-off's function checks, then the layout as far
 # as the flow goes, with the floorplan check and sign-off's early run on each
-# placed level. The top's early run fails its sdc, constrained and exceptions
-# checks and is left out until they are mended (README, Status).
+# placed level.
 SIGNOFF_OUT = build/signoff
 PLACED_DEF_otb_slice = $(CURDIR)/build/pnr/otb_slice/results/asap7/otb_slice/base/3_place.def
 PLACED_DEF_otb_top = $(CURDIR)/build/pnr/otb_top/results/asap7/otb_top/base/3_place.def
@@ -44,3 +43,4 @@ ci-layout: synth
 	$(MAKE) pnr-otb_slice-place pnr-otb_slice-check $(PLACED_DEF_otb_slice)
 	signoff run signoff/otb_slice.toml --early $(PLACED_DEF_otb_slice) --out $(SIGNOFF_OUT)/ci_early_otb_slice
 	$(MAKE) pnr-otb_top-place pnr-otb_top-check $(PLACED_DEF_otb_top)
+	signoff run signoff/otb_top.toml --early $(PLACED_DEF_otb_top) --out $(SIGNOFF_OUT)/ci_early_otb_top

@@ -139,8 +139,8 @@ $(call pnr_results,$(1))/3_place.odb: $(call pnr_results,$(1))/3_4_place_resized
 
 # Views for the level above, one session a corner
 $(call pnr_work,$(1))/abstract/$(1).lef: $(call pnr_results,$(1))/3_place.odb $(LAYOUT_ROOT)/flow/abstract.tcl
-	for corner in slow fast; do \
-	  ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$$(@D) ABSTRACT_CORNERS="slow fast" \
+	for corner in slow fast typical; do \
+	  ABSTRACT_SOURCE=3_place ABSTRACT_DIR=$$(@D) ABSTRACT_CORNERS="slow fast typical" \
 	    $$(call pnr_run,$(1),$(LAYOUT_ROOT)/flow/abstract.tcl,abstract_$$$$corner) CORNERS=$$$$corner || exit 1; \
 	done
 
@@ -177,7 +177,7 @@ endef
 
 $(SLICE_VIEWS)/views.md5: $(PNR_BUILD)/otb_slice/abstract/otb_slice.lef FORCE
 	@mkdir -p $(@D)
-	@for file in $(<D)/otb_slice.lef $(<D)/otb_slice_slow.lib $(<D)/otb_slice_fast.lib \
+	@for file in $(<D)/otb_slice.lef $(<D)/otb_slice_slow.lib $(<D)/otb_slice_fast.lib $(<D)/otb_slice_typical.lib \
 	    $(call pnr_results,otb_slice)/scan_chains.txt; do \
 	  cmp -s $$file $(@D)/$$(basename $$file) || cp $$file $(@D)/; done
 	@cd $(@D) && md5sum otb_slice.lef otb_slice_slow.lib otb_slice_fast.lib scan_chains.txt > $@.new

@@ -33,4 +33,4 @@ model = ["models/fakeram7_64x256.sv"]
 name = "otb_slice"
 lef = "$slice/abstract/otb_slice.lef"
 gds = "$slice/results/asap7/otb_slice/base/6_final.gds"
-lib = { slow = "$slice/abstract/otb_slice_slow.lib", fast = "$slice/abstract/otb_slice_fast.lib" }
+lib = { slow = "$slice/abstract/otb_slice_slow.lib", fast = "$slice/abstract/otb_slice_fast.lib", typical = "$slice/abstract/otb_slice_typical.lib" }

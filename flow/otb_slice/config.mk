@@ -13,6 +13,8 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x128.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Only the level above reads a typical view, written in a session of its own.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform bars every scan flop and clock gate. We keep the plain flops
 # with a Q output out instead, because only DFFHQN and DFFLQN have scan twins.
