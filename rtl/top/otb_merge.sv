@@ -64,7 +64,6 @@ module otb_merge (
   logic         part_half_q;
   logic         part_west_q;
   logic         part_east_q;
-  logic         node_half_q;
   logic         node_west_q;
   logic         node_east_q;
   logic         free_step;
@@ -83,17 +82,19 @@ module otb_merge (
   logic         skid_last_q;
   logic [126:0] skid_data_q;
 
+  localparam int NODE_BITS   = 659;
+  localparam int GROUP_BITS  = 60;
+  localparam int NODE_GROUPS = (NODE_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
   logic         node_in_valid;
-  logic [658:0] node_in_data;
   logic         node_in_last;
   logic         node_take;
   logic         node_room_q;
-  logic         node_skid_free_q;
   logic         fp_load;
+  logic         fp_valid_next;
   logic         node_skid_valid_q;
   logic         node_skid_next;
   logic         node_skid_last_q;
-  logic [658:0] node_skid_data_q;
 
   logic         part_done_q;
   logic         node_done_q;
@@ -160,7 +161,6 @@ module otb_merge (
   // the slices and the valid and last selects are not behind their trees.
   always_ff @(posedge clk) begin
     part_half_q <= part_half_d;
-    node_half_q <= node_half_d;
   end
 
   // particle select
@@ -215,10 +215,10 @@ module otb_merge (
   // The FP unit's first stage starts from flops, not from the wide select
   // behind the slice pins, and the readies to the slices come from
   // node_room_q, not from the FP unit's ready and its enable tree. The
-  // skid state is held three times over, so that the 659-bit select, the
-  // 659-bit enable and the readies each have a flop of their own.
+  // 659-bit path spreads along the south band, so the half select, the skid
+  // state and the FP valid each have a flop copy for every group of 60 bits,
+  // and no select or enable leaves its group.
   assign node_in_valid   = (node_west_q & west_node_valid) | (node_east_q & east_node_valid);
-  assign node_in_data    = node_half_q ? east_node_data : west_node_data;
   assign node_in_last    = node_east_q ? east_node_last : west_node_last;
   assign node_take       = node_in_valid & node_room_q;
   assign west_node_ready = node_west_q & node_room_q;
@@ -226,32 +226,70 @@ module otb_merge (
 
   assign fp_load        = ~fp_valid | fp_ready;
   assign node_skid_next = node_skid_valid_q ? ~fp_ready : (~fp_load & node_take);
+  assign fp_valid_next  = node_skid_valid_q | node_take | (fp_valid & ~fp_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fp_valid          <= 1'b0;
       node_skid_valid_q <= 1'b0;
-      node_skid_free_q  <= 1'b0;
       node_room_q       <= 1'b0;
     end else begin
-      fp_valid          <= node_skid_valid_q | node_take | (fp_valid & ~fp_ready);
+      fp_valid          <= fp_valid_next;
       node_skid_valid_q <= node_skid_next;
-      node_skid_free_q  <= ~node_skid_next;
       node_room_q       <= ~node_skid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (node_skid_free_q) begin
+    if (!node_skid_valid_q) begin
       node_skid_last_q <= node_in_last;
-      node_skid_data_q <= node_in_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fp_load) begin
       fp_last <= node_skid_valid_q ? node_skid_last_q : node_in_last;
-      fp_data <= node_skid_valid_q ? node_skid_data_q : node_in_data;
+    end
+  end
+
+  for (genvar g = 0; g < NODE_GROUPS; g++) begin : g_node_group
+    localparam int LOW  = g * GROUP_BITS;
+    localparam int HIGH = (LOW + GROUP_BITS < NODE_BITS) ? LOW + GROUP_BITS - 1 : NODE_BITS - 1;
+
+    logic              group_half_q;
+    logic              group_skid_q;
+    logic              group_valid_q;
+    logic              group_load;
+    logic [HIGH:LOW]   group_in_data;
+    logic [HIGH:LOW]   group_skid_data_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_skid_q <= 1'b0;
+        group_valid_q <= 1'b0;
+      end else begin
+        group_skid_q <= node_skid_next;
+        group_valid_q <= fp_valid_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      group_half_q <= node_half_d;
+    end
+
+    assign group_in_data = group_half_q ? east_node_data[HIGH:LOW] : west_node_data[HIGH:LOW];
+    assign group_load    = ~group_valid_q | fp_ready;
+
+    always_ff @(posedge clk) begin
+      if (!group_skid_q) begin
+        group_skid_data_q <= group_in_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (group_load) begin
+        fp_data[HIGH:LOW] <= group_skid_q ? group_skid_data_q : group_in_data;
+      end
     end
   end
 
