@@ -35,11 +35,23 @@
   "bench": {
     "top": "otb_tb",
     "files": [
+      "rtl/top/fp_add.sv",
+      "rtl/top/fp_align.sv",
+      "rtl/top/fp_booth_csa.sv",
+      "rtl/top/fp_booth_digits.sv",
+      "rtl/top/fp_clock_gates.sv",
+      "rtl/top/fp_from_int.sv",
+      "rtl/top/fp_leading_bytes.sv",
+      "rtl/top/fp_mul.sv",
+      "rtl/top/fp_normalize.sv",
+      "rtl/top/fp_recip_step.sv",
+      "rtl/top/fp_round.sv",
       "rtl/top/otb_apb.sv",
       "rtl/top/otb_bist_ctrl.sv",
       "rtl/top/otb_dispatch.sv",
       "rtl/top/otb_dist.sv",
       "rtl/top/otb_merge.sv",
+      "rtl/top/otb_node_fp.sv",
       "rtl/top/otb_top.sv",
       "tb/otb_model_pkg.sv",
       "tb/otb_tb.sv"
