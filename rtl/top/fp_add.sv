@@ -1,14 +1,14 @@
-// FP32 adder in two stages, round to nearest even. The first stage aligns
-// either operand to the other with guard, round and sticky bits (sticky
-// folded into the lowest bit) and adds or subtracts the significands both
-// ways at once; the exponent compare only picks the result, which keeps it
-// off the path through the shifter. With equal exponents a subtraction may
-// come out negative, so the reverse difference is formed beside it and
-// chosen by a significand compare. The second stage normalizes and rounds.
-// An exact zero gives +0.
+// FP32 adder in three stages, round to nearest even. The first stage orders
+// the operands by exponent and aligns the one with the smaller exponent to
+// the other with guard, round and sticky bits (sticky folded into the lowest
+// bit). The second stage adds or subtracts, and as a difference can only
+// come out negative for equal exponents, the reverse difference is formed
+// beside it and chosen by the sign. It also counts the leading zeros, and the
+// third stage normalizes and rounds. A zero exponent reads as zero, and an
+// exact zero gives +0. The registers of the first two stages run on their
+// own gated clocks.
 module fp_add (
-  input  logic        clk,
-  input  logic        enable,
+  input  logic [1:0]  stage_clk,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] result
@@ -18,22 +18,27 @@ module fp_add (
   logic [23:0] b_significand;
   logic [8:0]  a_over;
   logic [7:0]  b_over;
-  logic        a_first;
-  logic        level;
-  logic        reverse;
-  logic        subtract;
-  logic [26:0] a_aligned;
-  logic [26:0] b_aligned;
-  logic [27:0] a_large;
-  logic [27:0] b_large;
-  logic [27:0] swapped;
-  logic [27:0] sum;
+  logic        swap;
+  logic [26:0] aligned;
 
-  logic [27:0] sum_q;
+  logic [23:0] large_q;
+  logic [26:0] aligned_q;
   logic [7:0]  exponent_q;
-  logic        sign_q;
+  logic        large_sign_q;
+  logic        small_sign_q;
+  logic        subtract_q;
 
+  logic [27:0] forward;
+  logic [27:0] reverse;
+  logic [27:0] sum;
+  logic        sign;
   logic [4:0]  count;
+  logic [27:0] sum_q;
+  // two copies of the count, one for each half of the shift
+  logic [1:0][4:0] count_q;
+  logic [7:0]  exponent_r;
+  logic        sign_r;
+
   // The leading one of the normalized sum is implied, so its bit is not read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [26:0] normal;
@@ -45,66 +50,68 @@ module fp_add (
   logic        round_up;
   logic [23:0] rounded;
 
-  // exponents
+  // order by exponent
   assign a_significand = (a[30:23] == 8'd0) ? 24'd0 : {1'b1, a[22:0]};
   assign b_significand = (b[30:23] == 8'd0) ? 24'd0 : {1'b1, b[22:0]};
   assign a_over        = {1'b0, a[30:23]} - {1'b0, b[30:23]};
   assign b_over        = b[30:23] - a[30:23];
-  assign a_first       = ~a_over[8];
-  assign level         = a[30:23] == b[30:23];
-  assign subtract      = a[31] ^ b[31];
-  assign reverse       = subtract & level & (a_significand < b_significand);
+  assign swap          = a_over[8];
 
-  // each operand aligned to the other
-  fp_align u_align_b (
-    .significand (b_significand),
-    .distance    (a_over[7:0]),
-    .aligned     (b_aligned)
+  fp_align u_align (
+    .significand (swap ? a_significand : b_significand),
+    .distance    (swap ? b_over : a_over[7:0]),
+    .aligned     (aligned)
   );
 
-  fp_align u_align_a (
-    .significand (a_significand),
-    .distance    (b_over),
-    .aligned     (a_aligned)
-  );
-
-  // add or subtract
-  assign a_large = subtract ? {1'b0, a_significand, 3'b000} - {1'b0, b_aligned} : {1'b0, a_significand, 3'b000} + {1'b0, b_aligned};
-  assign b_large = subtract ? {1'b0, b_significand, 3'b000} - {1'b0, a_aligned} : {1'b0, b_significand, 3'b000} + {1'b0, a_aligned};
-  assign swapped = {1'b0, b_significand, 3'b000} - {1'b0, a_significand, 3'b000};
-  assign sum     = reverse ? swapped : (a_first ? a_large : b_large);
-
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      sum_q      <= sum;
-      exponent_q <= a_first ? a[30:23] : b[30:23];
-      sign_q     <= reverse ? b[31] : (a_first ? a[31] : b[31]);
-    end
+  always_ff @(posedge stage_clk[0]) begin
+    large_q      <= swap ? b_significand : a_significand;
+    aligned_q    <= aligned;
+    exponent_q   <= swap ? b[30:23] : a[30:23];
+    large_sign_q <= swap ? b[31] : a[31];
+    small_sign_q <= swap ? a[31] : b[31];
+    subtract_q   <= a[31] ^ b[31];
   end
 
-  // normalize
+  // add or subtract
+  assign forward = subtract_q ? {1'b0, large_q, 3'b000} - {1'b0, aligned_q} : {1'b0, large_q, 3'b000} + {1'b0, aligned_q};
+  assign reverse = {1'b0, aligned_q} - {1'b0, large_q, 3'b000};
+  assign sum     = (subtract_q & forward[27]) ? reverse : forward;
+  assign sign    = (subtract_q & forward[27]) ? small_sign_q : large_sign_q;
+
+  // leading zeros
   always_comb begin
     count = 5'd27;
     for (int i = 0; i < 27; i++) begin
-      if (sum_q[i]) begin
+      if (sum[i]) begin
         count = 5'(26 - i);
       end
     end
   end
 
-  assign normal = sum_q[26:0] << count;
+  always_ff @(posedge stage_clk[1]) begin
+    sum_q      <= sum;
+    count_q    <= {2{count}};
+    exponent_r <= exponent_q;
+    sign_r     <= sign;
+  end
+
+  // normalize
+  always_comb begin
+    normal[13:0]  = 14'(sum_q[26:0] << count_q[0]);
+    normal[26:14] = 13'((sum_q[26:0] << count_q[1]) >> 14);
+  end
 
   always_comb begin
     if (sum_q[27]) begin
       kept     = sum_q[26:4];
       guard    = sum_q[3];
       sticky   = |sum_q[2:0];
-      exponent = exponent_q + 8'd1;
+      exponent = exponent_r + 8'd1;
     end else begin
       kept     = normal[25:3];
       guard    = normal[2];
       sticky   = |normal[1:0];
-      exponent = exponent_q - 8'(count);
+      exponent = exponent_r - 8'(count_q[0]);
     end
   end
 
@@ -116,7 +123,7 @@ module fp_add (
     if (sum_q == '0) begin
       result = '0;
     end else begin
-      result = {sign_q, exponent + 8'(rounded[23]), rounded[22:0]};
+      result = {sign_r, exponent + 8'(rounded[23]), rounded[22:0]};
     end
   end
 

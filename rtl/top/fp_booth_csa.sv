@@ -3,17 +3,20 @@
 // addend have their sign bit inverted and one constant row takes the
 // difference, so no row is sign-extended. The rows are reduced by layers of
 // 3:2 counters and nothing is resolved, which leaves the carry chain to the
-// next stage.
+// next stage. With COPIES above one, the digits come in as many copies, each
+// selecting its own share of the bits of b. The sign bit of the addend must
+// lie above the digit positions, where the constant row has no hot bits.
 module fp_booth_csa #(
   parameter int BW = 49,
   parameter int AW = 67,
   parameter int W  = 70,
   parameter int N  = 11,
-  parameter int ADDENDS = 1
+  parameter int ADDENDS = 1,
+  parameter int COPIES  = 1
 ) (
-  input  logic        [N-1:0]  neg,
-  input  logic        [N-1:0]  one,
-  input  logic        [N-1:0]  two,
+  input  logic [COPIES-1:0][N-1:0] neg,
+  input  logic [COPIES-1:0][N-1:0] one,
+  input  logic [COPIES-1:0][N-1:0] two,
   input  logic signed [BW-1:0] b,
   input  logic signed [AW-1:0] addend,
   // read only with two addends
@@ -58,18 +61,26 @@ module fp_booth_csa #(
 
   // rows of -b * digit
   for (genvar j = 0; j < N; j++) begin : g_row
-    logic [BW:0] size;
+    logic [BW:0] once;
+    logic [BW:0] twice;
     logic [BW:0] row;
 
-    assign size    = (one[j] ? {b[BW-1], b} : '0) | (two[j] ? {b, 1'b0} : '0);
-    assign row     = size ^ {(BW + 1){~neg[j]}};
+    assign once  = {b[BW-1], b};
+    assign twice = {b, 1'b0};
+
+    for (genvar i = 0; i <= BW; i++) begin : g_bit
+      localparam int K = i * COPIES / (BW + 1);
+
+      assign row[i] = ((one[K][j] & once[i]) | (two[K][j] & twice[i])) ^ ~neg[K][j];
+    end
+
     assign rows[j] = W'({~row[BW], row[BW-1:0]}) << (2 * j);
   end
 
   always_comb begin
     hot = offset();
     for (int j = 0; j < N; j++) begin
-      hot[2*j] = ~neg[j];
+      hot[2*j] = ~neg[0][j];
     end
   end
 

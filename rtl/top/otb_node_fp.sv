@@ -1,13 +1,15 @@
 // Node values in FP32 from the exact node sums, one node a cycle. We move the
 // sums to the first particle in a symmetric form that needs six exact
-// products, each split into a carry-save stage and a resolving stage, and
-// narrow the results to FP32 as soon as they are complete. Meanwhile the
-// reciprocal of the mass comes out four bits a stage and is multiplied into
-// f = fp32(r) as its digits arrive. Every pipeline register moves on one
-// enable flop, which looks one cycle ahead at a two-entry output buffer.
+// products of the offsets g, each reduced to carry-save form in one stage and
+// resolved later, and narrow the results to FP32 as soon as they are
+// complete. Meanwhile the reciprocal of the mass comes out four bits a stage
+// and is multiplied into f = fp32(r) as its digits arrive. The pipeline
+// registers run on gated clocks whose enables are copies of one decision,
+// taken a cycle ahead from the occupancy of a three-entry output buffer.
 module otb_node_fp (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         in_valid,
   output logic         in_ready,
   input  logic [658:0] in_data,
@@ -18,12 +20,18 @@ module otb_node_fp (
   output logic         out_last
 );
 
-  localparam int STAGES = 11;
+  // Register groups of one array run on separate gated clocks. Every
+  // element still has exactly one driver.
+  /* verilator lint_off MULTIDRIVEN */
+
+  localparam int STAGES = 13;
 
   // Components are xx, yy, zz, xy, xz, yz: axis pairs (a, b) below.
   localparam int AXIS_A [6] = '{0, 1, 2, 0, 0, 1};
   localparam int AXIS_B [6] = '{0, 1, 2, 1, 2, 2};
 
+
+  logic advance_next;
   logic advance;
   logic valid_q [STAGES];
   logic last_q  [STAGES];
@@ -31,17 +39,60 @@ module otb_node_fp (
   // Node fields that travel unchanged: key, level, leaf, first index, count.
   logic [89:0] info_q [STAGES];
 
+  // The kit's flops have only an inverted output. So that a delay line needs
+  // no inverter between its flops, its odd stages (info_q, second_s1,
+  // joint_s1, offset_s1, mass_fp_q and the fp32(T) lines) hold the complement
+  // of the value and only even stages are read.
+
+  //--------------------------------------------------------------------------
+  // Clock gates
+  //--------------------------------------------------------------------------
+  logic [17:0] clk_s0;
+  logic [15:0] clk_s1;
+  logic [20:0] clk_s2;
+  logic [14:0] clk_s3;
+  logic [2:0]  clk_s4;
+  logic        clk_s5;
+  logic [6:0]  clk_s6;
+  logic [3:0]  clk_s7;
+  logic [14:0] clk_s8;
+  logic [17:0] clk_s9;
+  logic [8:0]  clk_s10;
+  logic [8:0]  clk_s11;
+  logic [8:0]  clk_s12;
+  logic [10:0] clk_recip;
+  logic [25:0] clk_info;
+  logic [11:0] clk_moment;
+  logic [6:0]  clk_mass;
+
+  fp_clock_gates #(.N (18)) u_gates_s0     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s0));
+  fp_clock_gates #(.N (16)) u_gates_s1     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s1));
+  fp_clock_gates #(.N (21)) u_gates_s2     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s2));
+  fp_clock_gates #(.N (15)) u_gates_s3     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s3));
+  fp_clock_gates #(.N (3))  u_gates_s4     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s4));
+  fp_clock_gates #(.N (1))  u_gates_s5     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s5));
+  fp_clock_gates #(.N (7))  u_gates_s6     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s6));
+  fp_clock_gates #(.N (4))  u_gates_s7     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s7));
+  fp_clock_gates #(.N (15)) u_gates_s8     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s8));
+  fp_clock_gates #(.N (18)) u_gates_s9     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s9));
+  fp_clock_gates #(.N (9))  u_gates_s10    (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s10));
+  fp_clock_gates #(.N (9))  u_gates_s11    (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s11));
+  fp_clock_gates #(.N (9))  u_gates_s12    (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s12));
+  fp_clock_gates #(.N (11)) u_gates_recip  (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_recip));
+  fp_clock_gates #(.N (26)) u_gates_info   (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_info));
+  fp_clock_gates #(.N (12)) u_gates_moment (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_moment));
+  fp_clock_gates #(.N (7))  u_gates_mass   (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_mass));
+
   //--------------------------------------------------------------------------
   // Input decode
   //--------------------------------------------------------------------------
-  // The offsets, their Booth digits and the normalized mass are formed ahead
-  // of the input register, so in_data must come straight from flops.
+  // The offsets and the normalized mass are formed ahead of the input
+  // register, so in_data must come straight from flops.
   logic        [25:0] mass_in;
   logic        [62:0] key_in;
   logic        [4:0]  level_in;
   logic        [20:0] point_in  [3];
   logic signed [20:0] offset_in [3];
-  logic signed [21:0] offsets_in [3];
   logic        [4:0]  shift_in;
   logic        [25:0] divisor_in;
   logic        [27:0] triple_in;
@@ -69,55 +120,6 @@ module otb_node_fp (
     end
   end
 
-  // g_a + g_b from the low bits of the two points: with k = 21 - level,
-  // g = (x0 mod 2^k) - 2^(k-1), so the sum is low_a + low_b - 2^k.
-  always_comb begin
-    for (int c = 3; c < 6; c++) begin
-      logic [21:0] low_sum;
-      low_sum = '0;
-      for (int i = 0; i < 21; i++) begin
-        if (5'(i) < 5'd21 - level_in) begin
-          low_sum[i] = 1'b1;
-        end
-      end
-      low_sum = 22'(point_in[AXIS_A[c]] & low_sum[20:0]) + 22'(point_in[AXIS_B[c]] & low_sum[20:0]);
-      offsets_in[c-3] = '0;
-      if (level_in <= 5'd20) begin
-        for (int i = 0; i < 22; i++) begin
-          offsets_in[c-3][i] = (5'(i) < 5'd21 - level_in) ? low_sum[i] : ~low_sum[5'd21 - level_in];
-        end
-      end
-    end
-  end
-
-  // Booth digits of g and of the pair sums
-  logic [10:0] offset_neg_in  [3];
-  logic [10:0] offset_one_in  [3];
-  logic [10:0] offset_two_in  [3];
-  logic [10:0] offsets_neg_in [3];
-  logic [10:0] offsets_one_in [3];
-  logic [10:0] offsets_two_in [3];
-
-  for (genvar a = 0; a < 3; a++) begin : g_digits_in
-    fp_booth_digits #(
-      .W (21)
-    ) u_offset (
-      .value (offset_in[a]),
-      .neg   (offset_neg_in[a]),
-      .one   (offset_one_in[a]),
-      .two   (offset_two_in[a])
-    );
-
-    fp_booth_digits #(
-      .W (22)
-    ) u_offsets (
-      .value (offsets_in[a]),
-      .neg   (offsets_neg_in[a]),
-      .one   (offsets_one_in[a]),
-      .two   (offsets_two_in[a])
-    );
-  end
-
   // normalized mass for the reciprocal
   always_comb begin
     shift_in = 5'd0;
@@ -136,42 +138,89 @@ module otb_node_fp (
   //--------------------------------------------------------------------------
   // Stage 0: input register
   //--------------------------------------------------------------------------
-  logic        [25:0] mass_s0;
+  // The mass has a copy for each of the three products it enters.
+  logic        [25:0] mass_s0   [3];
   logic signed [46:0] first_s0  [3];
   logic signed [66:0] second_s0 [6];
-  logic        [10:0] offset_neg_s0  [3];
-  logic        [10:0] offset_one_s0  [3];
-  logic        [10:0] offset_two_s0  [3];
-  logic        [10:0] offsets_neg_s0 [3];
-  logic        [10:0] offsets_one_s0 [3];
-  logic        [10:0] offsets_two_s0 [3];
+  logic signed [20:0] offset_s0 [3];
+  // Booth digits of g for the products of stage 1
+  logic [10:0]        offset_neg_s0 [3];
+  logic [10:0]        offset_one_s0 [3];
+  logic [10:0]        offset_two_s0 [3];
   logic        [25:0] divisor_s0;
   logic        [27:0] triple_s0;
   logic        [25:0] remainder_s0;
   logic        [4:0]  shift_s0;
   logic               zero_s0;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      mass_s0 <= mass_in;
-      for (int a = 0; a < 3; a++) begin
-        first_s0[a] <= in_data[26+47*a +: 47];
-      end
-      for (int c = 0; c < 6; c++) begin
-        second_s0[c] <= in_data[167+67*c +: 67];
-      end
-      offset_neg_s0  <= offset_neg_in;
-      offset_one_s0  <= offset_one_in;
-      offset_two_s0  <= offset_two_in;
-      offsets_neg_s0 <= offsets_neg_in;
-      offsets_one_s0 <= offsets_one_in;
-      offsets_two_s0 <= offsets_two_in;
-      divisor_s0     <= divisor_in;
-      triple_s0      <= triple_in;
-      remainder_s0   <= remainder_in;
-      shift_s0       <= shift_in;
-      zero_s0        <= (mass_in == 26'd0);
-      info_q[0]      <= in_data[658:569];
+  for (genvar a = 0; a < 3; a++) begin : g_input_axis
+    always_ff @(posedge clk_s0[a]) begin
+      mass_s0[a] <= mass_in;
+    end
+
+    always_ff @(posedge clk_s0[3+a]) begin
+      first_s0[a] <= in_data[26+47*a +: 47];
+    end
+  end
+
+  for (genvar c = 0; c < 6; c++) begin : g_input_second
+    always_ff @(posedge clk_s0[6+c]) begin
+      second_s0[c] <= in_data[167+67*c +: 67];
+    end
+  end
+
+  always_ff @(posedge clk_s0[12]) begin
+    offset_s0 <= offset_in;
+  end
+
+  for (genvar a = 0; a < 3; a++) begin : g_input_digits
+    logic [10:0] neg;
+    logic [10:0] one;
+    logic [10:0] two;
+
+    fp_booth_digits #(
+      .W (21)
+    ) u_digits (
+      .value (offset_in[a]),
+      .neg   (neg),
+      .one   (one),
+      .two   (two)
+    );
+
+    always_ff @(posedge clk_s0[15+a]) begin
+      offset_neg_s0[a] <= neg;
+      offset_one_s0[a] <= one;
+      offset_two_s0[a] <= two;
+    end
+  end
+
+  always_ff @(posedge clk_s0[13]) begin
+    divisor_s0 <= divisor_in;
+    triple_s0  <= triple_in;
+    shift_s0   <= shift_in;
+    zero_s0    <= (mass_in == 26'd0);
+  end
+
+  always_ff @(posedge clk_s0[14]) begin
+    remainder_s0 <= remainder_in;
+  end
+
+  // unchanged fields
+  for (genvar s = 0; s < STAGES; s++) begin : g_info
+    logic [89:0] info_d;
+
+    if (s == 0) begin : g_first
+      assign info_d = in_data[658:569];
+    end else begin : g_later
+      assign info_d = ~info_q[s-1];
+    end
+
+    always_ff @(posedge clk_info[2*s]) begin
+      info_q[s][44:0] <= info_d[44:0];
+    end
+
+    always_ff @(posedge clk_info[2*s+1]) begin
+      info_q[s][89:45] <= info_d[89:45];
     end
   end
 
@@ -181,11 +230,11 @@ module otb_node_fp (
   // Quotient bits 23:0 follow the leading one, four a stage, and bit 0 is the
   // rounding bit. Ties cannot occur, and a power of two gives all ones, which
   // the rounding bit turns into the exact value.
-  logic [25:0] divisor_q   [7];
+  logic [25:0] divisor_q   [6];
   logic [27:0] triple_q    [6];
   logic [25:0] remainder_q [6];
-  logic [4:0]  shift_q     [7];
-  logic        zero_q      [7];
+  logic [4:0]  shift_q     [8];
+  logic        zero_q      [8];
   logic [3:0]  digits_q    [1:6];
   logic [3:0]  quotient_s2;
   logic [7:0]  quotient_s3;
@@ -207,193 +256,486 @@ module otb_node_fp (
       .partial_next (remainder_next[s]),
       .digits       (digits[s])
     );
+  end
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        divisor_q[s+1] <= divisor_q[s];
-        shift_q[s+1]   <= shift_q[s];
-        zero_q[s+1]    <= zero_q[s];
-        digits_q[s+1]  <= digits[s];
-      end
+  for (genvar s = 0; s < 5; s++) begin : g_recip_carry
+    always_ff @(posedge clk_recip[2*s]) begin
+      divisor_q[s+1] <= divisor_q[s];
+      triple_q[s+1]  <= triple_q[s];
     end
 
-    if (s < 5) begin : g_carry
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          triple_q[s+1]    <= triple_q[s];
-          remainder_q[s+1] <= remainder_next[s];
-        end
-      end
+    always_ff @(posedge clk_recip[2*s+1]) begin
+      remainder_q[s+1] <= remainder_next[s];
+      digits_q[s+1]    <= digits[s];
+      shift_q[s+1]     <= shift_q[s];
+      zero_q[s+1]      <= zero_q[s];
     end
   end
 
-  // the first twelve bits wait for f
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      quotient_s2 <= digits_q[1];
-      quotient_s3 <= {quotient_s2, digits_q[2]};
-      quotient_s4 <= {quotient_s3, digits_q[3]};
+  always_ff @(posedge clk_recip[10]) begin
+    digits_q[6] <= digits[5];
+    shift_q[6]  <= shift_q[5];
+    zero_q[6]   <= zero_q[5];
+  end
+
+  // The first sixteen bits gather here and wait for f.
+  always_ff @(posedge clk_recip[3]) begin
+    quotient_s2 <= digits_q[1];
+  end
+
+  always_ff @(posedge clk_recip[5]) begin
+    quotient_s3 <= {quotient_s2, digits_q[2]};
+  end
+
+  always_ff @(posedge clk_recip[7]) begin
+    quotient_s4 <= {quotient_s3, digits_q[3]};
+  end
+
+  // fp32(M)
+  logic [22:0] mass_fraction;
+  logic        mass_up;
+  logic [23:0] mass_rounded;
+  logic [30:0] mass_fp_q [6:12];
+
+  assign mass_fraction = divisor_q[5][24:2];
+  assign mass_up       = divisor_q[5][1] & (divisor_q[5][0] | divisor_q[5][2]);
+  assign mass_rounded  = {1'b0, mass_fraction} + 24'(mass_up);
+
+  always_ff @(posedge clk_mass[0]) begin
+    mass_fp_q[6] <= zero_q[5] ? 31'd0 : {8'd152 - 8'(shift_q[5]) + 8'(mass_rounded[23]), mass_rounded[22:0]};
+  end
+
+  for (genvar s = 7; s <= 12; s++) begin : g_mass
+    always_ff @(posedge clk_mass[s-6]) begin
+      mass_fp_q[s] <= ~mass_fp_q[s-1];
     end
   end
 
   //--------------------------------------------------------------------------
-  // Stage 1: w = 2 S1 - M g and v = 2 S1_a + 2 S1_b - M (g_a + g_b) in
-  // carry-save form, and the cross addends
+  // Stage 1: w = 2 S1 - M g in carry-save form, sums for the cross terms
   //--------------------------------------------------------------------------
   // With w the moments about the first particle take a symmetric form,
-  // 2 T_ab = 2 S2_ab - (g_a w_b + g_b w_a), and the cross term of each pair
-  // comes from (g_a + g_b) (w_a + w_b) less the two diagonal products, so
-  // T_aa = S2_aa - g_a w_a and 2 T_ab = E_ab - T_aa - T_bb with
-  // E_ab = 2 S2_ab + S2_aa + S2_bb - (g_a + g_b) (w_a + w_b).
-  logic [48:0] moment_sum_s1    [3];
-  logic [48:0] moment_carry_s1  [3];
-  logic [49:0] moments_sum_s1   [3];
-  logic [49:0] moments_carry_s1 [3];
-  logic signed [46:0] first_s1    [3];
-  logic signed [66:0] diagonal_s1 [3];
-  logic signed [69:0] addend_s1   [3];
-  logic [10:0] offset_neg_s1  [3];
-  logic [10:0] offset_one_s1  [3];
-  logic [10:0] offset_two_s1  [3];
-  logic [10:0] offsets_neg_s1 [3];
-  logic [10:0] offsets_one_s1 [3];
-  logic [10:0] offsets_two_s1 [3];
-
-  logic [48:0] moment_sum    [3];
-  logic [48:0] moment_carry  [3];
-  logic [49:0] moments_sum   [3];
-  logic [49:0] moments_carry [3];
-  logic signed [69:0] addend [3];
+  // T_aa = S2_aa - g_a w_a and 2 T_ab = 2 S2_ab - g_a w_b - g_b w_a. The
+  // cross terms take one product each, with D_a = g_a w_a from the diagonal:
+  // 2 T_ab = (2 S2_ab + S2_aa + S2_bb) - (g_a + g_b)(w_a + w_b)
+  //          - (S2_aa - D_a) - (S2_bb - D_b).
+  // The carry-save rows of w are one bit wider than w, so two of them add
+  // exactly.
+  logic [49:0]        moment_sum_s1   [3];
+  logic [49:0]        moment_carry_s1 [3];
+  logic signed [46:0] first_s1        [3];
+  logic signed [66:0] second_s1       [3];
+  logic signed [68:0] joint_s1        [3];
+  logic signed [20:0] offset_s1       [3];
 
   for (genvar a = 0; a < 3; a++) begin : g_moment
+    logic [49:0] sum;
+    logic [49:0] carry;
+
     fp_booth_csa #(
       .BW (27),
       .AW (48),
-      .W  (49),
+      .W  (50),
       .N  (11)
     ) u_product (
       .neg    (offset_neg_s0[a]),
       .one    (offset_one_s0[a]),
       .two    (offset_two_s0[a]),
-      .b      ({1'b0, mass_s0}),
+      .b      ({1'b0, mass_s0[a]}),
       .addend ({first_s0[a], 1'b0}),
       .second ('0),
-      .sum    (moment_sum[a]),
-      .carry  (moment_carry[a])
+      .sum    (sum),
+      .carry  (carry)
     );
-  end
 
-  for (genvar c = 3; c < 6; c++) begin : g_moments
-    fp_booth_csa #(
-      .BW      (27),
-      .AW      (48),
-      .W       (50),
-      .N       (11),
-      .ADDENDS (2)
-    ) u_product (
-      .neg    (offsets_neg_s0[c-3]),
-      .one    (offsets_one_s0[c-3]),
-      .two    (offsets_two_s0[c-3]),
-      .b      ({1'b0, mass_s0}),
-      .addend ({first_s0[AXIS_A[c]], 1'b0}),
-      .second ({first_s0[AXIS_B[c]], 1'b0}),
-      .sum    (moments_sum[c-3]),
-      .carry  (moments_carry[c-3])
-    );
-  end
+    always_ff @(posedge clk_s1[a]) begin
+      moment_sum_s1[a] <= sum;
+    end
 
-  always_comb begin
-    for (int c = 3; c < 6; c++) begin
-      addend[c-3] = 70'(second_s0[c]) + 70'(second_s0[c]) + 70'(second_s0[AXIS_A[c]]) + 70'(second_s0[AXIS_B[c]]);
+    always_ff @(posedge clk_s1[3+a]) begin
+      moment_carry_s1[a] <= carry;
+    end
+
+    always_ff @(posedge clk_s1[6+a]) begin
+      first_s1[a] <= first_s0[a];
+    end
+
+    always_ff @(posedge clk_s1[10+a]) begin
+      second_s1[a] <= ~second_s0[a];
+    end
+
+    always_ff @(posedge clk_s1[13+a]) begin
+      joint_s1[a] <= ~((69'(second_s0[a+3]) <<< 1) + 69'(second_s0[AXIS_A[a+3]]) + 69'(second_s0[AXIS_B[a+3]]));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      moment_sum_s1    <= moment_sum;
-      moment_carry_s1  <= moment_carry;
-      moments_sum_s1   <= moments_sum;
-      moments_carry_s1 <= moments_carry;
-      first_s1         <= first_s0;
-      addend_s1        <= addend;
-      offset_neg_s1    <= offset_neg_s0;
-      offset_one_s1    <= offset_one_s0;
-      offset_two_s1    <= offset_two_s0;
-      offsets_neg_s1   <= offsets_neg_s0;
-      offsets_one_s1   <= offsets_one_s0;
-      offsets_two_s1   <= offsets_two_s0;
-      for (int a = 0; a < 3; a++) begin
-        diagonal_s1[a] <= second_s0[a];
-      end
-      info_q[1] <= info_q[0];
+  always_ff @(posedge clk_s1[9]) begin
+    for (int a = 0; a < 3; a++) begin
+      offset_s1[a] <= ~offset_s0[a];
     end
   end
 
   //--------------------------------------------------------------------------
-  // Stage 2: w and v resolved, |r| with r = w - S1
+  // Stage 2: w resolved, |r| with r = w - S1, operands of the cross terms
   //--------------------------------------------------------------------------
-  logic signed [48:0] moment_s2    [3];
-  logic signed [49:0] moments_s2   [3];
-  logic               moment_sign_s2 [3];
-  logic [46:0]        moment_size_s2 [3];
-  logic signed [66:0] diagonal_s2  [3];
-  logic signed [69:0] addend_s2    [3];
-  logic [10:0] offset_neg_s2  [3];
-  logic [10:0] offset_one_s2  [3];
-  logic [10:0] offset_two_s2  [3];
-  logic [10:0] offsets_neg_s2 [3];
-  logic [10:0] offsets_one_s2 [3];
-  logic [10:0] offsets_two_s2 [3];
+  logic signed [48:0] moment_s2       [3];
+  logic signed [49:0] moment_pair_s2  [3];
+  // r itself, made positive in the next stage, with two copies of its sign
+  logic [46:0]        moment_r_s2     [3];
+  logic [1:0]         moment_neg_s2   [3];
+  logic signed [66:0] second_s2       [3];
+  logic signed [68:0] joint_s2        [3];
+  // Booth digits of g_a and of g_a + g_b, two copies for the two halves of
+  // the rows
+  logic [1:0][10:0]   offset_neg_s2   [6];
+  logic [1:0][10:0]   offset_one_s2   [6];
+  logic [1:0][10:0]   offset_two_s2   [6];
 
-  logic [48:0] moment_plus  [3];
-  logic [48:0] moment_minus [3];
+  // r fits in 48 bits, so bit 48 of the sum is not read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [48:0] moment_r [3];
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      moment_plus[a]  = moment_sum_s1[a] + moment_carry_s1[a] + ~49'(first_s1[a]) + 49'd1;
-      moment_minus[a] = ~moment_sum_s1[a] + ~moment_carry_s1[a] + 49'(first_s1[a]) + 49'd2;
+      moment_r[a] = moment_sum_s1[a][48:0] + moment_carry_s1[a][48:0] + ~49'(first_s1[a]) + 49'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int a = 0; a < 3; a++) begin
-        moment_s2[a]      <= moment_sum_s1[a] + moment_carry_s1[a];
-        moments_s2[a]     <= moments_sum_s1[a] + moments_carry_s1[a];
-        moment_sign_s2[a] <= moment_plus[a][47];
-        moment_size_s2[a] <= moment_plus[a][47] ? moment_minus[a][46:0] : moment_plus[a][46:0];
+  for (genvar a = 0; a < 3; a++) begin : g_operands
+    localparam int A = AXIS_A[a+3];
+    localparam int B = AXIS_B[a+3];
+
+    always_ff @(posedge clk_s2[a]) begin
+      moment_s2[a] <= 49'(moment_sum_s1[a] + moment_carry_s1[a]);
+    end
+
+    always_ff @(posedge clk_s2[3+a]) begin
+      moment_pair_s2[a] <= moment_sum_s1[A] + moment_carry_s1[A] + moment_sum_s1[B] + moment_carry_s1[B];
+    end
+
+    always_ff @(posedge clk_s2[6+a]) begin
+      moment_r_s2[a]   <= moment_r[a][46:0];
+      moment_neg_s2[a] <= {2{moment_r[a][47]}};
+    end
+
+    always_ff @(posedge clk_s2[9+a]) begin
+      second_s2[a] <= ~second_s1[a];
+    end
+
+    always_ff @(posedge clk_s2[12+a]) begin
+      joint_s2[a] <= ~joint_s1[a];
+    end
+  end
+
+  for (genvar p = 0; p < 6; p++) begin : g_digits
+    logic [21:0] value;
+    logic [10:0] neg;
+    logic [10:0] one;
+    logic [10:0] two;
+
+    if (p < 3) begin : g_diagonal
+      assign value = 22'(~offset_s1[p]);
+    end else begin : g_cross
+      assign value = 22'(~offset_s1[AXIS_A[p]]) + 22'(~offset_s1[AXIS_B[p]]);
+    end
+
+    fp_booth_digits #(
+      .W (22)
+    ) u_digits (
+      .value (value),
+      .neg   (neg),
+      .one   (one),
+      .two   (two)
+    );
+
+    always_ff @(posedge clk_s2[15+p]) begin
+      offset_neg_s2[p] <= {2{neg}};
+      offset_one_s2[p] <= {2{one}};
+      offset_two_s2[p] <= {2{two}};
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Stage 3: the six products in carry-save form, |r| shifted by its leading
+  // zero bytes
+  //--------------------------------------------------------------------------
+  // Products 0 to 2 are S2_aa - D_a, products 3 to 5 are the joint sum of
+  // each cross term less (g_a + g_b)(w_a + w_b).
+  logic [69:0] product_sum_s3   [6];
+  logic [69:0] product_carry_s3 [6];
+  logic [46:0] moment_coarse_s3 [3];
+  logic [2:0]  moment_bytes_s3  [3];
+  logic        moment_sign_s3   [3];
+
+  for (genvar p = 0; p < 6; p++) begin : g_product
+    logic [69:0] sum;
+    logic [69:0] carry;
+
+    if (p < 3) begin : g_diagonal
+      fp_booth_csa #(
+        .BW     (49),
+        .AW     (67),
+        .W      (70),
+        .N      (11),
+        .COPIES (2)
+      ) u_product (
+        .neg    (offset_neg_s2[p]),
+        .one    (offset_one_s2[p]),
+        .two    (offset_two_s2[p]),
+        .b      (moment_s2[p]),
+        .addend (second_s2[p]),
+        .second ('0),
+        .sum    (sum),
+        .carry  (carry)
+      );
+    end else begin : g_cross
+      fp_booth_csa #(
+        .BW     (50),
+        .AW     (69),
+        .W      (70),
+        .N      (11),
+        .COPIES (2)
+      ) u_product (
+        .neg    (offset_neg_s2[p]),
+        .one    (offset_one_s2[p]),
+        .two    (offset_two_s2[p]),
+        .b      (moment_pair_s2[p-3]),
+        .addend (joint_s2[p-3]),
+        .second ('0),
+        .sum    (sum),
+        .carry  (carry)
+      );
+    end
+
+    always_ff @(posedge clk_s3[p]) begin
+      product_sum_s3[p] <= sum;
+    end
+
+    always_ff @(posedge clk_s3[6+p]) begin
+      product_carry_s3[p] <= carry;
+    end
+  end
+
+  for (genvar a = 0; a < 3; a++) begin : g_moment_bytes
+    logic [46:0] size;
+    logic [2:0]  bytes;
+
+    always_comb begin
+      logic [46:0] minus;
+      minus = ~moment_r_s2[a] + 47'd1;
+      size  = {moment_neg_s2[a][1] ? minus[46:24] : moment_r_s2[a][46:24],
+               moment_neg_s2[a][0] ? minus[23:0] : moment_r_s2[a][23:0]};
+    end
+
+    fp_leading_bytes #(
+      .W (47)
+    ) u_bytes (
+      .value (size),
+      .count (bytes)
+    );
+
+    always_ff @(posedge clk_s3[12+a]) begin
+      moment_coarse_s3[a] <= size << {bytes, 3'b000};
+      moment_bytes_s3[a]  <= bytes;
+      moment_sign_s3[a]   <= moment_neg_s2[a][0];
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Stages 4 to 10: fp32(T)
+  //--------------------------------------------------------------------------
+  // A diagonal sum is resolved in stage 4, normalized in stage 5 and rounded
+  // in stage 6. A cross term first takes its two diagonal neighbours off in
+  // stage 4 and follows a stage later. The delay lines hold the complement
+  // in every other stage, so both reach stage 10 as true values.
+  logic [31:0] spread_fp_s10 [6];
+
+  for (genvar c = 0; c < 6; c++) begin : g_spread
+    localparam int LATE  = (c < 3) ? 0 : 1;
+    localparam int GATES = 8 + LATE;
+
+    logic [GATES-1:0] gclk;
+    logic [69:0]      sum;
+    logic [69:0]      carry;
+    // A diagonal sum reads neither bit 68 nor the top of its negation.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [69:0]      plus;
+    logic [69:0]      minus;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [67:0]      size;
+    logic [67:0]      size_plus;
+    logic [67:0]      size_minus;
+    logic [3:0]       bytes;
+    logic [3:0]       bytes_plus;
+    logic [3:0]       bytes_minus;
+    logic [67:0]      size_q;
+    logic             sign_q;
+    // six copies of the count for the shift of the next stage
+    logic [5:0][3:0]  bytes_q;
+    logic [6:0]       zeros;
+    // the leading one is implied
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [23:0]      kept;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic             round_up;
+    logic [22:0]      kept_q;
+    logic             up_q;
+    logic [7:0]       exp_q;
+    logic             sign_r;
+    logic             empty_q;
+    logic [31:0]      result;
+    logic [31:0]      delay_q [6+LATE:10];
+
+    fp_clock_gates #(
+      .N (GATES)
+    ) u_gates (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .enable_next (advance_next),
+      .gclk        (gclk)
+    );
+
+    if (c < 3) begin : g_diagonal
+      assign sum        = product_sum_s3[c];
+      assign carry      = product_carry_s3[c];
+      assign size_plus  = plus[67:0];
+      assign size_minus = minus[67:0];
+    end else begin : g_cross
+      localparam int A = AXIS_A[c];
+      localparam int B = AXIS_B[c];
+
+      // Each negated row adds one, which goes into a free low bit of a carry.
+      function automatic logic [139:0] counter(input logic [69:0] x, input logic [69:0] y, input logic [69:0] z);
+        counter = {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
+      endfunction
+
+      logic [139:0] first;
+      logic [139:0] second;
+      logic [139:0] third;
+      logic [139:0] fourth;
+      logic [69:0]  sum_q;
+      logic [69:0]  carry_q;
+
+      assign first  = counter(product_sum_s3[c], product_carry_s3[c], ~product_sum_s3[A]);
+      assign second = counter(~product_carry_s3[A], ~product_sum_s3[B], ~product_carry_s3[B]);
+      assign third  = counter(first[139:70], first[69:0] | 70'd1, second[139:70]);
+      assign fourth = counter(third[139:70], third[69:0] | 70'd1, second[69:0] | 70'd1);
+
+      always_ff @(posedge gclk[7]) begin
+        sum_q <= fourth[139:70];
       end
-      diagonal_s2    <= diagonal_s1;
-      addend_s2      <= addend_s1;
-      offset_neg_s2  <= offset_neg_s1;
-      offset_one_s2  <= offset_one_s1;
-      offset_two_s2  <= offset_two_s1;
-      offsets_neg_s2 <= offsets_neg_s1;
-      offsets_one_s2 <= offsets_one_s1;
-      offsets_two_s2 <= offsets_two_s1;
-      info_q[2]      <= info_q[1];
+
+      always_ff @(posedge gclk[8]) begin
+        carry_q <= fourth[69:0] | 70'd1;
+      end
+
+      assign sum        = sum_q;
+      assign carry      = carry_q;
+      assign size_plus  = plus[68:1];
+      assign size_minus = minus[68:1];
     end
+
+    // both signs and their leading zero bytes, chosen late
+    assign plus  = sum + carry;
+    assign minus = ~sum + ~carry + 70'd2;
+
+    fp_leading_bytes #(
+      .W (68)
+    ) u_bytes_plus (
+      .value (size_plus),
+      .count (bytes_plus)
+    );
+
+    fp_leading_bytes #(
+      .W (68)
+    ) u_bytes_minus (
+      .value (size_minus),
+      .count (bytes_minus)
+    );
+
+    assign size  = plus[69] ? size_minus : size_plus;
+    assign bytes = plus[69] ? bytes_minus : bytes_plus;
+
+    always_ff @(posedge gclk[0]) begin
+      size_q <= size;
+    end
+
+    always_ff @(posedge gclk[1]) begin
+      sign_q  <= plus[69];
+      bytes_q <= {6{bytes}};
+    end
+
+    // normalize
+    fp_normalize #(
+      .W      (68),
+      .COPIES (6)
+    ) u_normalize (
+      .value    (size_q),
+      .bytes    (bytes_q),
+      .kept     (kept),
+      .round_up (round_up),
+      .zeros    (zeros)
+    );
+
+    always_ff @(posedge gclk[2]) begin
+      kept_q <= kept[22:0];
+      up_q   <= round_up;
+      exp_q  <= 8'(127 + 67) - 8'(zeros);
+      sign_r <= sign_q;
+      empty_q <= (bytes_q[0] == 4'd9);
+    end
+
+    // round
+    fp_round u_round (
+      .sign     (sign_r),
+      .exponent (exp_q),
+      .kept     ({1'b1, kept_q}),
+      .round_up (up_q),
+      .zero     (empty_q),
+      .result   (result)
+    );
+
+    if (LATE == 0) begin : g_even
+      always_ff @(posedge gclk[3]) begin
+        delay_q[6] <= result;
+      end
+    end else begin : g_odd
+      always_ff @(posedge gclk[3]) begin
+        delay_q[7] <= ~result;
+      end
+    end
+
+    for (genvar s = 7 + LATE; s <= 10; s++) begin : g_delay
+      always_ff @(posedge gclk[s-3-LATE]) begin
+        delay_q[s] <= ~delay_q[s-1];
+      end
+    end
+
+    assign spread_fp_s10[c] = delay_q[10];
   end
 
   //--------------------------------------------------------------------------
-  // Stage 3: T_aa and E_ab in carry-save form, fp32(r) normalized
+  // Stages 4 and 5: f = fp32(r), quotient copies
   //--------------------------------------------------------------------------
-  logic [69:0] diagonal_sum_s3   [3];
-  logic [69:0] diagonal_carry_s3 [3];
-  logic [69:0] cross_sum_s3      [3];
-  logic [69:0] cross_carry_s3    [3];
-  logic [22:0] moment_kept_s3    [3];
-  logic        moment_up_s3      [3];
-  logic [7:0]  moment_exp_s3     [3];
-  logic        moment_sign_s3    [3];
-  logic        moment_zero_s3    [3];
+  logic [22:0] moment_kept_s4  [3];
+  logic        moment_up_s4    [3];
+  logic [7:0]  moment_exp_s4   [3];
+  logic        moment_sign_s4  [3];
+  logic        moment_zero_s4  [3];
+  logic [31:0] moment_fp_q     [5:8][3];
+  // The leading one and the first sixteen quotient bits cross to the
+  // multipliers through a register of their own, as Booth digits of their
+  // negation, with a copy for each axis.
+  logic [8:0]  quotient_neg_s5 [3];
+  logic [8:0]  quotient_one_s5 [3];
+  logic [8:0]  quotient_two_s5 [3];
+  logic [8:0]  quotient_neg;
+  logic [8:0]  quotient_one;
+  logic [8:0]  quotient_two;
 
-  logic [69:0] diagonal_sum   [3];
-  logic [69:0] diagonal_carry [3];
-  logic [69:0] cross_sum      [3];
-  logic [69:0] cross_carry    [3];
-
-  for (genvar a = 0; a < 3; a++) begin : g_diagonal
+  for (genvar a = 0; a < 3; a++) begin : g_moment_normalize
     logic [5:0]  zeros;
     // the leading one is implied
     /* verilator lint_off UNUSEDSIGNAL */
@@ -401,233 +743,149 @@ module otb_node_fp (
     /* verilator lint_on UNUSEDSIGNAL */
     logic        round_up;
 
-    fp_booth_csa #(
-      .BW (49),
-      .AW (67),
-      .W  (70),
-      .N  (11)
-    ) u_product (
-      .neg    (offset_neg_s2[a]),
-      .one    (offset_one_s2[a]),
-      .two    (offset_two_s2[a]),
-      .b      (moment_s2[a]),
-      .addend (diagonal_s2[a]),
-      .second ('0),
-      .sum    (diagonal_sum[a]),
-      .carry  (diagonal_carry[a])
-    );
-
-    fp_leading_zeros #(
-      .W (47)
-    ) u_zeros (
-      .value (moment_size_s2[a]),
-      .count (zeros)
-    );
-
+    // the value comes shifted by whole bytes already
     fp_normalize #(
       .W (47)
     ) u_normalize (
-      .value    (moment_size_s2[a]),
-      .zeros    (zeros),
+      .value    (moment_coarse_s3[a]),
+      .bytes    (3'd0),
       .kept     (kept),
-      .round_up (round_up)
+      .round_up (round_up),
+      .zeros    (zeros)
     );
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        moment_kept_s3[a] <= kept[22:0];
-        moment_up_s3[a]   <= round_up;
-        moment_exp_s3[a]  <= 8'(127 + 46) - 8'(zeros);
-        moment_sign_s3[a] <= moment_sign_s2[a];
-        moment_zero_s3[a] <= (zeros == 6'd47);
-      end
-    end
-  end
-
-  for (genvar c = 3; c < 6; c++) begin : g_cross
-    fp_booth_csa #(
-      .BW (50),
-      .AW (70),
-      .W  (70),
-      .N  (11)
-    ) u_product (
-      .neg    (offsets_neg_s2[c-3]),
-      .one    (offsets_one_s2[c-3]),
-      .two    (offsets_two_s2[c-3]),
-      .b      (moments_s2[c-3]),
-      .addend (addend_s2[c-3]),
-      .second ('0),
-      .sum    (cross_sum[c-3]),
-      .carry  (cross_carry[c-3])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      diagonal_sum_s3   <= diagonal_sum;
-      diagonal_carry_s3 <= diagonal_carry;
-      cross_sum_s3      <= cross_sum;
-      cross_carry_s3    <= cross_carry;
-      info_q[3]         <= info_q[2];
-    end
-  end
-
-  //--------------------------------------------------------------------------
-  // Stage 4: |T| with both signs of each sum, f = fp32(r)
-  //--------------------------------------------------------------------------
-  logic [67:0] spread_size_s4 [6];
-  logic        spread_sign_s4 [6];
-  logic [31:0] moment_fp      [3];
-  logic [31:0] moment_fp_q    [4:7][3];
-
-  logic [69:0] spread_plus  [6];
-  logic [69:0] spread_minus [6];
-
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      spread_plus[a]  = diagonal_sum_s3[a] + diagonal_carry_s3[a];
-      spread_minus[a] = ~diagonal_sum_s3[a] + ~diagonal_carry_s3[a] + 70'd2;
-    end
-    for (int c = 3; c < 6; c++) begin
-      spread_plus[c]  = cross_sum_s3[c-3] + cross_carry_s3[c-3]
-                      + ~diagonal_sum_s3[AXIS_A[c]] + ~diagonal_carry_s3[AXIS_A[c]]
-                      + ~diagonal_sum_s3[AXIS_B[c]] + ~diagonal_carry_s3[AXIS_B[c]] + 70'd4;
-      spread_minus[c] = ~cross_sum_s3[c-3] + ~cross_carry_s3[c-3]
-                      + diagonal_sum_s3[AXIS_A[c]] + diagonal_carry_s3[AXIS_A[c]]
-                      + diagonal_sum_s3[AXIS_B[c]] + diagonal_carry_s3[AXIS_B[c]] + 70'd2;
+    always_ff @(posedge clk_s4[a]) begin
+      moment_kept_s4[a] <= kept[22:0];
+      moment_up_s4[a]   <= round_up;
+      moment_exp_s4[a]  <= 8'(127 + 46) - 8'({moment_bytes_s3[a], 3'b000}) - 8'(zeros);
+      moment_sign_s4[a] <= moment_sign_s3[a];
+      moment_zero_s4[a] <= (moment_bytes_s3[a] == 3'd6);
     end
   end
 
   for (genvar a = 0; a < 3; a++) begin : g_moment_fp
-    fp_round u_round (
-      .sign     (moment_sign_s3[a]),
-      .exponent (moment_exp_s3[a]),
-      .kept     ({1'b1, moment_kept_s3[a]}),
-      .round_up (moment_up_s3[a]),
-      .zero     (moment_zero_s3[a]),
-      .result   (moment_fp[a])
-    );
-  end
-
-  // The off-diagonal sums are 2 T, so their magnitude starts one bit up.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int c = 0; c < 6; c++) begin
-        spread_sign_s4[c] <= spread_plus[c][69];
-        if (c < 3) begin
-          spread_size_s4[c] <= spread_plus[c][69] ? spread_minus[c][67:0] : spread_plus[c][67:0];
-        end else begin
-          spread_size_s4[c] <= spread_plus[c][69] ? spread_minus[c][68:1] : spread_plus[c][68:1];
-        end
-      end
-      moment_fp_q[4] <= moment_fp;
-      info_q[4]      <= info_q[3];
-    end
-  end
-
-  //--------------------------------------------------------------------------
-  // Stages 5 and 6: fp32(T) normalized, then rounded, and f times inv as its
-  // digits arrive
-  //--------------------------------------------------------------------------
-  logic [22:0] spread_kept_s5 [6];
-  logic        spread_up_s5   [6];
-  logic [7:0]  spread_exp_s5  [6];
-  logic        spread_sign_s5 [6];
-  logic        spread_zero_s5 [6];
-  logic [31:0] spread_fp      [6];
-  logic [31:0] spread_fp_q    [6:9][6];
-  logic [40:0] product_s5     [3];
-  logic [44:0] product_s6     [3];
-
-  for (genvar c = 0; c < 6; c++) begin : g_spread_fp
-    logic [6:0]  zeros;
-    // the leading one is implied
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [23:0] kept;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic        round_up;
-
-    fp_leading_zeros #(
-      .W (68)
-    ) u_zeros (
-      .value (spread_size_s4[c]),
-      .count (zeros)
-    );
-
-    fp_normalize #(
-      .W (68)
-    ) u_normalize (
-      .value    (spread_size_s4[c]),
-      .zeros    (zeros),
-      .kept     (kept),
-      .round_up (round_up)
-    );
-
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        spread_kept_s5[c] <= kept[22:0];
-        spread_up_s5[c]   <= round_up;
-        spread_exp_s5[c]  <= 8'(127 + 67) - 8'(zeros);
-        spread_sign_s5[c] <= spread_sign_s4[c];
-        spread_zero_s5[c] <= (zeros == 7'd68);
-      end
-    end
+    logic [31:0] result;
 
     fp_round u_round (
-      .sign     (spread_sign_s5[c]),
-      .exponent (spread_exp_s5[c]),
-      .kept     ({1'b1, spread_kept_s5[c]}),
-      .round_up (spread_up_s5[c]),
-      .zero     (spread_zero_s5[c]),
-      .result   (spread_fp[c])
+      .sign     (moment_sign_s4[a]),
+      .exponent (moment_exp_s4[a]),
+      .kept     ({1'b1, moment_kept_s4[a]}),
+      .round_up (moment_up_s4[a]),
+      .zero     (moment_zero_s4[a]),
+      .result   (result)
     );
+
+    always_ff @(posedge clk_moment[a]) begin
+      moment_fp_q[5][a] <= result;
+    end
+
+    for (genvar s = 6; s <= 8; s++) begin : g_delay
+      always_ff @(posedge clk_moment[3*(s-5)+a]) begin
+        moment_fp_q[s][a] <= moment_fp_q[s-1][a];
+      end
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int a = 0; a < 3; a++) begin
-        product_s5[a] <= 41'({1'b1, moment_fp_q[4][a][22:0]}) * 41'({1'b1, quotient_s4, digits_q[4]});
-        product_s6[a] <= {product_s5[a], 4'd0} + 45'({1'b1, moment_fp_q[5][a][22:0]}) * 45'(digits_q[5]);
-      end
-      spread_fp_q[6] <= spread_fp;
-      spread_fp_q[7] <= spread_fp_q[6];
-      moment_fp_q[5] <= moment_fp_q[4];
-      moment_fp_q[6] <= moment_fp_q[5];
-      moment_fp_q[7] <= moment_fp_q[6];
-      info_q[5]      <= info_q[4];
-      info_q[6]      <= info_q[5];
+  fp_booth_digits #(
+    .W (18)
+  ) u_quotient_digits (
+    .value ({2'b01, quotient_s4, digits_q[4]}),
+    .neg   (quotient_neg),
+    .one   (quotient_one),
+    .two   (quotient_two)
+  );
+
+  always_ff @(posedge clk_s5) begin
+    for (int a = 0; a < 3; a++) begin
+      quotient_neg_s5[a] <= ~quotient_neg;
+      quotient_one_s5[a] <= quotient_one;
+      quotient_two_s5[a] <= quotient_two;
     end
   end
 
   //--------------------------------------------------------------------------
-  // Stage 7: t = fp32(f * inv) as kept bits and rounding, and fp32(M)
+  // Stages 6 and 7: f times inv as its digits arrive
+  //--------------------------------------------------------------------------
+  logic [40:0] quotient_sum_s6   [3];
+  logic [40:0] quotient_carry_s6 [3];
+  logic [3:0]  digits_s6         [3];
+  logic [44:0] quotient_s7       [3];
+  logic [3:0]  digits_s7         [3];
+
+  // f times the leading one and the first sixteen bits
+  for (genvar a = 0; a < 3; a++) begin : g_quotient
+    logic [40:0] sum;
+    logic [40:0] carry;
+
+    fp_booth_csa #(
+      .BW (25),
+      .AW (25),
+      .W  (41),
+      .N  (9)
+    ) u_product (
+      .neg    (quotient_neg_s5[a]),
+      .one    (quotient_one_s5[a]),
+      .two    (quotient_two_s5[a]),
+      .b      ({1'b0, 1'b1, moment_fp_q[5][a][22:0]}),
+      .addend ('0),
+      .second ('0),
+      .sum    (sum),
+      .carry  (carry)
+    );
+
+    always_ff @(posedge clk_s6[a]) begin
+      quotient_sum_s6[a] <= sum;
+    end
+
+    always_ff @(posedge clk_s6[3+a]) begin
+      quotient_carry_s6[a] <= carry;
+    end
+
+    always_ff @(posedge clk_s7[a]) begin
+      quotient_s7[a] <= {quotient_sum_s6[a] + quotient_carry_s6[a], 4'd0} + 45'({1'b1, moment_fp_q[6][a][22:0]}) * 45'(digits_s6[a]);
+    end
+  end
+
+  always_ff @(posedge clk_s6[6]) begin
+    for (int a = 0; a < 3; a++) begin
+      digits_s6[a] <= digits_q[5];
+    end
+  end
+
+  always_ff @(posedge clk_s7[3]) begin
+    for (int a = 0; a < 3; a++) begin
+      digits_s7[a] <= digits_q[6];
+    end
+    shift_q[7] <= shift_q[6];
+    zero_q[7]  <= zero_q[6];
+  end
+
+  //--------------------------------------------------------------------------
+  // Stage 8: t = fp32(f * inv) as kept bits and rounding, Booth digits of f
   //--------------------------------------------------------------------------
   logic [23:0] kept      [3];
   logic        round_up  [3];
   logic [47:0] exact     [3];
   logic [7:0]  exponent  [3];
+  logic [7:0]  mean_exp  [3];
+  logic        mean_up   [3];
 
-  logic [22:0] mean_kept_s7  [3];
-  logic        mean_up_s7    [3];
-  logic [12:0] moment_neg_s7 [3];
-  logic [12:0] moment_one_s7 [3];
-  logic [12:0] moment_two_s7 [3];
-  logic [12:0] moment_neg    [3];
-  logic [12:0] moment_one    [3];
-  logic [12:0] moment_two    [3];
-  logic [7:0]  mean_exp_s7   [3];
-  logic        mean_sign_s7  [3];
-  logic [30:0] mass_fp_q     [7:10];
-
-  logic [22:0] mass_fraction;
-  logic        mass_up;
-  logic [23:0] mass_rounded;
+  // t once for the centre and once for each product it enters
+  logic [22:0] mean_kept_s8 [3];
+  logic        mean_up_s8   [3];
+  logic [7:0]  mean_exp_s8  [3];
+  logic        mean_sign_s8 [3];
+  logic [31:0] factor_s8    [6];
+  logic        factor_up_s8 [6];
+  logic [12:0] moment_neg_s8 [6];
+  logic [12:0] moment_one_s8 [6];
+  logic [12:0] moment_two_s8 [6];
 
   // quotient bit 0 rounds inv, so it adds f once more at the last place
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      exact[a] = {product_s6[a], 3'd0} + 48'({1'b1, moment_fp_q[6][a][22:0]}) * 48'(digits_q[6][3:1])
-               + (digits_q[6][0] ? 48'({1'b1, moment_fp_q[6][a][22:0]}) : 48'd0);
+      exact[a] = {quotient_s7[a], 3'd0} + 48'({1'b1, moment_fp_q[7][a][22:0]}) * 48'(digits_s7[a][3:1])
+               + (digits_s7[a][0] ? 48'({1'b1, moment_fp_q[7][a][22:0]}) : 48'd0);
       if (exact[a][47]) begin
         kept[a]     = exact[a][47:24];
         round_up[a] = exact[a][23] & ((|exact[a][22:0]) | exact[a][24]);
@@ -635,86 +893,90 @@ module otb_node_fp (
         kept[a]     = exact[a][46:23];
         round_up[a] = exact[a][22] & ((|exact[a][21:0]) | exact[a][23]);
       end
-      exponent[a] = moment_fp_q[6][a][30:23] + 8'(shift_q[6]) + 8'(exact[a][47]) - 8'd26;
+      exponent[a] = moment_fp_q[7][a][30:23] + 8'(shift_q[7]) + 8'(exact[a][47]) - 8'd26;
+      // zero for M = 0 or f = 0
+      if (zero_q[7] || moment_fp_q[7][a][30:23] == 8'd0) begin
+        mean_exp[a] = 8'd0;
+        mean_up[a]  = 1'b0;
+      end else begin
+        mean_exp[a] = exponent[a];
+        mean_up[a]  = round_up[a];
+      end
     end
   end
 
-  // Booth digits of f for the products f_a * t_b
-  for (genvar a = 0; a < 3; a++) begin : g_moment_digits
+  for (genvar a = 0; a < 3; a++) begin : g_mean
+    always_ff @(posedge clk_s8[12+a]) begin
+      mean_kept_s8[a] <= kept[a][22:0];
+      mean_up_s8[a]   <= mean_up[a];
+      mean_exp_s8[a]  <= mean_exp[a];
+      mean_sign_s8[a] <= moment_fp_q[7][a][31];
+    end
+  end
+
+  for (genvar c = 0; c < 6; c++) begin : g_factor
+    logic [12:0] neg;
+    logic [12:0] one;
+    logic [12:0] two;
+
     fp_booth_digits #(
       .W (25)
     ) u_digits (
-      .value ({2'b01, moment_fp_q[6][a][22:0]}),
-      .neg   (moment_neg[a]),
-      .one   (moment_one[a]),
-      .two   (moment_two[a])
+      .value ({2'b01, moment_fp_q[7][AXIS_A[c]][22:0]}),
+      .neg   (neg),
+      .one   (one),
+      .two   (two)
     );
-  end
 
-  assign mass_fraction = divisor_q[6][24:2];
-  assign mass_up       = divisor_q[6][1] & (divisor_q[6][0] | divisor_q[6][2]);
-  assign mass_rounded  = {1'b0, mass_fraction} + 24'(mass_up);
+    always_ff @(posedge clk_s8[c]) begin
+      factor_s8[c]    <= {moment_fp_q[7][AXIS_B[c]][31], mean_exp[AXIS_B[c]], kept[AXIS_B[c]][22:0]};
+      factor_up_s8[c] <= mean_up[AXIS_B[c]];
+    end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int a = 0; a < 3; a++) begin
-        // zero for M = 0 or f = 0
-        if (zero_q[6] || moment_fp_q[6][a][30:23] == 8'd0) begin
-          mean_exp_s7[a] <= 8'd0;
-          mean_up_s7[a]  <= 1'b0;
-        end else begin
-          mean_exp_s7[a] <= exponent[a];
-          mean_up_s7[a]  <= round_up[a];
-        end
-        mean_kept_s7[a]  <= kept[a][22:0];
-        mean_sign_s7[a]  <= moment_fp_q[6][a][31];
-        moment_neg_s7[a] <= moment_neg[a];
-        moment_one_s7[a] <= moment_one[a];
-        moment_two_s7[a] <= moment_two[a];
-      end
-      mass_fp_q[7] <= zero_q[6] ? 31'd0 : {8'd152 - 8'(shift_q[6]) + 8'(mass_rounded[23]), mass_rounded[22:0]};
-      info_q[7]    <= info_q[6];
+    // digits of -f for the multiplier
+    always_ff @(posedge clk_s8[6+c]) begin
+      moment_neg_s8[c] <= ~neg;
+      moment_one_s8[c] <= one;
+      moment_two_s8[c] <= two;
     end
   end
 
   //--------------------------------------------------------------------------
-  // Stages 8 and 9: p = fp32(f_a * t_b), t rounded, fp32(x0)
+  // Stages 9 and 10: p = fp32(f_a * t_b), t rounded, fp32(x0)
   //--------------------------------------------------------------------------
-  logic [31:0] mean_fp_s8  [3];
-  logic [31:0] point_fp_s8 [3];
-  logic [31:0] product_fp  [6];
-  logic [31:0] product_fp_s9 [6];
-  logic [31:0] mean_b      [3];
-  logic [31:0] point_fp    [3];
-  logic [24:0] mean_rounded [3];
+  logic [31:0] mean_fp_s9     [3];
+  logic [31:0] point_fp_s9    [3];
+  logic [31:0] product_fp     [6];
+  logic [31:0] product_fp_s10 [6];
 
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      mean_b[a]       = {mean_sign_s7[a], mean_exp_s7[a], mean_kept_s7[a]};
-      mean_rounded[a] = {2'b01, mean_kept_s7[a]} + 25'(mean_up_s7[a]);
-    end
-  end
-
-  for (genvar c = 0; c < 6; c++) begin : g_product
+  for (genvar c = 0; c < 6; c++) begin : g_times
     fp_mul u_mul (
-      .clk       (clk),
-      .enable    (advance),
-      .a         (moment_fp_q[7][AXIS_A[c]]),
-      .a_neg     (moment_neg_s7[AXIS_A[c]]),
-      .a_one     (moment_one_s7[AXIS_A[c]]),
-      .a_two     (moment_two_s7[AXIS_A[c]]),
-      .b         (mean_b[AXIS_B[c]]),
-      .increment (mean_up_s7[AXIS_B[c]]),
+      .stage_clk ({clk_s9[2*c+1], clk_s9[2*c]}),
+      .a         (moment_fp_q[8][AXIS_A[c]]),
+      .a_neg     (moment_neg_s8[c]),
+      .a_one     (moment_one_s8[c]),
+      .a_two     (moment_two_s8[c]),
+      .b         (factor_s8[c]),
+      .increment (factor_up_s8[c]),
       .result    (product_fp[c])
     );
+
+    always_ff @(posedge clk_s10[c]) begin
+      product_fp_s10[c] <= product_fp[c];
+    end
   end
 
   for (genvar a = 0; a < 3; a++) begin : g_point_fp
     logic [20:0] point;
+    logic [31:0] result;
+    // the leading one is implied
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [24:0] rounded;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_comb begin
       for (int i = 0; i < 21; i++) begin
-        point[i] = info_q[7][3*i+2-a];
+        point[i] = info_q[8][3*i+2-a];
       end
     end
 
@@ -723,78 +985,66 @@ module otb_node_fp (
     ) u_convert (
       .sign      (1'b0),
       .magnitude (point),
-      .result    (point_fp[a])
+      .result    (result)
     );
-  end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int a = 0; a < 3; a++) begin
-        if (mean_exp_s7[a] == 8'd0) begin
-          mean_fp_s8[a] <= 32'd0;
-        end else begin
-          mean_fp_s8[a] <= {mean_sign_s7[a], mean_exp_s7[a] + 8'(mean_rounded[a][24]), mean_rounded[a][22:0]};
-        end
+    assign rounded = {2'b01, mean_kept_s8[a]} + 25'(mean_up_s8[a]);
+
+    always_ff @(posedge clk_s9[12+a]) begin
+      if (mean_exp_s8[a] == 8'd0) begin
+        mean_fp_s9[a] <= 32'd0;
+      end else begin
+        mean_fp_s9[a] <= {mean_sign_s8[a], mean_exp_s8[a] + 8'(rounded[24]), rounded[22:0]};
       end
-      point_fp_s8    <= point_fp;
-      spread_fp_q[8] <= spread_fp_q[7];
-      spread_fp_q[9] <= spread_fp_q[8];
-      product_fp_s9  <= product_fp;
-      mass_fp_q[8]   <= mass_fp_q[7];
-      mass_fp_q[9]   <= mass_fp_q[8];
-      info_q[8]      <= info_q[7];
-      info_q[9]      <= info_q[8];
+    end
+
+    always_ff @(posedge clk_s9[15+a]) begin
+      point_fp_s9[a] <= result;
     end
   end
 
   //--------------------------------------------------------------------------
-  // Stages 9 and 10: centre = fp32(x0 + t), Q = fp32(fp32(T) - p)
+  // Stages 10 to 12: centre = fp32(x0 + t), Q = fp32(fp32(T) - p)
   //--------------------------------------------------------------------------
   logic [31:0] centre_fp     [3];
-  logic [31:0] centre_fp_s10 [3];
+  logic [31:0] centre_fp_s12 [3];
   logic [31:0] second_fp     [6];
 
   for (genvar a = 0; a < 3; a++) begin : g_centre
     fp_add u_add (
-      .clk    (clk),
-      .enable (advance),
-      .a      (point_fp_s8[a]),
-      .b      (mean_fp_s8[a]),
-      .result (centre_fp[a])
+      .stage_clk ({clk_s11[6+a], clk_s10[6+a]}),
+      .a         (point_fp_s9[a]),
+      .b         (mean_fp_s9[a]),
+      .result    (centre_fp[a])
     );
+
+    always_ff @(posedge clk_s12[6+a]) begin
+      centre_fp_s12[a] <= centre_fp[a];
+    end
   end
 
   for (genvar c = 0; c < 6; c++) begin : g_second
     fp_add u_add (
-      .clk    (clk),
-      .enable (advance),
-      .a      (spread_fp_q[9][c]),
-      .b      ({~product_fp_s9[c][31], product_fp_s9[c][30:0]}),
-      .result (second_fp[c])
+      .stage_clk ({clk_s12[c], clk_s11[c]}),
+      .a         (spread_fp_s10[c]),
+      .b         ({~product_fp_s10[c][31], product_fp_s10[c][30:0]}),
+      .result    (second_fp[c])
     );
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      centre_fp_s10 <= centre_fp;
-      mass_fp_q[10] <= mass_fp_q[9];
-      info_q[10]    <= info_q[9];
-    end
   end
 
   // node record
   logic [62:0]  cell_key;
-  logic [409:0] record;
+  logic [410:0] record;
 
   always_comb begin
     for (int i = 0; i < 63; i++) begin
-      cell_key[i] = info_q[10][i] & (7'(i) + 7'd3 * 7'(info_q[10][67:63]) >= 7'd63);
+      cell_key[i] = info_q[12][i] & (7'(i) + 7'd3 * 7'(info_q[12][67:63]) >= 7'd63);
     end
   end
 
-  assign record = {info_q[10][89:63], cell_key,
+  assign record = {last_q[STAGES-1], info_q[12][89:63], cell_key,
                    second_fp[5], second_fp[4], second_fp[3], second_fp[2], second_fp[1], second_fp[0],
-                   centre_fp_s10[2], centre_fp_s10[1], centre_fp_s10[0], 1'b0, mass_fp_q[10]};
+                   centre_fp_s12[2], centre_fp_s12[1], centre_fp_s12[0], 1'b0, mass_fp_q[12]};
 
   //--------------------------------------------------------------------------
   // Valid and last
@@ -824,72 +1074,131 @@ module otb_node_fp (
   //--------------------------------------------------------------------------
   // Output buffer and enable
   //--------------------------------------------------------------------------
-  // The head register drives the port and the second entry catches the node
-  // that is already on its way when the sink stalls. The enable for the next
-  // cycle is chosen by out_ready between two values computed from flops, so
-  // out_ready only reaches flops through a select.
+  // The head register drives the port and two slots behind it catch the
+  // nodes that are on their way when the sink stalls. With three entries the
+  // pipeline may move whenever at most two are taken or arriving, so the
+  // enable for the next cycle needs no out_ready and reaches the gate copies
+  // from a handful of flops. A slot loads every record that passes while it
+  // is empty and only its valid bit depends on out_ready.
   logic         push;
   logic         head_valid;
-  logic         skid_valid;
-  logic [409:0] skid_record;
-  logic         skid_last;
-  logic [409:0] head_record;
-  logic         head_last;
-  logic [409:0] fill_record;
-  logic         fill_last;
-  logic         hold_advance;
-  logic         pop_advance;
+  logic [1:0]   slot_valid;
+  logic         read_slot;
+  logic         write_slot;
+  logic         slot_any;
+  logic         head_free;
+  logic         take;
+  logic         put;
+  logic         head_valid_next;
+  logic [1:0]   slot_valid_next;
+  logic         read_next;
+  logic         write_next;
+  logic         last_next;
+  logic [2:0]   occupancy;
   logic         ready;
+  logic [410:0] slot_record [2];
+  logic [410:0] head_record;
 
-  assign push         = advance & valid_q[STAGES-1];
-  assign fill_record  = skid_valid ? skid_record : record;
-  assign fill_last    = skid_valid ? skid_last : last_q[STAGES-1];
-  assign pop_advance  = ~(skid_valid & push);
-  assign hold_advance = (2'(head_valid) + 2'(skid_valid) + 2'(push)) < 2'd2;
+  // copies of the head load controls, one for every 26 bits
+  logic [15:0]  head_busy;
+  logic [15:0]  from_first;
+  logic [15:0]  from_second;
 
-  // The enable, the valid and the last flag each reach many loads, so the
-  // ports have copies of their own. The last flag travels unreset beside the
-  // data, so its port copy is qualified with the next valid.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      advance    <= 1'b0;
-      ready      <= 1'b0;
-      head_valid <= 1'b0;
-      out_valid  <= 1'b0;
-      out_last   <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_ready) begin
-      advance    <= pop_advance;
-      ready      <= pop_advance;
-      head_valid <= skid_valid | push;
-      out_valid  <= skid_valid | push;
-      out_last   <= fill_last & (skid_valid | push);
-      skid_valid <= skid_valid & push;
+  assign push      = advance & valid_q[STAGES-1];
+  assign slot_any  = |slot_valid;
+  assign head_free = ~head_valid | out_ready;
+  assign take      = head_free & slot_any;
+  assign put       = push & ~(head_free & ~slot_any);
+
+  always_comb begin
+    head_valid_next = head_free ? (slot_any | push) : 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      slot_valid_next[k] = (slot_valid[k] & ~(take & (read_slot == 1'(k)))) | (put & (write_slot == 1'(k)));
+    end
+    read_next  = read_slot ^ take;
+    write_next = write_slot ^ put;
+    if (!head_free) begin
+      last_next = head_record[410];
+    end else if (slot_any) begin
+      last_next = slot_record[read_slot][410];
     end else begin
-      advance    <= hold_advance;
-      ready      <= hold_advance;
-      head_valid <= head_valid | push;
-      out_valid  <= head_valid | push;
-      out_last   <= head_valid ? head_last : fill_last & push;
-      skid_valid <= skid_valid | (head_valid & push);
+      last_next = record[410] & push;
     end
   end
 
+  assign occupancy    = 3'(head_valid) + 3'(slot_valid[0]) + 3'(slot_valid[1]) + 3'(push);
+  assign advance_next = occupancy <= 3'd2;
+
   always_ff @(posedge clk) begin
-    if (out_ready) begin
-      head_record <= fill_record;
-      head_last   <= fill_last;
-      skid_record <= record;
-      skid_last   <= last_q[STAGES-1];
+    if (!rst_n) begin
+      advance     <= 1'b0;
+      ready       <= 1'b0;
+      head_valid  <= 1'b0;
+      slot_valid  <= '0;
+      read_slot   <= 1'b0;
+      write_slot  <= 1'b0;
+      out_valid   <= 1'b0;
+      out_last    <= 1'b0;
+      head_busy   <= '0;
+      from_first  <= '0;
+      from_second <= '0;
     end else begin
-      head_record <= head_valid ? head_record : fill_record;
-      head_last   <= head_valid ? head_last : fill_last;
-      skid_record <= skid_valid ? skid_record : record;
-      skid_last   <= skid_valid ? skid_last : last_q[STAGES-1];
+      advance     <= advance_next;
+      ready       <= advance_next;
+      head_valid  <= head_valid_next;
+      slot_valid  <= slot_valid_next;
+      read_slot   <= read_next;
+      write_slot  <= write_next;
+      out_valid   <= head_valid_next;
+      out_last    <= last_next & head_valid_next;
+      head_busy   <= {16{head_valid_next}};
+      from_first  <= {16{slot_valid_next[0] & ~read_next}};
+      from_second <= {16{slot_valid_next[1] & read_next}};
+    end
+  end
+
+  // slots
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic [6:0] clk_slot;
+
+    fp_clock_gates #(
+      .N (7)
+    ) u_gates (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .enable_next (~slot_valid_next[k]),
+      .gclk        (clk_slot)
+    );
+
+    for (genvar g = 0; g < 7; g++) begin : g_group
+      localparam int LOW  = 59 * g;
+      localparam int HIGH = (LOW + 58 > 410) ? 410 : LOW + 58;
+
+      always_ff @(posedge clk_slot[g]) begin
+        slot_record[k][HIGH:LOW] <= record[HIGH:LOW];
+      end
+    end
+  end
+
+  // head
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 411; i++) begin
+      if (out_ready || !head_busy[i/26]) begin
+        if (from_first[i/26]) begin
+          head_record[i] <= slot_record[0][i];
+        end else if (from_second[i/26]) begin
+          head_record[i] <= slot_record[1][i];
+        end else begin
+          head_record[i] <= record[i];
+        end
+      end
     end
   end
 
   assign in_ready = ready;
-  assign out_data = {102'd0, head_record};
+  assign out_data = {102'd0, head_record[409:0]};
+
+  /* verilator lint_on MULTIDRIVEN */
 
 endmodule

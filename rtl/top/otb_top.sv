@@ -735,6 +735,7 @@ module otb_top #(
   otb_node_fp u_node_fp (
     .clk       (clk),
     .rst_n     (fp_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (fp_valid),
     .in_ready  (fp_ready),
     .in_data   (fp_data),

@@ -19,11 +19,10 @@ module tb_fp_units;
   logic [31:0] mul_result;
 
   fp_add u_add (
-    .clk    (clk),
-    .enable (1'b1),
-    .a      (add_a),
-    .b      (add_b),
-    .result (add_result)
+    .stage_clk ({2{clk}}),
+    .a         (add_a),
+    .b         (add_b),
+    .result    (add_result)
   );
 
   logic [12:0] mul_neg;
@@ -39,11 +38,11 @@ module tb_fp_units;
     .two   (mul_two)
   );
 
+  // the multiplier takes the digits of -a
   fp_mul u_mul (
-    .clk       (clk),
-    .enable    (1'b1),
+    .stage_clk ({2{clk}}),
     .a         (mul_a),
-    .a_neg     (mul_neg),
+    .a_neg     (~mul_neg),
     .a_one     (mul_one),
     .a_two     (mul_two),
     .b         (mul_b),
@@ -61,27 +60,30 @@ module tb_fp_units;
   logic [20:0] point;
   logic [31:0] point_result;
 
+  logic [3:0]  wide_bytes;
   logic [6:0]  wide_zeros;
   logic [23:0] wide_kept;
   logic        wide_up;
+  logic [2:0]  mid_bytes;
   logic [5:0]  mid_zeros;
   logic [23:0] mid_kept;
   logic        mid_up;
 
-  fp_leading_zeros #(
+  fp_leading_bytes #(
     .W (68)
-  ) u_wide_zeros (
+  ) u_wide_bytes (
     .value (wide_size),
-    .count (wide_zeros)
+    .count (wide_bytes)
   );
 
   fp_normalize #(
     .W (68)
   ) u_wide_normalize (
     .value    (wide_size),
-    .zeros    (wide_zeros),
+    .bytes    (wide_bytes),
     .kept     (wide_kept),
-    .round_up (wide_up)
+    .round_up (wide_up),
+    .zeros    (wide_zeros)
   );
 
   fp_round u_wide_round (
@@ -89,24 +91,25 @@ module tb_fp_units;
     .exponent (8'(127 + 67) - 8'(wide_zeros)),
     .kept     (wide_kept),
     .round_up (wide_up),
-    .zero     (wide_zeros == 7'd68),
+    .zero     (wide_bytes == 4'd9),
     .result   (wide_result)
   );
 
-  fp_leading_zeros #(
+  fp_leading_bytes #(
     .W (47)
-  ) u_mid_zeros (
+  ) u_mid_bytes (
     .value (mid_size),
-    .count (mid_zeros)
+    .count (mid_bytes)
   );
 
   fp_normalize #(
     .W (47)
   ) u_mid_normalize (
     .value    (mid_size),
-    .zeros    (mid_zeros),
+    .bytes    (mid_bytes),
     .kept     (mid_kept),
-    .round_up (mid_up)
+    .round_up (mid_up),
+    .zeros    (mid_zeros)
   );
 
   fp_round u_mid_round (
@@ -114,7 +117,7 @@ module tb_fp_units;
     .exponent (8'(127 + 46) - 8'(mid_zeros)),
     .kept     (mid_kept),
     .round_up (mid_up),
-    .zero     (mid_zeros == 6'd47),
+    .zero     (mid_bytes == 3'd6),
     .result   (mid_result)
   );
 
@@ -224,13 +227,20 @@ module tb_fp_units;
     mul_a = '0;
     mul_b = '0;
     @(negedge clk);
-    for (int n = 0; n < OPERATIONS; n++) begin
+    // the adder answers one cycle after the multiplier
+    for (int n = 0; n <= OPERATIONS; n++) begin
+      logic [31:0] last_a;
+      logic [31:0] last_b;
+      last_a = add_a;
+      last_b = add_b;
       add_a = random_float(90, 160);
       add_b = partner(add_a);
       mul_a = random_float(64, 190);
       mul_b = random_float(64, 190);
       @(negedge clk);
-      report("add", add_result, fp_plus(add_a, add_b) ^ 32'(bias), add_a, add_b);
+      if (n > 0) begin
+        report("add", add_result, fp_plus(last_a, last_b) ^ 32'(bias), last_a, last_b);
+      end
       report("mul", mul_result, fp_times(mul_a, mul_b), mul_a, mul_b);
     end
     $display("adder and multiplier: %0d operations each", OPERATIONS);

@@ -24,6 +24,7 @@ module tb_otb_node_fp;
   otb_node_fp dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_ready  (in_ready),
     .in_data   (in_data),

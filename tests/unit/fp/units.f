@@ -1,7 +1,8 @@
+rtl/lib/cell_icg.sv
 rtl/top/fp_booth_digits.sv
 rtl/top/fp_booth_csa.sv
 rtl/top/fp_recip_step.sv
-rtl/top/fp_leading_zeros.sv
+rtl/top/fp_leading_bytes.sv
 rtl/top/fp_normalize.sv
 rtl/top/fp_round.sv
 rtl/top/fp_from_int.sv
