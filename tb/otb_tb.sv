@@ -71,6 +71,10 @@ module otb_tb;
   logic [31:0] scan_in = '0;
   logic [31:0] scan_out;
 
+  // The top's constraints cut the scan paths outside shift, which holds only
+  // while scan_en and test_mode stay low.
+  a_functional_mode: assert property (@(posedge clk) !scan_en && !test_mode);
+
   otb_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -795,7 +799,8 @@ module otb_tb;
     record[41:21] = 21'(y);
     record[62:42] = 21'(z);
     record[78:63] = 16'(mass);
-    record[110:79] = 32'(next_id);
+    // An odd multiplier keeps the IDs distinct and reaches every bit of the field.
+    record[110:79] = 32'(next_id) * 32'h9E37_79B1;
     record[126:111] = 16'(rand64());
     record[127] = 1'(rand64());
     next_id++;
