@@ -8,5 +8,6 @@ XCHECK_SOURCES = $(sort $(wildcard rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv)) mo
 xcheck:
 	@mkdir -p $(SIM_DIR)
 	poppy sim -v $(K_STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(K_STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	  -v $(K_STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  $(XCHECK_SOURCES) --top otb_xcheck_tb --seed 1 > $(SIM_DIR)/xcheck.log 2>&1 || { tail -20 $(SIM_DIR)/xcheck.log; exit 1; }
 	@tail -3 $(SIM_DIR)/xcheck.log
