@@ -52,6 +52,7 @@ module otb_dispatch #(
   logic              start;
   logic              close;
   logic              overflow;
+  logic              overflow_q;
   logic              open_q;
   logic              open_d;
   logic [9:0]        count_q;
@@ -276,6 +277,16 @@ module otb_dispatch #(
   end
 
   // overflow event towards ERROR
+  // The event is registered by the north port before it travels to the
+  // request logic beside the APB synchronizers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_q <= 1'b0;
+    end else begin
+      overflow_q <= overflow;
+    end
+  end
+
   assign error_launch = error_pending_q & ~error_req & ~error_ack_sync;
 
   always_ff @(posedge clk) begin
@@ -283,7 +294,7 @@ module otb_dispatch #(
       error_pending_q <= 1'b0;
       error_req       <= 1'b0;
     end else begin
-      error_pending_q <= (error_pending_q & ~error_launch) | overflow;
+      error_pending_q <= (error_pending_q & ~error_launch) | overflow_q;
       error_req       <= error_launch | (error_req & ~error_ack_sync);
     end
   end

@@ -101,6 +101,7 @@ module otb_merge (
   logic [7:0]   lead_q;
   logic         bucket_done;
   logic         bucket_done_q;
+  logic         bucket_step_q;
   logic         out_low_full_q;
   logic [7:0]   out_low_d;
   logic [7:0]   out_high_d;
@@ -330,20 +331,24 @@ module otb_merge (
   end
 
   // The carry into the high byte comes from a flop that marks a full low
-  // byte, so neither half sees a 16-bit carry chain.
-  assign out_low_d  = buckets_out[7:0] + 8'(bucket_done_q);
-  assign out_high_d = buckets_out[15:8] + 8'(bucket_done_q & out_low_full_q);
+  // byte, so neither half sees a 16-bit carry chain. The count sits by the
+  // APB synchronizers at the west end, so the done event takes a second
+  // register stage on its way there.
+  assign out_low_d  = buckets_out[7:0] + 8'(bucket_step_q);
+  assign out_high_d = buckets_out[15:8] + 8'(bucket_step_q & out_low_full_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lead_q           <= 8'd0;
       bucket_done_q    <= 1'b0;
+      bucket_step_q    <= 1'b0;
       buckets_out      <= 16'd0;
       out_low_full_q   <= 1'b0;
       buckets_out_gray <= 16'd0;
     end else begin
       lead_q           <= lead_q + 8'(part_done_q) - 8'(node_done_q);
       bucket_done_q    <= bucket_done;
+      bucket_step_q    <= bucket_done_q;
       buckets_out      <= {out_high_d, out_low_d};
       out_low_full_q   <= (out_low_d == 8'hFF);
       buckets_out_gray <= buckets_out ^ (buckets_out >> 1);
