@@ -128,8 +128,18 @@ if {$sdc_mode eq "shift"} {
   set_false_path -hold -from [get_clocks apb_clk] -to $level_copy
 
   # The slices' fail flags stop changing before the BIST end event and are
-  # copied two synchronizer stages after it arrives.
-  set_max_delay -ignore_clock_latency $core_period -through $slice_fail -to $fail_copy
+  # copied two apb_clk synchronizer stages (at least 20 ns) after it arrives.
+  # They come from slices up to 1,500 um from the APB registers, so the bound
+  # is three core periods rather than one.
+  set_max_delay -ignore_clock_latency [expr {3 * $core_period}] -through $slice_fail -to $fail_copy
   # No fixed phase, as above.
   set_false_path -hold -through $slice_fail -to $fail_copy
+
+  # scan paths
+  # scan_en is held at 0 outside shift, so no flop or slice takes its scan
+  # input and nothing uses the scan outputs, while the chains run up to
+  # 1,500 um between the west-edge scan ports and the slices. The pins exist
+  # once the flow has swapped in scan flops and stitched the chains.
+  set scan_ends [concat [get_pins -quiet {*/SI scan_lockup_*/D *u_slice_*/scan_in*}] [get_ports scan_out*]]
+  set_false_path -to $scan_ends
 }

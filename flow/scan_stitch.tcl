@@ -302,6 +302,11 @@ foreach line $report {
 }
 close $file
 
+# pipelines held in place along the strip, where the level has them
+if { [info exists ::env(PIPE_PLACE_TCL)] } {
+  source $::env(PIPE_PLACE_TCL)
+}
+
 # The constraints name scan pins and lockup latches, which exist from here on.
 # The placement stages read the floorplan's constraints, so those are written
 # again with the scan paths matched.

@@ -1,0 +1,96 @@
+# Reset pipeline along the strip
+# The core reset enters at the west edge and reaches slices up to 1,500 um
+# away through two synchronizer stages, three trunk stages and three stages
+# on each slice's branch. Left to the placer, a branch's stages gathered at
+# its slice and the hop from the trunk ran 800 to 1,100 um. Here the trunk
+# stages are spread from the synchronizer to the middle of the strip and each
+# branch's stages from there to its slice's rst_n pin, in the north band, and
+# held in place.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc centre { box } {
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# A free site in the row nearest y, starting at x and stepping east
+proc hold_at { block inst x y } {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set best ""
+  foreach row [$block getRows] {
+    set row_y [[$row getBBox] yMin]
+    if { $best == "" || abs($row_y - $y) < abs([[$best getBBox] yMin] - $y) } {
+      set best $row
+    }
+  }
+  set row_box [$best getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr { [$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width }]
+  set y [$row_box yMin]
+  for { set tries 0 } { $tries < 200 } { incr tries } {
+    set clash 0
+    foreach other $::pipe_fixed {
+      set box [$other getBBox]
+      if { [$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y + [[$inst getMaster] getHeight] && [$box yMax] > $y } {
+        set clash 1
+        break
+      }
+    }
+    if { !$clash } {
+      break
+    }
+    set x [expr { $x + $site_width }]
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::pipe_fixed $inst
+}
+
+# The flop whose name, without escapes, begins with prefix and a $
+proc find_flop { block prefix } {
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if { [string first "$prefix\$" $name] == 0 } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 940 "[llength $found] flops named $prefix"
+  }
+  return [lindex $found 0]
+}
+
+set ::pipe_fixed {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} && ![[$inst getMaster] isBlock] } {
+    lappend ::pipe_fixed $inst
+  }
+}
+
+set band_y [expr { [$core yMax] - round(6.0 * $dbu) }]
+set middle_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
+
+# trunk
+set start [centre [[find_flop $block u_core_rst_sync.rst_sync_n] getBBox]]
+for { set stage 0 } { $stage < 3 } { incr stage } {
+  set share [expr { ($stage + 1) / 3.0 }]
+  set x [expr { round([lindex $start 0] + $share * ($middle_x - [lindex $start 0])) }]
+  hold_at $block [find_flop $block "core_rst_trunk_q\[$stage\]"] $x $band_y
+}
+
+# branches of the slices
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || ![regexp $::env(TOP_SLICE_PATTERN) [$inst getName] -> index] } {
+    continue
+  }
+  set pin [centre [[$inst findITerm rst_n] getBBox]]
+  for { set stage 0 } { $stage < 3 } { incr stage } {
+    set share [expr { ($stage + 1) / 4.0 }]
+    set x [expr { round($middle_x + $share * ([lindex $pin 0] - $middle_x)) }]
+    hold_at $block [find_flop $block "g_rst_branch\[$index\].branch_q\[$stage\]"] $x $band_y
+  }
+}
