@@ -50,10 +50,14 @@ module slc_walk #(
   logic              active_q;
   logic              pending_q;
   logic [10:0]       count_q;
+  logic [10:0]       final_q;
   logic [4:0]        level_q;
   logic [10:0]       rd_idx_q;
-  logic [2:0]        pipe_valid_q;
-  logic [9:0]        pipe_idx_q [3];
+  logic [3:0]        pipe_valid_q;
+  logic [9:0]        pipe_idx_q [4];
+  logic [127:0]      rd_data_q;
+  entry_t            rd_entry_q;
+  logic              match_q;
   logic [10:0]       step_q;
   logic [10:0]       out_idx_q;
   entry_t            slot_q [SLOTS];
@@ -68,6 +72,8 @@ module slc_walk #(
   logic              start;
   logic              in_records;
   logic              match;
+  logic              match_d;
+  logic [10:0]       step_next;
   logic              room;
   logic              accept;
   logic              reject;
@@ -78,6 +84,7 @@ module slc_walk #(
   logic              issue;
   entry_t            new_entry;
   logic [62:0]       prev_key;
+  logic [62:0]       prev_key_q;
   logic [21:0]       near_new;
   logic              pair_exists;
   logic [21:0]       pair_new;
@@ -126,6 +133,7 @@ module slc_walk #(
   always_ff @(posedge clk) begin
     if (start) begin
       count_q <= srt_count;
+      final_q <= srt_count - 11'd1;
       level_q <= srt_level;
     end
   end
@@ -133,9 +141,12 @@ module slc_walk #(
   // read issue
   // A record that arrives in its turn but cannot be taken is read again at
   // once, and the reads behind it carry on, so while the chain is blocked
-  // the same three records come round every three cycles.
+  // the same four records come round every four cycles.
+  // The read data is registered here, a cycle after the B capture flops,
+  // because the banks lie a channel away. Whether the record is in its turn
+  // is decided a cycle ahead of it.
   assign in_records = step_q < count_q;
-  assign match      = pipe_valid_q[2] & (pipe_idx_q[2] == step_q[9:0]) & active_q & in_records;
+  assign match      = match_q;
   assign room       = (slot_count_q != KW'(SLOTS)) & (info_count_q != IW'(INFOS));
   assign part_valid = match & room;
   assign accept     = part_valid & part_ready;
@@ -144,14 +155,14 @@ module slc_walk #(
   assign issue      = active_q & (issue_idx < count_q);
   assign wk_rd_en   = issue;
   assign wk_rd_idx  = issue_idx[9:0];
-  assign part_data  = wk_rd_data;
-  assign part_last  = step_q == count_q - 11'd1;
+  assign part_data  = rd_data_q;
+  assign part_last  = step_q == final_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pipe_valid_q <= '0;
     end else begin
-      pipe_valid_q <= {pipe_valid_q[1:0], issue};
+      pipe_valid_q <= {pipe_valid_q[2:0], issue};
     end
   end
 
@@ -159,6 +170,25 @@ module slc_walk #(
     pipe_idx_q[0] <= issue_idx[9:0];
     pipe_idx_q[1] <= pipe_idx_q[0];
     pipe_idx_q[2] <= pipe_idx_q[1];
+    pipe_idx_q[3] <= pipe_idx_q[2];
+    rd_data_q     <= wk_rd_data;
+    rd_entry_q    <= '{mass: wk_rd_data[78:63], key: wk_rd_data[62:0]};
+  end
+
+  // Both outcomes of this cycle's step are compared from flops, and the step
+  // only picks one. A bucket's last event leaves well after its last record,
+  // so the count compare also covers the end of the bucket.
+  assign step_next = step_q + 11'd1;
+  assign match_d   = pipe_valid_q[2] & active_q
+                   & (step ? (pipe_idx_q[2] == step_next[9:0]) & (step_next < count_q)
+                           : (pipe_idx_q[2] == step_q[9:0]) & in_records);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_q <= 1'b0;
+    end else begin
+      match_q <= match_d;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -199,9 +229,17 @@ module slc_walk #(
   end
 
   // key queue, oldest in slot 0
-  assign new_entry.key  = wk_rd_data[62:0];
-  assign new_entry.mass = wk_rd_data[78:63];
-  assign prev_key       = slot_q[slot_count_q - KW'(1)].key;
+  // The chain and the key queue read separate copies of the record.
+  assign new_entry = rd_entry_q;
+  assign prev_key  = prev_key_q;
+
+  // The newest queued key is kept apart as well, so the prefix compare
+  // does not wait for a select across the queue.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      prev_key_q <= new_entry.key;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < SLOTS; k++) begin
@@ -322,7 +360,7 @@ module slc_walk #(
   assign ev_mass      = slot_q[0].mass;
   assign ev_level     = info_q[0].level;
   assign ev_close     = info_q[0].close;
-  assign ev_last      = out_idx_q == count_q - 11'd1;
+  assign ev_last      = out_idx_q == final_q;
   assign bucket_level = level_q;
 
   assign idle = ~active_q & ~pending_q & (pipe_valid_q == '0);
@@ -331,7 +369,10 @@ module slc_walk #(
   a_event_key : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ev_valid |-> slot_count_q != '0);
 
+  a_match_ahead : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    match_q == (pipe_valid_q[3] && pipe_idx_q[3] == step_q[9:0] && active_q && in_records));
+
   a_prev_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    accept && step_q != 11'd0 |-> slot_count_q != '0);
+    accept && step_q != 11'd0 |-> slot_count_q != '0 && prev_key_q == slot_q[slot_count_q - KW'(1)].key);
 
 endmodule
