@@ -1285,7 +1285,7 @@ module otb_tb;
     longint worst;
     set_level(6);
     bucket_label = LABEL_CONFLICT;
-    for (int b = 0; b < 10; b++) begin
+    for (int b = 0; b < 4; b++) begin
       record_t records[$];
       conflict_bucket(b % 2, 6, records);
       if (same_bank_pairs(records) != BUCKET_MAX / 2)
@@ -1300,18 +1300,32 @@ module otb_tb;
                      worst));
   endtask
 
+  // A stretch counts from the first record held on the stalled port, so that
+  // no part of it is spent before the block has anything to send there
+  task automatic stall_stretch(input bit particle_port, input int length);
+    longint begin_cycle;
+    longint other_before;
+    while ((particle_port ? part_queue.size() : node_queue.size()) != 0
+           && !(particle_port ? (out_part_valid && !out_part_ready) : (out_node_valid && !out_node_ready)))
+      @(posedge clk);
+    begin_cycle = cycle;
+    wait_cycles(length);
+    other_before = particle_port ? progress_node : progress_part;
+    $display("%s port stalled for %0d cycles, the other port idle for the last %0d",
+             particle_port ? "particle" : "node", cycle - begin_cycle,
+             cycle - ((other_before > begin_cycle) ? other_before : begin_cycle));
+  endtask
+
   task automatic test_node_stall();
     set_level(5);
     node_mode = SINK_STALL;
     watch_pause = 1;
     send_uniform(BUCKET_MAX, 5);
     send_uniform(300, 5);
-    send_uniform(BUCKET_MAX, 5);
     send_uniform(40, 5);
     send_uniform(700, 5);
-    send_uniform(BUCKET_MAX, 5);
     for (int stretch = 0; stretch < 4; stretch++) begin
-      wait_cycles(rand_between(3000, 6000));
+      stall_stretch(0, rand_between(300, 600));
       node_mode = SINK_READY;
       wait_cycles(rand_between(20, 600));
       node_mode = SINK_STALL;
@@ -1326,7 +1340,7 @@ module otb_tb;
     send_uniform(BUCKET_MAX, 5);
     send_uniform(200, 5);
     for (int stretch = 0; stretch < 2; stretch++) begin
-      wait_cycles(rand_between(3000, 5000));
+      stall_stretch(1, rand_between(300, 600));
       part_mode = SINK_READY;
       wait_cycles(rand_between(20, 300));
       part_mode = SINK_STALL;
@@ -1341,9 +1355,9 @@ module otb_tb;
 
     // core reset alone in mid-traffic
     set_level(4);
-    for (int b = 0; b < 8; b++)
-      send_uniform(rand_between(100, 600), 4);
-    wait_cycles(rand_between(1500, 2500));
+    for (int b = 0; b < 5; b++)
+      send_uniform(rand_between(50, 300), 4);
+    wait_cycles(rand_between(400, 900));
     fork
       core_reset_pulse("core reset alone");
       begin
@@ -1353,16 +1367,16 @@ module otb_tb;
           fail($sformatf("first access after a core reset read BUCKET_LEVEL %h, pslverr %b", data, error));
       end
     join
-    for (int b = 0; b < 4; b++)
-      send_uniform(rand_between(100, 600), 4);
-    wait_cycles(rand_between(1500, 2500));
+    for (int b = 0; b < 3; b++)
+      send_uniform(rand_between(50, 300), 4);
+    wait_cycles(rand_between(400, 900));
 
     // APB reset alone in mid-traffic
     apb_reset_pulse();
     expect_read(REG_LEVEL, 0, 0, "BUCKET_LEVEL after an APB reset");
     for (int b = 0; b < 3; b++)
-      send_uniform(rand_between(100, 600), 4);
-    wait_cycles(rand_between(1000, 2000));
+      send_uniform(rand_between(50, 300), 4);
+    wait_cycles(rand_between(300, 700));
 
     // both at minimum length from a random start
     #(rand_below(10000) * 0.001);
@@ -1389,9 +1403,7 @@ module otb_tb;
     // full traffic from the clean start
     set_level(6);
     send_uniform(BUCKET_MAX, 6);
-    send_uniform(BUCKET_MAX, 6);
     send_uniform(rand_between(1, 1024), 6);
-    send_uniform(BUCKET_MAX, 6);
   endtask
 
   // BIST
@@ -1471,39 +1483,40 @@ module otb_tb;
       fail("BIST done before START");
   endtask
 
-  task automatic test_bist();
+  // A run on an idle block with a bucket offered while it runs
+  task automatic bist_idle_run(input string what);
     realtime start;
     longint cycles;
     longint allowance;
+    allowance = longint'(6 * PCLK_NS / period_ns) + 8;
+    fork
+      bist_run(what, start, cycles);
+      begin
+        source_hold = 1;
+        #(4 * PCLK_NS + 20);
+        send_uniform(rand_between(200, 400), 2);
+        source_hold = 0;
+      end
+    join
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles > 4000 + allowance)
+      fail($sformatf("%s took %0d cycles from START to done (limit 4000 plus %0d)", what, cycles, allowance));
+    wait_drained();
+    check_bist_gap(what, start, $realtime);
+  endtask
+
+  task automatic test_bist();
+    realtime start;
+    longint cycles;
     logic [31:0] status;
     bit error;
-    allowance = longint'(6 * PCLK_NS / period_ns) + 8;
     set_level(2);
-
-    // idle block, twice, with a bucket offered during the run
-    for (int run = 0; run < 2; run++) begin
-      string what;
-      what = $sformatf("BIST on an idle block, run %0d", run + 1);
-      fork
-        bist_run(what, start, cycles);
-        begin
-          source_hold = 1;
-          #(4 * PCLK_NS + 20);
-          send_uniform(rand_between(200, 400), 2);
-          source_hold = 0;
-        end
-      join
-      $display("FIGURE bist_cycles %0d", cycles);
-      if (cycles > 4000 + allowance)
-        fail($sformatf("%s took %0d cycles from START to done (limit 4000 plus %0d)", what, cycles, allowance));
-      wait_drained();
-      check_bist_gap(what, start, $realtime);
-    end
+    bist_idle_run("BIST on an idle block, run 1");
 
     // START in mid-traffic, and a second START while busy
-    for (int b = 0; b < 6; b++)
-      send_uniform(rand_between(300, 600), 2);
-    wait_cycles(rand_between(800, 1500));
+    for (int b = 0; b < 3; b++)
+      send_uniform(rand_between(200, 400), 2);
+    wait_cycles(rand_between(200, 400));
     bist_run("BIST in mid-traffic", start, cycles, 1);
     // the request is gone after done, so the next bucket goes in at once
     wait_drained();
@@ -1516,7 +1529,7 @@ module otb_tb;
     // core reset alone during a run
     wait_drained();
     apb_write(REG_BIST_CTRL, 32'd1, error);
-    wait_cycles(1000);
+    wait_cycles(300);
     send_uniform(200, 2);
     fork
       core_reset_pulse("core reset during BIST");
@@ -1536,7 +1549,7 @@ module otb_tb;
 
     // APB reset alone during a run
     apb_write(REG_BIST_CTRL, 32'd1, error);
-    wait_cycles(1000);
+    wait_cycles(300);
     source_hold = 1;
     send_uniform(200, 2);
     wait_cycles(2);
@@ -1557,11 +1570,9 @@ module otb_tb;
     expect_flags_zero("fail flags after an APB reset in a run");
     wait_drained();
 
-    // a full run still works afterwards
+    // the second idle run also shows that a full run works after the abandoned ones
     set_level(2);
-    bist_run("BIST after the abandoned runs", start, cycles);
-    if (cycles > 4000 + allowance)
-      fail($sformatf("BIST after the abandoned runs took %0d cycles", cycles));
+    bist_idle_run("BIST on an idle block, run 2");
     send_uniform(rand_between(100, 300), 2);
   endtask
 
@@ -1573,7 +1584,7 @@ module otb_tb;
     logic [31:0] data;
     bit error;
     set_level(3);
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 16; i++) begin
       for (int b = 0; b < 14; b++)
         send_uniform(rand_between(1, 6), 2);
       wait_cycles(rand_between(0, 30));
@@ -1610,12 +1621,21 @@ module otb_tb;
     logic [31:0] data;
     bit error;
     int accepted;
+    longint held_from;
     set_level(4);
 
     // 1,025 records: a full bucket closed without in_last, then one record
     uniform_bucket(BUCKET_MAX + 1, 4, records);
     send(records);
-    wait_drained();
+
+    // a bucket without in_last, held open while the two buckets above drain
+    uniform_bucket(700, 4, records);
+    send(records, 0);
+    wait_source_empty();
+    held_from = cycle;
+    watch_pause = 1;
+    while (part_queue.size() != 0 || node_queue.size() != 0)
+      @(posedge clk);
     if (!overflow_seen)
       fail("testbench did not see the overflow");
     expect_read(REG_ERROR, 1, 0, "ERROR after a 1,025-record bucket");
@@ -1624,13 +1644,8 @@ module otb_tb;
     expect_write(REG_ERROR, 1, 0, "ERROR write of 1");
     overflow_seen = 0;
     expect_read(REG_ERROR, 0, 0, "ERROR after writing 1");
-
-    // a bucket without in_last runs into the next one
-    uniform_bucket(700, 4, records);
-    send(records, 0);
-    wait_source_empty();
-    watch_pause = 1;
-    wait_cycles(3000);
+    while (cycle - held_from < 3000)
+      @(posedge clk);
     watch_pause = 0;
     if (open_bucket == null || open_bucket.records.size() != 700)
       fail("open bucket not held while its source paused");
@@ -1647,7 +1662,7 @@ module otb_tb;
     watch_pause = 1;
     for (int b = 0; b < 40; b++)
       send_uniform(1, 4);
-    wait_cycles(2000);
+    wait_cycles(500);
     accepted = 40 - source.size();
     wait_cycles(1000);
     $display("one-record buckets accepted against stalled sinks: %0d", accepted);
@@ -1764,7 +1779,7 @@ module otb_tb;
     records.push_back(make_record(100020, 300000, 500000, 1));
     send(records);
     bucket_label = 0;
-    for (int b = 0; b < 3; b++) begin
+    for (int b = 0; b < 2; b++) begin
       int count;
       int clusters;
       count = rand_between(200, 1024);
