@@ -1,4 +1,5 @@
-# Reset pipeline along the strip
+# Pipelines held along the strip: the core reset and the slices' free flags
+
 # The core reset enters at the west edge and reaches slices up to 1,500 um
 # away through two synchronizer stages, three trunk stages and three stages
 # on each slice's branch. Left to the placer, a branch's stages gathered at
@@ -92,5 +93,31 @@ foreach inst [$block getInsts] {
     set share [expr { ($stage + 1) / 4.0 }]
     set x [expr { round($middle_x + $share * ([lindex $pin 0] - $middle_x)) }]
     hold_at $block [find_flop $block "g_rst_branch\[$index\].branch_q\[$stage\]"] $x $band_y
+  }
+}
+
+# free flags of the slices back to dispatch
+# Each slice's ld_free passes one register a slice pitch on its way to the
+# middle of the strip. They are spread from the slice's pin to the middle.
+proc count_flops { block prefix } {
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string first "$prefix\[" [string map {\\ ""} [$inst getName]]] == 0 } {
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] || ![regexp $::env(TOP_SLICE_PATTERN) [$inst getName] -> index] } {
+    continue
+  }
+  set pin [centre [[$inst findITerm ld_free] getBBox]]
+  set stages [count_flops $block "u_dist.g_slice\[$index\].free_q"]
+  for { set stage 0 } { $stage < $stages } { incr stage } {
+    set share [expr { ($stage + 1) / double($stages + 1) }]
+    set x [expr { round([lindex $pin 0] + $share * ($middle_x - [lindex $pin 0])) }]
+    hold_at $block [find_flop $block "u_dist.g_slice\[$index\].free_q\[$stage\]"] $x [expr { $band_y - round(2.0 * $dbu) }]
   }
 }
