@@ -36,8 +36,8 @@ ci: ci-function xcheck ci-layout
 
 ci-function:
 	signoff lock
-	signoff run signoff/otb_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_otb_slice
-	signoff run signoff/otb_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_function_otb_top
+	signoff run signoff/otb_slice.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_function_otb_slice
+	signoff run signoff/otb_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_function_otb_top
 
 ci-layout: synth
 	$(MAKE) pnr-otb_slice-place pnr-otb_slice-check $(PLACED_DEF_otb_slice)
