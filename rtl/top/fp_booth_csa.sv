@@ -4,8 +4,7 @@
 // difference, so no row is sign-extended. The rows are reduced by layers of
 // 3:2 counters and nothing is resolved, which leaves the carry chain to the
 // next stage. With COPIES above one, the digits come in as many copies, each
-// selecting its own share of the bits of b. With B_COPIES above one, b comes
-// in as many copies, each feeding its own share of the rows. The sign bit of the addend must
+// selecting its own share of the bits of b. The sign bit of the addend must
 // lie above the digit positions, where the constant row has no hot bits.
 module fp_booth_csa #(
   parameter int BW = 49,
@@ -13,13 +12,12 @@ module fp_booth_csa #(
   parameter int W  = 70,
   parameter int N  = 11,
   parameter int ADDENDS = 1,
-  parameter int COPIES  = 1,
-  parameter int B_COPIES = 1
+  parameter int COPIES  = 1
 ) (
   input  logic [COPIES-1:0][N-1:0] neg,
   input  logic [COPIES-1:0][N-1:0] one,
   input  logic [COPIES-1:0][N-1:0] two,
-  input  logic [B_COPIES-1:0][BW-1:0] b,
+  input  logic signed [BW-1:0] b,
   input  logic signed [AW-1:0] addend,
   // read only with two addends
   /* verilator lint_off UNUSEDSIGNAL */
@@ -63,14 +61,12 @@ module fp_booth_csa #(
 
   // rows of -b * digit
   for (genvar j = 0; j < N; j++) begin : g_row
-    localparam int R = j * B_COPIES / N;
-
     logic [BW:0] once;
     logic [BW:0] twice;
     logic [BW:0] row;
 
-    assign once  = {b[R][BW-1], b[R]};
-    assign twice = {b[R], 1'b0};
+    assign once  = {b[BW-1], b};
+    assign twice = {b, 1'b0};
 
     for (genvar i = 0; i <= BW; i++) begin : g_bit
       localparam int K = i * COPIES / (BW + 1);

@@ -62,7 +62,7 @@ module otb_node_fp (
   logic [8:0]  clk_s12;
   logic [10:0] clk_recip;
   logic [25:0] clk_info;
-  logic [14:0] clk_moment;
+  logic [11:0] clk_moment;
   logic [6:0]  clk_mass;
 
   fp_clock_gates #(.N (18)) u_gates_s0     (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s0));
@@ -80,7 +80,7 @@ module otb_node_fp (
   fp_clock_gates #(.N (9))  u_gates_s12    (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_s12));
   fp_clock_gates #(.N (11)) u_gates_recip  (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_recip));
   fp_clock_gates #(.N (26)) u_gates_info   (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_info));
-  fp_clock_gates #(.N (15)) u_gates_moment (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_moment));
+  fp_clock_gates #(.N (12)) u_gates_moment (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_moment));
   fp_clock_gates #(.N (7))  u_gates_mass   (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_mass));
 
   //--------------------------------------------------------------------------
@@ -323,20 +323,10 @@ module otb_node_fp (
   // exactly.
   logic [49:0]        moment_sum_s1   [3];
   logic [49:0]        moment_carry_s1 [3];
-  // w again for the two cross terms of each axis, and g_a + g_b
-  logic [49:0]        pair_sum_s1     [3];
-  logic [49:0]        pair_carry_s1   [3];
-  logic [21:0]        offset_pair_s1  [3];
   logic signed [46:0] first_s1        [3];
   logic signed [66:0] second_s1       [3];
   logic signed [68:0] joint_s1        [3];
   logic signed [20:0] offset_s1       [3];
-
-  logic [49:0] moment_sum   [3];
-  logic [49:0] moment_carry [3];
-  logic [3:0]  clk_pair;
-
-  fp_clock_gates #(.N (4)) u_gates_pair (.clk, .rst_n, .scan_en, .enable_next (advance_next), .gclk (clk_pair));
 
   for (genvar a = 0; a < 3; a++) begin : g_moment
     logic [49:0] sum;
@@ -357,9 +347,6 @@ module otb_node_fp (
       .sum    (sum),
       .carry  (carry)
     );
-
-    assign moment_sum[a]   = sum;
-    assign moment_carry[a] = carry;
 
     always_ff @(posedge clk_s1[a]) begin
       moment_sum_s1[a] <= sum;
@@ -388,26 +375,11 @@ module otb_node_fp (
     end
   end
 
-  // The cross terms read their own copies, placed between their products.
-  for (genvar a = 0; a < 3; a++) begin : g_pair
-    always_ff @(posedge clk_pair[a]) begin
-      pair_sum_s1[a]   <= moment_sum[a];
-      pair_carry_s1[a] <= moment_carry[a];
-    end
-  end
-
-  always_ff @(posedge clk_pair[3]) begin
-    for (int c = 0; c < 3; c++) begin
-      offset_pair_s1[c] <= 22'(offset_s0[AXIS_A[c+3]]) + 22'(offset_s0[AXIS_B[c+3]]);
-    end
-  end
-
   //--------------------------------------------------------------------------
   // Stage 2: w resolved, |r| with r = w - S1, operands of the cross terms
   //--------------------------------------------------------------------------
-  // two copies of w_a and of w_a + w_b for the two halves of the rows
-  logic [1:0][48:0]   moment_s2       [3];
-  logic [1:0][49:0]   moment_pair_s2  [3];
+  logic signed [48:0] moment_s2       [3];
+  logic signed [49:0] moment_pair_s2  [3];
   // r itself, made positive in the next stage, with two copies of its sign
   logic [46:0]        moment_r_s2     [3];
   logic [1:0]         moment_neg_s2   [3];
@@ -424,34 +396,22 @@ module otb_node_fp (
   logic [48:0] moment_r [3];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // 3:2 counters ahead of the carry chains. The low bit of a carry row is
-  // free and takes the one of a negation.
-  function automatic logic [99:0] counter(input logic [49:0] x, input logic [49:0] y, input logic [49:0] z);
-    counter = {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
-  endfunction
-
-  logic [99:0] moment_rows [3];
-  logic [99:0] pair_first  [3];
-  logic [99:0] pair_rows   [3];
-
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      moment_rows[a] = counter(moment_sum_s1[a], moment_carry_s1[a], ~50'(first_s1[a]));
-      moment_r[a]    = moment_rows[a][98:50] + (moment_rows[a][48:0] | 49'd1);
-    end
-    for (int c = 0; c < 3; c++) begin
-      pair_first[c] = counter(pair_sum_s1[AXIS_A[c+3]], pair_carry_s1[AXIS_A[c+3]], pair_sum_s1[AXIS_B[c+3]]);
-      pair_rows[c]  = counter(pair_first[c][99:50], pair_first[c][49:0], pair_carry_s1[AXIS_B[c+3]]);
+      moment_r[a] = moment_sum_s1[a][48:0] + moment_carry_s1[a][48:0] + ~49'(first_s1[a]) + 49'd1;
     end
   end
 
   for (genvar a = 0; a < 3; a++) begin : g_operands
+    localparam int A = AXIS_A[a+3];
+    localparam int B = AXIS_B[a+3];
+
     always_ff @(posedge clk_s2[a]) begin
-      moment_s2[a] <= {2{49'(moment_sum_s1[a] + moment_carry_s1[a])}};
+      moment_s2[a] <= 49'(moment_sum_s1[a] + moment_carry_s1[a]);
     end
 
     always_ff @(posedge clk_s2[3+a]) begin
-      moment_pair_s2[a] <= {2{pair_rows[a][99:50] + pair_rows[a][49:0]}};
+      moment_pair_s2[a] <= moment_sum_s1[A] + moment_carry_s1[A] + moment_sum_s1[B] + moment_carry_s1[B];
     end
 
     always_ff @(posedge clk_s2[6+a]) begin
@@ -477,7 +437,7 @@ module otb_node_fp (
     if (p < 3) begin : g_diagonal
       assign value = 22'(~offset_s1[p]);
     end else begin : g_cross
-      assign value = offset_pair_s1[p-3];
+      assign value = 22'(~offset_s1[AXIS_A[p]]) + 22'(~offset_s1[AXIS_B[p]]);
     end
 
     fp_booth_digits #(
@@ -517,9 +477,8 @@ module otb_node_fp (
         .BW     (49),
         .AW     (67),
         .W      (70),
-        .N        (11),
-        .COPIES   (2),
-        .B_COPIES (2)
+        .N      (11),
+        .COPIES (2)
       ) u_product (
         .neg    (offset_neg_s2[p]),
         .one    (offset_one_s2[p]),
@@ -535,9 +494,8 @@ module otb_node_fp (
         .BW     (50),
         .AW     (69),
         .W      (70),
-        .N        (11),
-        .COPIES   (2),
-        .B_COPIES (2)
+        .N      (11),
+        .COPIES (2)
       ) u_product (
         .neg    (offset_neg_s2[p]),
         .one    (offset_one_s2[p]),
@@ -767,8 +725,6 @@ module otb_node_fp (
   logic        moment_sign_s4  [3];
   logic        moment_zero_s4  [3];
   logic [31:0] moment_fp_q     [5:8][3];
-  // f again for the quotient product, placed beside it
-  logic [22:0] moment_factor_s5 [3];
   // The leading one and the first sixteen quotient bits cross to the
   // multipliers through a register of their own, as Booth digits of their
   // negation, with a copy for each axis.
@@ -823,10 +779,6 @@ module otb_node_fp (
       moment_fp_q[5][a] <= result;
     end
 
-    always_ff @(posedge clk_moment[12+a]) begin
-      moment_factor_s5[a] <= result[22:0];
-    end
-
     for (genvar s = 6; s <= 8; s++) begin : g_delay
       always_ff @(posedge clk_moment[3*(s-5)+a]) begin
         moment_fp_q[s][a] <= moment_fp_q[s-1][a];
@@ -874,7 +826,7 @@ module otb_node_fp (
       .neg    (quotient_neg_s5[a]),
       .one    (quotient_one_s5[a]),
       .two    (quotient_two_s5[a]),
-      .b      ({2'b01, moment_factor_s5[a]}),
+      .b      ({1'b0, 1'b1, moment_fp_q[5][a][22:0]}),
       .addend ('0),
       .second ('0),
       .sum    (sum),
@@ -1147,11 +1099,10 @@ module otb_node_fp (
   logic [410:0] slot_record [2];
   logic [410:0] head_record;
 
-  // copies of the head load controls, one for every 104 bits
-  logic         head_busy;
-  logic [3:0]   from_first;
-  logic [3:0]   from_second;
-  logic [7:0]   head_clk;
+  // copies of the head load controls, one for every 26 bits
+  logic [15:0]  head_busy;
+  logic [15:0]  from_first;
+  logic [15:0]  from_second;
 
   assign push      = advance & valid_q[STAGES-1];
   assign slot_any  = |slot_valid;
@@ -1200,9 +1151,9 @@ module otb_node_fp (
       write_slot  <= write_next;
       out_valid   <= head_valid_next;
       out_last    <= last_next & head_valid_next;
-      head_busy   <= head_valid_next;
-      from_first  <= {4{slot_valid_next[0] & ~read_next}};
-      from_second <= {4{slot_valid_next[1] & read_next}};
+      head_busy   <= {16{head_valid_next}};
+      from_first  <= {16{slot_valid_next[0] & ~read_next}};
+      from_second <= {16{slot_valid_next[1] & read_next}};
     end
   end
 
@@ -1231,26 +1182,16 @@ module otb_node_fp (
   end
 
   // head
-  // The head groups run on clock gates enabled straight from out_ready, so
-  // the port reaches eight gates instead of every head flop.
-  for (genvar g = 0; g < 8; g++) begin : g_head
-    localparam int LOW  = 52 * g;
-    localparam int HIGH = (LOW + 51 > 410) ? 410 : LOW + 51;
-
-    cell_icg u_icg (
-      .clk     (clk),
-      .en      (out_ready | ~head_busy),
-      .test_en (scan_en),
-      .gclk    (head_clk[g])
-    );
-
-    always_ff @(posedge head_clk[g]) begin
-      if (from_first[g/2]) begin
-        head_record[HIGH:LOW] <= slot_record[0][HIGH:LOW];
-      end else if (from_second[g/2]) begin
-        head_record[HIGH:LOW] <= slot_record[1][HIGH:LOW];
-      end else begin
-        head_record[HIGH:LOW] <= record[HIGH:LOW];
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 411; i++) begin
+      if (out_ready || !head_busy[i/26]) begin
+        if (from_first[i/26]) begin
+          head_record[i] <= slot_record[0][i];
+        end else if (from_second[i/26]) begin
+          head_record[i] <= slot_record[1][i];
+        end else begin
+          head_record[i] <= record[i];
+        end
       end
     end
   end
