@@ -341,29 +341,44 @@ Size
    * - part
      - cells (estimate)
      - flops (budget)
+     - measured at synth-2
    * - slice: sort (tables, lanes, queues)
      - 12,000
      - 3,300
+     - slice in all: 84,231 cells, 12,818 flops
    * - slice: walk, moments, chain stages
      - 14,000
      - 4,300
+     -
    * - slice: collars, BIST compare, clock gates
      - 9,000
      - 3,200
+     -
    * - top: dispatch, distribution, merge, ports
      - 7,000
      - 2,500
+     - about 10,500 cells outside the node unit
    * - top: ``otb_node_fp``
      - 18,000
      - 3,500
+     - about 82,500 cells, about 13,000 flops
    * - top: APB, BIST controller, synchronizers
      - 5,000
      - 1,000
+     - (in the 10,500 above)
    * - whole block with eight slices
      - about 310,000
      - about 93,000
+     - about 767,000 cells, 118,615 flops
 
 The flop budget follows from the scan plan. Four chains of at most 3,000
 flops pass through each slice and take a share of the top's flops, so a
-slice can hold about 10,800 flops and the top about 7,000. The measured counts
-of the first synthesis are recorded in the run records.
+slice can hold about 10,800 flops and the top about 7,000.
+
+The measured block is about 2.5 times the estimate. Most of the excess is in
+two units. The moments unit keeps one close a cycle with exact 57-bit second
+moments, and the node unit keeps one node a cycle with exact products of up
+to 21 by 48 bits before rounding. ``SLICES`` stays at 8 even so: four slices
+would come nearer 310,000 cells (about 430,000), but the block's 80 macros and
+its rate of one particle a cycle need eight, and four would sustain about 585
+records per 1,000 cycles.

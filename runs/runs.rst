@@ -69,3 +69,63 @@ derate, so they are estimates.
      - n/a
      - n/a
      - `First testbench runs <bench-1.rst>`_
+   * - synth-2
+     - slice
+     - synthesis
+     - -216
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 84,231 (12,818 flops)
+     - `Second synthesis <synth-2.rst>`_
+   * - synth-2
+     - top
+     - synthesis
+     - -4
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 93,085 (16,071 flops)
+     - `Second synthesis <synth-2.rst>`_
+   * - place-2
+     - slice
+     - detailed placement, global route probe
+     - -200.3
+     - -307,305
+     - -5.2 (ideal clock)
+     - 22,481
+     - not run
+     - 84,231
+     - `Second placement <place-2.rst>`_
+   * - place-2
+     - top
+     - detailed placement, global route probe
+     - -307.8
+     - -81,308
+     - +1.8 (ideal clock)
+     - 16,381
+     - not run
+     - 93,085 and 8 slices
+     - `Second placement <place-2.rst>`_
+   * - bench-2
+     - top
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Second testbench runs <bench-2.rst>`_
+   * - mutants-1
+     - both
+     - RTL mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `First mutant runs <mutants-1.rst>`_
