@@ -138,8 +138,10 @@ if {$sdc_mode eq "shift"} {
   # scan paths
   # scan_en is held at 0 outside shift, so no flop or slice takes its scan
   # input and nothing uses the scan outputs, while the chains run up to
-  # 1,500 um between the west-edge scan ports and the slices. The pins exist
-  # once the flow has swapped in scan flops and stitched the chains.
+  # 1,500 um between the west-edge scan ports and the slices and pass from
+  # one clock domain to the other. They only have to meet the 10 ns shift
+  # period here; shift mode times them against scan_clk. The pins exist once
+  # the flow has swapped in scan flops and stitched the chains.
   set scan_ends [concat [get_pins -quiet {*/SI scan_lockup_*/D *u_slice_*/scan_in*}] [get_ports scan_out*]]
-  set_false_path -to $scan_ends
+  set_max_delay -ignore_clock_latency $scan_period -to $scan_ends
 }
