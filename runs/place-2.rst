@@ -58,9 +58,12 @@ What changed the result:
   1,000 um and stages ended up 600 um apart (WNS -2,014 ps, overflow 573,038).
   At 43.2 um it takes about 400 um (WNS -589 ps, overflow 20,253).
 - Scan paths. scan_en is held at 0 outside shift, and the chains run up to
-  1,500 um between the west-edge ports and the slices, so the top's
-  constraints cut the paths into scan inputs and to the scan outputs in func
-  and mbist (the bench asserts that scan_en and test_mode stay low). The
+  1,500 um between the west-edge ports and the slices, so in func and mbist
+  the top's constraints bound the paths into scan inputs and to the scan
+  outputs by the 10 ns shift period (the bench asserts that scan_en and
+  test_mode stay low). place-2 ran with these paths cut by a false path,
+  which left the chains' clock crossings without a bound and failed the
+  early run's constrained check; the bound replaced it (commit 532159e). The
   stitcher rereads the constraints once the chains exist.
 - Local control copies. One advance flop in the FP unit drove about 9,500
   enable muxes over 650 um, and one skid flop in the merge drove 659 selects
