@@ -75,6 +75,16 @@ proc lockup { block db net clock_net name } {
   return [output_net $block [$latch findITerm Q] "${name}_q"]
 }
 
+# A flop's SI takes net, and its QN drives the next link
+proc link_flop { block inst net name } {
+  set si [$inst findITerm SI]
+  if { [$si getNet] != "NULL" } {
+    $si disconnect
+  }
+  $si connect $net
+  return [output_net $block [$inst findITerm QN] $name]
+}
+
 # The port net of scan_out loses its old driver, a tie or a buffer of one
 proc free_port { block bterm net } {
   set old [$bterm getNet]
@@ -160,8 +170,7 @@ if { [llength $blocks] == 0 } {
     utl::error FLW 932 "[llength $blocks] blocks of $per_block chains do not make $chains chains"
   }
   # The scan_out ports are on the west edge, so each chain ends on one of
-  # the westmost flops. Its path to the port is then short in functional
-  # mode, where the long wire before it is cut by scan_en held low.
+  # the westmost flops, and the long wire runs into that flop's scan input.
   if { [info exists ::env(SCAN_TAILS_WEST)] && $::env(SCAN_TAILS_WEST) } {
     set west {}
     foreach inst $scan_insts {
@@ -244,12 +253,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       set previous [lockup $block $db $previous [[$last_flop findITerm CLK] getNet] "scan_lockup_${chain}_$latches"]
       incr latches
     }
-    set si [$inst findITerm SI]
-    if { [$si getNet] != "NULL" } {
-      $si disconnect
-    }
-    $si connect $previous
-    set previous [output_net $block [$inst findITerm QN] "scan_${chain}_$index"]
+    set previous [link_flop $block $inst $previous "scan_${chain}_$index"]
     set last_source $source
     set last_flop $inst
     incr index
@@ -278,12 +282,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       set previous [lockup $block $db $previous $last_clock "scan_lockup_${chain}_$latches"]
       incr latches
     }
-    set si [$tail findITerm SI]
-    if { [$si getNet] != "NULL" } {
-      $si disconnect
-    }
-    $si connect $previous
-    set previous [output_net $block [$tail findITerm QN] "scan_${chain}_tail"]
+    set previous [link_flop $block $tail $previous "scan_${chain}_tail"]
     lappend order $tail
   }
   free_port $block $scan_out $previous

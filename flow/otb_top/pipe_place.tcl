@@ -50,17 +50,21 @@ proc hold_at { block inst x y } {
   lappend ::pipe_fixed $inst
 }
 
-# The flop whose name, without escapes, begins with prefix and a $
-proc find_flop { block prefix } {
-  set found {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if { [string first "$prefix\$" $name] == 0 } {
-      lappend found $inst
-    }
+# Flops by their register bit's name, without escapes and without the
+# synthesized suffix from the $ on, read once
+set ::pipe_flops [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  set dollar [string first "\$" $name]
+  if { $dollar > 0 } {
+    dict lappend ::pipe_flops [string range $name 0 [expr { $dollar - 1 }]] $inst
   }
+}
+
+proc find_flop { name } {
+  set found [expr { [dict exists $::pipe_flops $name] ? [dict get $::pipe_flops $name] : {} }]
   if { [llength $found] != 1 } {
-    utl::error FLW 940 "[llength $found] flops named $prefix"
+    utl::error FLW 940 "[llength $found] flops named $name"
   }
   return [lindex $found 0]
 }
@@ -76,11 +80,11 @@ set band_y [expr { [$core yMax] - round(6.0 * $dbu) }]
 set middle_x [expr { ([$core xMin] + [$core xMax]) / 2 }]
 
 # trunk
-set start [centre [[find_flop $block u_core_rst_sync.rst_sync_n] getBBox]]
+set start [centre [[find_flop u_core_rst_sync.rst_sync_n] getBBox]]
 for { set stage 0 } { $stage < 3 } { incr stage } {
   set share [expr { ($stage + 1) / 3.0 }]
   set x [expr { round([lindex $start 0] + $share * ($middle_x - [lindex $start 0])) }]
-  hold_at $block [find_flop $block "core_rst_trunk_q\[$stage\]"] $x $band_y
+  hold_at $block [find_flop "core_rst_trunk_q\[$stage\]"] $x $band_y
 }
 
 # branches of the slices
@@ -92,32 +96,25 @@ foreach inst [$block getInsts] {
   for { set stage 0 } { $stage < 3 } { incr stage } {
     set share [expr { ($stage + 1) / 4.0 }]
     set x [expr { round($middle_x + $share * ([lindex $pin 0] - $middle_x)) }]
-    hold_at $block [find_flop $block "g_rst_branch\[$index\].branch_q\[$stage\]"] $x $band_y
+    hold_at $block [find_flop "g_rst_branch\[$index\].branch_q\[$stage\]"] $x $band_y
   }
 }
 
 # free flags of the slices back to dispatch
 # Each slice's ld_free passes one register a slice pitch on its way to the
 # middle of the strip. They are spread from the slice's pin to the middle.
-proc count_flops { block prefix } {
-  set count 0
-  foreach inst [$block getInsts] {
-    if { [string first "$prefix\[" [string map {\\ ""} [$inst getName]]] == 0 } {
-      incr count
-    }
-  }
-  return $count
-}
-
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] || ![regexp $::env(TOP_SLICE_PATTERN) [$inst getName] -> index] } {
     continue
   }
   set pin [centre [[$inst findITerm ld_free] getBBox]]
-  set stages [count_flops $block "u_dist.g_slice\[$index\].free_q"]
+  set stages 0
+  while { [dict exists $::pipe_flops "u_dist.g_slice\[$index\].free_q\[$stages\]"] } {
+    incr stages
+  }
   for { set stage 0 } { $stage < $stages } { incr stage } {
     set share [expr { ($stage + 1) / double($stages + 1) }]
     set x [expr { round([lindex $pin 0] + $share * ($middle_x - [lindex $pin 0])) }]
-    hold_at $block [find_flop $block "u_dist.g_slice\[$index\].free_q\[$stage\]"] $x [expr { $band_y - round(2.0 * $dbu) }]
+    hold_at $block [find_flop "u_dist.g_slice\[$index\].free_q\[$stage\]"] $x [expr { $band_y - round(2.0 * $dbu) }]
   }
 }
