@@ -461,12 +461,22 @@ module otb_slice (
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
+  // Assertions wait for the first reset, because a slice's reset can come
+  // from flops that start at random in a netlist simulation of the top.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // pass latency
   // Without two records aimed at one bank in the last ten cycles, a record
   // captured from the source reaches the destination collar two cycles
   // later, which is five cycles from macro read to macro write.
   property p_pass_bound(logic captured, logic [127:0] record);
-    @(posedge clk) disable iff (!rst_n_q)
+    @(posedge clk) disable iff (!rst_n_q || !reset_seen)
     $past(captured, 2) && !clash && !$past(clash, 1) && !$past(clash, 2) && !$past(clash, 3) && !$past(clash, 4) && !$past(clash, 5) && !$past(clash, 6) && !$past(clash, 7) && !$past(clash, 8) && !$past(clash, 9) && !$past(clash, 10)
     |-> (wr_ce[0] && wr_data[0] == $past(record, 2)) || (wr_ce[1] && wr_data[1] == $past(record, 2)) || (wr_ce[2] && wr_data[2] == $past(record, 2)) || (wr_ce[3] && wr_data[3] == $past(record, 2));
   endproperty

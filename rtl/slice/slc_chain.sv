@@ -202,23 +202,33 @@ module slc_chain #(
 
   assign idle = ~out_valid_q & ~spare_valid_q & ~up_done_q & ~|turn_valid_q & (ahead_q == 5'd0);
 
+  // Assertions wait for the first reset, because a slice's reset can come
+  // from flops that start at random in a netlist simulation of the top.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  a_turn_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_turn_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     &turn_valid_q |-> turn_count_q[1] >= turn_count_q[0]);
 
-  a_two_buckets : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_two_buckets : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     bkt_arrive |-> !(&turn_valid_q) || own_done);
 
-  a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     up_done_q |-> ahead_q != 5'd0);
 
-  a_spare_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_spare_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fire |-> !spare_valid_q);
 
-  a_inject_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_inject_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     inject_d == (turn_valid_d[0] & (turn_count_d[0] == 5'd0)));
 
-  a_valid_copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_valid_copies : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     dn_valid_q == out_valid_q && ex_valid_q == out_valid_q && out_held_q == {GROUPS{out_valid_q}} && up_ready_pin_q == up_ready_q);
 
 endmodule

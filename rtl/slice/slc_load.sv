@@ -108,9 +108,19 @@ module slc_load (
   assign cnt_digit = ld_data[5:0];
   assign load_idle = state == Free;
 
-  a_end_exact:      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) at_end == (wr_idx == 10'd1023));
-  a_ready_exact:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bkt_ready == (state == Wait));
-  a_free_exact:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n) |-> ld_free == (state == Free));
-  a_load_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ld_valid |-> state == Free || state == Load);
+  // Assertions wait for the first reset, because a slice's reset can come
+  // from flops that start at random in a netlist simulation of the top.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_end_exact:      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) at_end == (wr_idx == 10'd1023));
+  a_ready_exact:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) bkt_ready == (state == Wait));
+  a_free_exact:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $past(rst_n) |-> ld_free == (state == Free));
+  a_load_when_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ld_valid |-> state == Free || state == Load);
 
 endmodule

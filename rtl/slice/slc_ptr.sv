@@ -288,15 +288,25 @@ module slc_ptr (
     end
   end
 
-  a_table_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !pass_go && copy == '0);
-  a_count_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass_go || copy != '0 |-> !ld_cnt && !count_en);
-  a_count_done:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy != '0 |-> count_v0 == '0 && count_v1 == '0);
-  a_load_alone:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ld_cnt |-> !(pop && next_en));
-  a_same_lanes:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head.same == (head.v1 && head.hot.high0 == head.hot.high1 && head.hot.low0 == head.hot.low1));
-  a_carry_word:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop && head.same |-> dest1 == 8'(({base1, bank1[3] || bank1[2], bank1[3] || bank1[1]} + 10'd1) >> 2));
-  a_head_v1:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head.v1 == head_v1);
-  a_advance:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) advance === pop && advance_fifo === pop && advance_out === pop && advance_table === {Groups{pop}});
-  a_head_hot:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> $onehot(head.hot.high0) && $onehot(head.hot.low0));
-  a_copies:      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) copy === '0 || copy === '1);
+  // Assertions wait for the first reset, because a slice's reset can come
+  // from flops that start at random in a netlist simulation of the top.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_table_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> !pass_go && copy == '0);
+  a_count_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pass_go || copy != '0 |-> !ld_cnt && !count_en);
+  a_count_done:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) copy != '0 |-> count_v0 == '0 && count_v1 == '0);
+  a_load_alone:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) ld_cnt |-> !(pop && next_en));
+  a_same_lanes:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> head.same == (head.v1 && head.hot.high0 == head.hot.high1 && head.hot.low0 == head.hot.low1));
+  a_carry_word:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop && head.same |-> dest1 == 8'(({base1, bank1[3] || bank1[2], bank1[3] || bank1[1]} + 10'd1) >> 2));
+  a_head_v1:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> head.v1 == head_v1);
+  a_advance:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) advance === pop && advance_fifo === pop && advance_out === pop && advance_table === {Groups{pop}});
+  a_head_hot:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> $onehot(head.hot.high0) && $onehot(head.hot.low0));
+  a_copies:      assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) copy === '0 || copy === '1);
 
 endmodule

@@ -221,13 +221,23 @@ module slc_read (
   assign head_data0 = slot_data0[0];
   assign head_data1 = slot_data1[0];
 
-  a_idle_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) idle == (!active && credit == 3'd0));
-  a_last_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active |-> at_last == (pair == last_pair));
-  a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit <= 3'd4);
-  a_no_overflow:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> pop || !fifo_valid[3]);
-  a_pop_copies:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop_ctrl === pop && pop_lane0 === pop && pop_lane1 === pop);
-  a_pass_known:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> pass_west == 11'(1 << (pass - 4'd1)) && pass_east === pass_west);
-  a_digit_sel:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) digit_sel === cap_sel);
-  a_pop_head:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> fifo_valid[0]);
+  // Assertions wait for the first reset, because a slice's reset can come
+  // from flops that start at random in a netlist simulation of the top.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_idle_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) idle == (!active && credit == 3'd0));
+  a_last_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) active |-> at_last == (pair == last_pair));
+  a_credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) credit <= 3'd4);
+  a_no_overflow:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> pop || !fifo_valid[3]);
+  a_pop_copies:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop_ctrl === pop && pop_lane0 === pop && pop_lane1 === pop);
+  a_pass_known:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push |-> pass_west == 11'(1 << (pass - 4'd1)) && pass_east === pass_west);
+  a_digit_sel:    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) digit_sel === cap_sel);
+  a_pop_head:     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pop |-> fifo_valid[0]);
 
 endmodule

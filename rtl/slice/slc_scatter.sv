@@ -273,21 +273,31 @@ module slc_scatter (
     end
   end
 
-  a_block_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) adv == (head_valid && (!need1 || move1)));
-  a_idle_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) idle == (!stage_v0 && !stage_v1 && queue_v == '0));
-  a_hot0_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_v0 |-> $onehot(hot0));
-  a_hot1_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_v1 |-> $onehot(hot1));
-  a_one_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_v0 && stage_v1 |-> one_bank == (bank0 == bank1));
-  a_one_source:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant0 && grant1 && bank0 == bank1));
-  a_grant_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_grant == grants_of(queue_v, queue_bank));
-  a_busy_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_busy == busy_of(queue_v, queue_bank));
-  a_copy_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_v0_copy === {2{stage_v0}} && stage_v1_copy === {2{stage_v1}} && adv_lane0 === adv && adv_lane1 === adv);
-  a_write_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write0 == write_of(grant0, bank0) && write1 == write_of(grant1, bank1));
-  a_slot_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_write[0] == write_of(queue_grant[0], queue_bank[0]) && queue_write[1] == write_of(queue_grant[1], queue_bank[1]) && queue_write[2] == write_of(queue_grant[2], queue_bank[2]));
-  a_write_hot:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_hot0 === hot0 && write_hot1 === hot1 && write_busy === queue_busy);
-  a_data_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_hot0 === hot0 && queue_busy_data === queue_busy && stage_v0_data === stage_v0);
-  a_need_copy:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) need0_data === need0);
-  a_free_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_free === free[2:1]);
-  a_word_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word0[0] === word0[1] && word1[0] === word1[1]);
+  // Assertions wait for the first reset, because a slice's reset can come
+  // from flops that start at random in a netlist simulation of the top.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_block_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) adv == (head_valid && (!need1 || move1)));
+  a_idle_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) idle == (!stage_v0 && !stage_v1 && queue_v == '0));
+  a_hot0_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) stage_v0 |-> $onehot(hot0));
+  a_hot1_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) stage_v1 |-> $onehot(hot1));
+  a_one_exact:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) stage_v0 && stage_v1 |-> one_bank == (bank0 == bank1));
+  a_one_source:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(grant0 && grant1 && bank0 == bank1));
+  a_grant_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) queue_grant == grants_of(queue_v, queue_bank));
+  a_busy_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) queue_busy == busy_of(queue_v, queue_bank));
+  a_copy_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) stage_v0_copy === {2{stage_v0}} && stage_v1_copy === {2{stage_v1}} && adv_lane0 === adv && adv_lane1 === adv);
+  a_write_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) write0 == write_of(grant0, bank0) && write1 == write_of(grant1, bank1));
+  a_slot_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) queue_write[0] == write_of(queue_grant[0], queue_bank[0]) && queue_write[1] == write_of(queue_grant[1], queue_bank[1]) && queue_write[2] == write_of(queue_grant[2], queue_bank[2]));
+  a_write_hot:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) write_hot0 === hot0 && write_hot1 === hot1 && write_busy === queue_busy);
+  a_data_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) queue_hot0 === hot0 && queue_busy_data === queue_busy && stage_v0_data === stage_v0);
+  a_need_copy:   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) need0_data === need0);
+  a_free_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) queue_free === free[2:1]);
+  a_word_copies: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) word0[0] === word0[1] && word1[0] === word1[1]);
 
 endmodule

@@ -163,7 +163,17 @@ module slc_sort_ctrl (
     end
   end
 
-  a_next_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pass != '0 |-> next_en == (pass != 4'd11));
-  a_take_loaded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sort_take |-> bkt_count != '0);
+  // Assertions wait for the first reset, because a slice's reset can come
+  // from flops that start at random in a netlist simulation of the top.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_next_exact:  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) pass != '0 |-> next_en == (pass != 4'd11));
+  a_take_loaded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) sort_take |-> bkt_count != '0);
 
 endmodule

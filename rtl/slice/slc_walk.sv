@@ -392,17 +392,27 @@ module slc_walk #(
 
   assign idle = ~active_q & ~pending_q & (pipe_valid_q == '0);
 
+  // Assertions wait for the first reset, because a slice's reset can come
+  // from flops that start at random in a netlist simulation of the top.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
-  a_event_key : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_event_key : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     ev_valid |-> slot_count_q != '0);
 
-  a_match_ahead : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_match_ahead : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     match_q == (pipe_valid_q[3] && pipe_idx_q[3] == step_q[9:0] && active_q && in_records));
 
-  a_last_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_last_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     active_q |-> last_q == (step_q == final_q));
 
-  a_prev_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_prev_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     accept && step_q != 11'd0 |-> slot_count_q != '0 && prev_key_q == slot_q[slot_count_q - KW'(1)].key);
 
 endmodule
