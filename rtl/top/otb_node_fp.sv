@@ -21,7 +21,8 @@ module otb_node_fp (
 );
 
   // Register groups of one array run on separate gated clocks. Every
-  // element still has exactly one driver.
+  // element still has exactly one driver. Such arrays are packed, because a
+  // memory inferred from one would have write ports on different clocks.
   /* verilator lint_off MULTIDRIVEN */
 
   localparam int STAGES = 13;
@@ -37,7 +38,7 @@ module otb_node_fp (
   logic last_q  [STAGES];
 
   // Node fields that travel unchanged: key, level, leaf, first index, count.
-  logic [89:0] info_q [STAGES];
+  logic [STAGES-1:0][89:0] info_q;
 
   // The kit's flops have only an inverted output. So that a delay line needs
   // no inverter between its flops, its odd stages (info_q, second_s1,
@@ -138,15 +139,24 @@ module otb_node_fp (
   //--------------------------------------------------------------------------
   // Stage 0: input register
   //--------------------------------------------------------------------------
+  // An element of a packed array is unsigned unless its type is a named
+  // signed type, so the signed registers below are declared with these.
+  typedef logic signed [46:0] first_t;
+  typedef logic signed [47:0] pair_first_t;
+  typedef logic signed [66:0] second_t;
+  typedef logic signed [68:0] joint_t;
+  typedef logic signed [48:0] moment_t;
+  typedef logic signed [49:0] moment_pair_t;
+
   // The mass has a copy for each of the three products it enters.
-  logic        [25:0] mass_s0   [3];
-  logic signed [46:0] first_s0  [3];
-  logic signed [66:0] second_s0 [6];
+  logic [2:0][25:0]   mass_s0;
+  first_t [2:0]       first_s0;
+  second_t [5:0]      second_s0;
   logic signed [20:0] offset_s0 [3];
   // Booth digits of g for the products of stage 1
-  logic [10:0]        offset_neg_s0 [3];
-  logic [10:0]        offset_one_s0 [3];
-  logic [10:0]        offset_two_s0 [3];
+  logic [2:0][10:0]   offset_neg_s0;
+  logic [2:0][10:0]   offset_one_s0;
+  logic [2:0][10:0]   offset_two_s0;
   logic        [25:0] divisor_s0;
   logic        [27:0] triple_s0;
   logic        [25:0] remainder_s0;
@@ -197,11 +207,11 @@ module otb_node_fp (
   // Each cross term has a product of its own for w_a + w_b, from the sums
   // of its two offsets and its two first moments, so no operand has to cross
   // between the axis products.
-  logic        [25:0] pair_mass_s0  [3];
-  logic signed [47:0] pair_first_s0 [3];
-  logic [10:0]        pair_neg_s0   [3];
-  logic [10:0]        pair_one_s0   [3];
-  logic [10:0]        pair_two_s0   [3];
+  logic [2:0][25:0]  pair_mass_s0;
+  pair_first_t [2:0] pair_first_s0;
+  logic [2:0][10:0]  pair_neg_s0;
+  logic [2:0][10:0]  pair_one_s0;
+  logic [2:0][10:0]  pair_two_s0;
 
   for (genvar p = 0; p < 3; p++) begin : g_input_pair
     localparam int A = AXIS_A[p+3];
@@ -276,7 +286,7 @@ module otb_node_fp (
   logic [25:0] remainder_q [6];
   logic [4:0]  shift_q     [8];
   logic        zero_q      [8];
-  logic [3:0]  digits_q    [1:6];
+  logic [6:1][3:0] digits_q;
   logic [3:0]  quotient_s2;
   logic [7:0]  quotient_s3;
   logic [11:0] quotient_s4;
@@ -338,7 +348,7 @@ module otb_node_fp (
   logic [22:0] mass_fraction;
   logic        mass_up;
   logic [23:0] mass_rounded;
-  logic [30:0] mass_fp_q [6:12];
+  logic [12:6][30:0] mass_fp_q;
 
   assign mass_fraction = divisor_q[5][24:2];
   assign mass_up       = divisor_q[5][1] & (divisor_q[5][0] | divisor_q[5][2]);
@@ -363,12 +373,12 @@ module otb_node_fp (
   // 2 T_ab = (2 S2_ab + S2_aa + S2_bb) - (g_a + g_b)(w_a + w_b)
   //          - (S2_aa - D_a) - (S2_bb - D_b).
   // w_a + w_b has a product of its own, 2 (S1_a + S1_b) - M (g_a + g_b).
-  logic [49:0]        moment_sum_s1   [3];
-  logic [49:0]        moment_carry_s1 [3];
-  logic signed [46:0] first_s1        [3];
-  logic signed [66:0] second_s1       [3];
-  logic signed [68:0] joint_s1        [3];
-  logic signed [20:0] offset_s1       [3];
+  logic [2:0][49:0]   moment_sum_s1;
+  logic [2:0][49:0]   moment_carry_s1;
+  first_t [2:0]       first_s1;
+  second_t [2:0]      second_s1;
+  joint_t [2:0]       joint_s1;
+  logic signed [20:0] offset_s1 [3];
 
   for (genvar a = 0; a < 3; a++) begin : g_moment
     logic [49:0] sum;
@@ -418,8 +428,8 @@ module otb_node_fp (
   end
 
   // w_a + w_b for the cross terms
-  logic [49:0] pair_sum_s1   [3];
-  logic [49:0] pair_carry_s1 [3];
+  logic [2:0][49:0] pair_sum_s1;
+  logic [2:0][49:0] pair_carry_s1;
 
   for (genvar p = 0; p < 3; p++) begin : g_pair
     logic [49:0] sum;
@@ -453,18 +463,18 @@ module otb_node_fp (
   //--------------------------------------------------------------------------
   // Stage 2: w resolved, |r| with r = w - S1, operands of the cross terms
   //--------------------------------------------------------------------------
-  logic signed [48:0] moment_s2       [3];
-  logic signed [49:0] moment_pair_s2  [3];
+  moment_t [2:0]         moment_s2;
+  moment_pair_t [2:0]    moment_pair_s2;
   // r itself, made positive in the next stage, with two copies of its sign
-  logic [46:0]        moment_r_s2     [3];
-  logic [1:0]         moment_neg_s2   [3];
-  logic signed [66:0] second_s2       [3];
-  logic signed [68:0] joint_s2        [3];
+  logic [2:0][46:0]      moment_r_s2;
+  logic [2:0][1:0]       moment_neg_s2;
+  second_t [2:0]         second_s2;
+  joint_t [2:0]          joint_s2;
   // Booth digits of g_a and of g_a + g_b, two copies for the two halves of
   // the rows
-  logic [1:0][10:0]   offset_neg_s2   [6];
-  logic [1:0][10:0]   offset_one_s2   [6];
-  logic [1:0][10:0]   offset_two_s2   [6];
+  logic [5:0][1:0][10:0] offset_neg_s2;
+  logic [5:0][1:0][10:0] offset_one_s2;
+  logic [5:0][1:0][10:0] offset_two_s2;
 
   // r fits in 48 bits, so bit 48 of the sum is not read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -534,11 +544,11 @@ module otb_node_fp (
   //--------------------------------------------------------------------------
   // Products 0 to 2 are S2_aa - D_a, products 3 to 5 are the joint sum of
   // each cross term less (g_a + g_b)(w_a + w_b).
-  logic [69:0] product_sum_s3   [6];
-  logic [69:0] product_carry_s3 [6];
-  logic [46:0] moment_coarse_s3 [3];
-  logic [2:0]  moment_bytes_s3  [3];
-  logic        moment_sign_s3   [3];
+  logic [5:0][69:0] product_sum_s3;
+  logic [5:0][69:0] product_carry_s3;
+  logic [2:0][46:0] moment_coarse_s3;
+  logic [2:0][2:0]  moment_bytes_s3;
+  logic [2:0]       moment_sign_s3;
 
   for (genvar p = 0; p < 6; p++) begin : g_product
     logic [69:0] sum;
@@ -657,7 +667,7 @@ module otb_node_fp (
     logic             sign_r;
     logic             empty_q;
     logic [31:0]      result;
-    logic [31:0]      delay_q [6+LATE:10];
+    logic [10:6+LATE][31:0] delay_q;
 
     fp_clock_gates #(
       .N (GATES)
@@ -791,12 +801,12 @@ module otb_node_fp (
   //--------------------------------------------------------------------------
   // Stages 4 and 5: f = fp32(r), quotient copies
   //--------------------------------------------------------------------------
-  logic [22:0] moment_kept_s4  [3];
-  logic        moment_up_s4    [3];
-  logic [7:0]  moment_exp_s4   [3];
-  logic        moment_sign_s4  [3];
-  logic        moment_zero_s4  [3];
-  logic [31:0] moment_fp_q     [5:8][3];
+  logic [2:0][22:0]      moment_kept_s4;
+  logic [2:0]            moment_up_s4;
+  logic [2:0][7:0]       moment_exp_s4;
+  logic [2:0]            moment_sign_s4;
+  logic [2:0]            moment_zero_s4;
+  logic [8:5][2:0][31:0] moment_fp_q;
   // The leading one and the first sixteen quotient bits cross to the
   // multipliers through a register of their own, as Booth digits of their
   // negation, with a copy for each axis.
@@ -878,11 +888,11 @@ module otb_node_fp (
   //--------------------------------------------------------------------------
   // Stages 6 and 7: f times inv as its digits arrive
   //--------------------------------------------------------------------------
-  logic [40:0] quotient_sum_s6   [3];
-  logic [40:0] quotient_carry_s6 [3];
-  logic [3:0]  digits_s6         [3];
-  logic [44:0] quotient_s7       [3];
-  logic [3:0]  digits_s7         [3];
+  logic [2:0][40:0] quotient_sum_s6;
+  logic [2:0][40:0] quotient_carry_s6;
+  logic [3:0]       digits_s6 [3];
+  logic [2:0][44:0] quotient_s7;
+  logic [3:0]       digits_s7 [3];
 
   // f times the leading one and the first sixteen bits
   // The product rows are folded to reach four layers. The constant that
@@ -958,11 +968,11 @@ module otb_node_fp (
 
   // t once for each product it enters, and the first three also serve the
   // centre
-  logic [31:0] factor_s8    [6];
-  logic        factor_up_s8 [6];
-  logic [12:0] moment_neg_s8 [6];
-  logic [12:0] moment_one_s8 [6];
-  logic [12:0] moment_two_s8 [6];
+  logic [5:0][31:0] factor_s8;
+  logic [5:0]       factor_up_s8;
+  logic [5:0][12:0] moment_neg_s8;
+  logic [5:0][12:0] moment_one_s8;
+  logic [5:0][12:0] moment_two_s8;
 
   // quotient bit 0 rounds inv, so it adds f once more at the last place
   always_comb begin
@@ -1018,10 +1028,10 @@ module otb_node_fp (
   //--------------------------------------------------------------------------
   // Stages 9 and 10: p = fp32(f_a * t_b), t rounded, fp32(x0)
   //--------------------------------------------------------------------------
-  logic [31:0] mean_fp_s9     [3];
-  logic [31:0] point_fp_s9    [3];
-  logic [31:0] product_fp     [6];
-  logic [31:0] product_fp_s10 [6];
+  logic [2:0][31:0] mean_fp_s9;
+  logic [2:0][31:0] point_fp_s9;
+  logic [31:0]      product_fp [6];
+  logic [5:0][31:0] product_fp_s10;
 
   for (genvar c = 0; c < 6; c++) begin : g_times
     fp_mul u_mul (
@@ -1080,9 +1090,9 @@ module otb_node_fp (
   //--------------------------------------------------------------------------
   // Stages 10 to 12: centre = fp32(x0 + t), Q = fp32(fp32(T) - p)
   //--------------------------------------------------------------------------
-  logic [31:0] centre_fp     [3];
-  logic [31:0] centre_fp_s12 [3];
-  logic [31:0] second_fp     [6];
+  logic [31:0]      centre_fp [3];
+  logic [2:0][31:0] centre_fp_s12;
+  logic [31:0]      second_fp [6];
 
   for (genvar a = 0; a < 3; a++) begin : g_centre
     fp_add u_add (
