@@ -228,7 +228,8 @@ the handshakes, about 2,600 cycles against the 4,000 allowed.
 Every flop is on one of 32 scan chains. Chains 4s to 4s+3 pass through slice
 s and take the top flops near it, stitched in strip order from west to east.
 A lockup latch sits wherever a chain leaves one clock-tree branch for another.
-Clock gates have their test enable on ``scan_en``, and in test the APB domain
+A synchronizer's second stage follows its first stage in the chain, so the
+first stage drives only the second, in shift as in function. Clock gates have their test enable on ``scan_en``, and in test the APB domain
 is clocked from ``clk``.
 
 Clocks and resets

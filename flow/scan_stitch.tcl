@@ -57,6 +57,38 @@ proc clock_source { inst } {
   return ""
 }
 
+# Second stage of a synchronizer: the one flop whose D the first stage
+# reaches through gates (the reset gate of a synchronizer with a reset)
+proc second_stage { inst } {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  for { set depth 0 } { $depth < 4 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if { $load == $inst || ![$iterm isInputSignal] || [$master isBlock] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          if { [[$iterm getMTerm] getName] == "D" && $load ni $found } {
+            lappend found $load
+          }
+          continue
+        }
+        foreach pin [$load getITerms] {
+          if { [$pin isOutputSignal] && [$pin getNet] != "NULL" } {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [expr { [llength $found] == 1 ? [lindex $found 0] : "" }]
+}
+
 # Net on an output pin, made where the pin drives nothing yet
 proc output_net { block iterm name } {
   set net [$iterm getNet]
@@ -117,6 +149,16 @@ proc free_port { block bterm net } {
     odb::dbNet_destroy $old
     set old $next
   }
+  if { $old != "NULL" } {
+    drop_empty_net $old
+  }
+}
+
+# A net with no pin left goes, so that its name is free
+proc drop_empty_net { net } {
+  if { [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+    odb::dbNet_destroy $net
+  }
 }
 
 # Serpentine order of flops, west to east, grouped by clock source
@@ -149,6 +191,28 @@ proc bands { flops count } {
   return $result
 }
 
+# A synchronizer's first stage may drive nothing but its second stage, so
+# the second stage leaves the pool here and follows its first stage into
+# whichever chain that takes.
+set followers [dict create]
+set seconds [dict create]
+foreach inst $scan_insts {
+  if { [string match $::env(SCAN_SYNC_PATTERN) [$inst getName]] } {
+    set second [second_stage $inst]
+    if { $second != "" && ![string match $::env(SCAN_SYNC_PATTERN) [$second getName]] } {
+      dict set followers $inst $second
+      dict set seconds $second 1
+    }
+  }
+}
+set pool {}
+foreach inst $scan_insts {
+  if { ![dict exists $seconds $inst] } {
+    lappend pool $inst
+  }
+}
+set scan_insts $pool
+
 # Chains
 # Without blocks the flops are split by height into SCAN_CHAINS bands, chain
 # 0 to the north, each walked west to east. Block s from the west carries
@@ -157,6 +221,7 @@ proc bands { flops count } {
 set chains $::env(SCAN_CHAINS)
 set segments {}
 set tails {}
+
 if { [llength $blocks] == 0 } {
   foreach band [bands $scan_insts $chains] {
     lappend segments [list [serpentine $band] "" ""]
@@ -217,6 +282,15 @@ set report {}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   lassign [lindex $segments $chain] order child part
 
+  set paired {}
+  foreach inst $order {
+    lappend paired $inst
+    if { [dict exists $followers $inst] } {
+      lappend paired [dict get $followers $inst]
+    }
+  }
+  set order $paired
+
   # A synchronizer's first stage must not end the level's part of a chain.
   set end [expr { [llength $order] - 1 }]
   for { set i $end } { $i > 0 } { incr i -1 } {
@@ -269,7 +343,17 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
       $child_in disconnect
     }
     $child_in connect $previous
-    set previous [output_net $block [$child findITerm "scan_out\[$part\]"] "scan_${chain}_block"]
+
+    # The block's scan_out pin gets a net of its own. Synthesis tied it to the
+    # level's scan_out port, and a net left with the port's name would drive
+    # that port a second time in the written netlist.
+    set child_out [$child findITerm "scan_out\[$part\]"]
+    set old [$child_out getNet]
+    if { $old != "NULL" } {
+      $child_out disconnect
+      drop_empty_net $old
+    }
+    set previous [output_net $block $child_out "scan_${chain}_block"]
     set last_clock [[$child findITerm clk] getNet]
   } elseif { $last_flop != "" } {
     set last_clock [[$last_flop findITerm CLK] getNet]

@@ -456,6 +456,38 @@ proc scan_loads { net } {
   return $found
 }
 
+# Flops whose D a flop reaches through up to twelve gates (buffers and
+# hold buffers included)
+proc fed_flops { inst } {
+  set found {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  for { set depth 0 } { $depth < 12 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if { $load == $inst || ![$iterm isInputSignal] || [$master isBlock] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          if { [[$iterm getMTerm] getName] == "D" } {
+            lappend found $load
+          }
+          continue
+        }
+        foreach pin [$load getITerms] {
+          if { [$pin isOutputSignal] && [$pin getNet] != "NULL" } {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 set block_lengths [dict create]
 if { [info exists ::env(SCAN_BLOCK_REPORT)] && [file exists $::env(SCAN_BLOCK_REPORT)] } {
   foreach line [split [read [open $::env(SCAN_BLOCK_REPORT)]] "\n"] {
@@ -494,6 +526,12 @@ for { set chain 0 } { 1 } { incr chain } {
       break
     }
     lassign [lindex $next 0] kind item part
+    # a synchronizer's first stage may feed only its own second stage
+    if { $last != "" && [string match $::env(SCAN_SYNC_PATTERN) [$last getName]] } {
+      if { $kind != "flop" || $item ni [fed_flops $last] } {
+        fail "chain $chain goes from synchronizer stage [$last getName] to [expr { $kind == "port" ? [$item getName] : $kind == "block" ? "[$item getName] chain $part" : [$item getName] }], not to its second stage"
+      }
+    }
     if { $kind == "port" } {
       set end [$item getName]
       break
@@ -523,9 +561,6 @@ for { set chain 0 } { 1 } { incr chain } {
   }
   if { $length > [dict get $target chain_length] } {
     fail "chain $chain holds $length flops, over [dict get $target chain_length]" chain_length
-  }
-  if { $last != "" && [string match $::env(SCAN_SYNC_PATTERN) [$last getName]] } {
-    fail "chain $chain ends on synchronizer stage [$last getName]"
   }
 }
 if { $chain_count != [dict get $target chains] } {
