@@ -7,6 +7,11 @@ if { [info exists ::env(PNR_TOOL_TCL)] } {
 # them repair took 32,000 of the platform's thin cells into the slice.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Hold buffers are delay cells and wait for hold repair after the tree. Left
+# free here, setup repair's area recovery made HB1xp67 of 1,034 of the
+# slice's 1,555 output port buffers, 303 of them on the node chain's outputs.
+set_dont_use {HB*_ASAP7*}
+
 # The port buffers, held through global placement (port_buffers.tcl), come
 # free for sizing; the tool's settings keep them.
 if { [info exists ::env(PORT_BUFFER_CELL)] } {
