@@ -13,10 +13,10 @@ gds = "build/pnr/otb_top/results/asap7/otb_top/base/6_final.gds"
 # the RTL and the synthesized netlist in functional mode, with the scan enable
 # and test mode held low; the scan ports are rewired there.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "otb_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the chains by location after a first placement, so the scan muxes and the scan port wiring exist only in the layout netlist"
+reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the chains by location after a first placement, so the scan muxes and the scan port wiring exist only in the layout netlist; there a slice's scan_in pins take the chain from top flops and lockup latches instead of the scan_in ports, and with scan_en at 0 a slice does not read them (proved at the slice's own level with the same hold)"
 
 [[mode]]
 name = "func"
