@@ -489,6 +489,7 @@ module slc_moments (
   logic               src_last;
   logic               src_key;
   logic [20:0]        src_held;
+  logic [31:0]        src_held_all;
   logic               rop_key;
   logic               rop_parent;
   logic               rop_pop;
@@ -542,11 +543,17 @@ module slc_moments (
   assign after_valid = leaf_parent | plan_valid_q;
   assign after_key   = leaf_inner ? plan_key_q : (leaf_parent | plan_key_q);
 
+  // Levels are five bits wide, so every level-indexed flag goes through a
+  // 32-entry view. An index past level 20 reads as not held and writes
+  // nothing.
   always_comb begin
-    after_held = plan_held_q;
+    logic [31:0] held;
+
+    held = 32'(plan_held_q);
     if (leaf_push) begin
-      after_held[plan_level_q] = 1'b1;
+      held[plan_level_q] = 1'b1;
     end
+    after_held = held[20:0];
   end
 
   assign leaf_op = '{valid: 1'b1, kind: OP_LEAF, level: cq_head.level, on_stack: leaf_push,
@@ -563,7 +570,8 @@ module slc_moments (
   // before it is sent.
   assign rop_key    = ~src_key;
   assign rop_parent = src_level > level_l;
-  assign rop_pop    = ~rop_key & rop_parent & src_held[rop_parent ? src_level - 5'd1 : 5'd0];
+  assign src_held_all = 32'(src_held);
+  assign rop_pop    = ~rop_key & rop_parent & src_held_all[src_level - 5'd1];
   assign rop_read   = rop_key | rop_pop;
   assign rop_done   = ~rop_key & (src_level == src_close);
   assign rop_addr   = rop_key ? 6'(KEY_WORD) + 6'(src_level) : 6'(src_level - 5'd1);
@@ -594,17 +602,17 @@ module slc_moments (
       logic [4:0]  next_level;
       logic        next_valid;
       logic        next_key;
-      logic [20:0] next_held;
+      logic [31:0] next_held;
 
       next_level = plan_level_q;
       next_valid = plan_valid_q;
       next_key   = plan_key_q;
-      next_held  = plan_held_q;
+      next_held  = 32'(plan_held_q);
       if (leaf_gen) begin
         next_level = after_level;
         next_valid = after_valid;
         next_key   = after_key;
-        next_held  = after_held;
+        next_held  = 32'(after_held);
       end
       if (rop_gen) begin
         if (rop_key) begin
@@ -625,7 +633,7 @@ module slc_moments (
       plan_level_q <= next_level;
       plan_valid_q <= next_valid;
       plan_key_q   <= next_key;
-      plan_held_q  <= next_held;
+      plan_held_q  <= next_held[20:0];
     end
   end
 
@@ -708,6 +716,7 @@ module slc_moments (
   logic               in_key_ok_q;
   logic [2:0]         in_side_q;
   logic [20:0]        key_saved_q;
+  logic [31:0]        key_saved_all;
   logic [9:0]         ev_end_q;
   logic               tag_valid_q [3];
   logic [5:0]         tag_addr_q [3];
@@ -742,8 +751,11 @@ module slc_moments (
   assign x_fresh      = tag_valid_q[2] & (tag_addr_q[2] == x_addr);
   assign x_needs_data = x_keyop | (x_inner & x_op.on_stack);
 
+  // A level past 20 reads as saved, so that no save starts there.
+  assign key_saved_all = {11'h7ff, key_saved_q};
+
   // A level can only be pushed once its first particle is in the stack.
-  assign x_save_first = x_leaf & x_op.on_stack & ~key_saved_q[in_level_q];
+  assign x_save_first = x_leaf & x_op.on_stack & ~key_saved_all[in_level_q];
   assign x_ready      = x_op.valid & (~x_needs_data | x_fresh) & ~x_save_first & (~x_leaf | closed_ready);
   assign node_valid   = x_ready & ~x_keyop;
   assign x_exec       = x_ready & (x_keyop | node_ready);
@@ -761,7 +773,7 @@ module slc_moments (
   // first particle on, so that is the level saved in that cycle.
   assign gen_read   = rop_gen & rop_read;
   assign save_level = x_inner ? x_op.level - 5'd1 : in_level_q;
-  assign eager_save = ~port_x & ~gen_read & ~x_keyop & ~key_saved_q[save_level]
+  assign eager_save = ~port_x & ~gen_read & ~x_keyop & ~key_saved_all[save_level]
                     & (x_inner ? (x_exec & ~x_op.on_stack & x_parent) : (in_valid_q & in_key_ok_q));
   assign key_write  = x_save_first | eager_save;
   assign wr_en      = x_push | key_write;
@@ -1023,7 +1035,6 @@ module slc_moments (
       in_level_q  <= '0;
       in_valid_q  <= 1'b0;
       in_key_ok_q <= 1'b1;
-      key_saved_q <= '0;
     end else begin
       if (x_exec) begin
         if (x_keyop) begin
@@ -1044,12 +1055,23 @@ module slc_moments (
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_saved_q <= '0;
+    end else begin
+      logic [31:0] saved;
+
+      saved = key_saved_all;
       if (key_write) begin
-        key_saved_q[x_save_first ? in_level_q : save_level] <= 1'b1;
+        saved[x_save_first ? in_level_q : save_level] = 1'b1;
       end
       if (x_exec && x_inner) begin
-        key_saved_q[x_op.level] <= 1'b0;
+        saved[x_op.level] = 1'b0;
       end
+      key_saved_q <= saved[20:0];
     end
   end
 
@@ -1093,24 +1115,34 @@ module slc_moments (
   // checks
   //--------------------------------------------------------------------------
 
-  a_leaf_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // In a netlist the reset can come from flops that start at any value, so
+  // the checks wait for a first reset. The flag has no load in synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_leaf_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     leaf_exec |-> closed_ready);
 
-  a_leaf_parent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_leaf_parent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     leaf_exec |-> (x_op.inner ? (in_valid_q && in_level_q == x_op.level - 5'd1)
                 : x_op.on_stack ? (in_valid_q && in_level_q < x_op.level - 5'd1)
                 : !in_valid_q));
 
-  a_inner_level : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_inner_level : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     x_exec && x_inner |-> in_valid_q && in_level_q == x_op.level && in_key_ok_q);
 
-  a_push_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_push_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     x_save_first |-> in_key_ok_q);
 
-  a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(x_push && key_write) && !(wr_en && rd_en));
 
-  a_slot_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_slot_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     leaf_gen && !freeze |-> !slot_q[2].valid);
 
   // Pops and pushes of sums: a pop reads the parent of a closing internal
@@ -1132,7 +1164,7 @@ module slc_moments (
     end
   end
 
-  a_stack_accesses : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_stack_accesses : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     x_exec && x_op.last
       |-> access_count_q + 12'(!x_keyop && x_op.on_stack) <= {inner_count_q + 11'(x_inner), 1'b0});
 
