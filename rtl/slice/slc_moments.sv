@@ -44,8 +44,8 @@ module slc_moments (
   localparam int MAC_OFFSET [6] = '{0, 1, 2, 0, 2, 1};
 
   // Radix-4 Booth digits of an offset, {neg, two, one} for each of eleven
-  // digits. The multipliers take them from flops, so that no digit is
-  // decoded on the way into a product.
+  // digits. The second-moment multipliers take them from flops, so that no
+  // digit is decoded on the way into a product.
   function automatic logic [32:0] booth(input logic signed [20:0] value);
     logic [22:0] bits;
 
@@ -87,59 +87,79 @@ module slc_moments (
     return rows[0] + rows[1];
   endfunction
 
-  // Product of a multiplicand of xw bits and an offset given by its digits,
-  // plus an addend. Each digit row has its sign bit inverted and one constant
-  // row takes the difference, so no row is sign-extended. The negation bit
-  // of each digit sits in the free low bits of the next row, the last one in
-  // the constant row.
-  function automatic logic signed [59:0] booth_product(input logic signed [36:0] x, input int xw,
-                                                       input logic [32:0] digits,
-                                                       input logic signed [59:0] addend);
-    logic [59:0] rows [13];
-    logic [59:0] fixed;
+  // Radix-4 Booth digits of a mass, as for an offset. The top digit is
+  // never negative.
+  function automatic logic [26:0] mass_booth(input logic [15:0] mass);
+    logic [18:0] bits;
 
-    fixed = '0;
-    for (int j = 0; j < 11; j++) begin
-      logic [37:0] size;
-      logic [37:0] row;
+    bits = {2'b00, mass, 1'b0};
+    for (int j = 0; j < 9; j++) begin
+      mass_booth[3*j]   = bits[2*j+1] ^ bits[2*j];
+      mass_booth[3*j+1] = (bits[2*j+2] & ~bits[2*j+1] & ~bits[2*j]) | (~bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+      mass_booth[3*j+2] = bits[2*j+2];
+    end
+  endfunction
 
-      size = '0;
-      for (int k = 0; k <= xw; k++) begin
-        size[k] = (digits[3*j] & x[k < xw ? k : xw - 1]) | (digits[3*j+1] & (k == 0 ? 1'b0 : x[k - 1]));
-      end
-      row = '0;
-      for (int k = 0; k < xw; k++) begin
-        row[k] = size[k] ^ digits[3*j+2];
-      end
-      row[xw] = ~(size[xw] ^ digits[3*j+2]);
-      rows[j] = 60'(row) << (2 * j);
-      if (j > 0) begin
+  // Product of an offset and a mass given by its digits: nine rows, four 3:2
+  // layers and one adder. Each row has its sign bit inverted and row 0 holds
+  // the constant that corrects them, so no row is sign-extended. The
+  // negation bit of each digit sits in the free low bits of the next row.
+  function automatic logic signed [36:0] mass_product(input logic signed [20:0] offset, input logic [26:0] digits);
+    logic [36:0] rows [9];
+    logic [36:0] sum [4];
+    logic [36:0] carry [4];
+
+    for (int j = 0; j < 9; j++) begin
+      logic [21:0] size;
+      logic [21:0] row;
+
+      size = ({22{digits[3*j]}} & 22'(offset)) | ({22{digits[3*j+1]}} & (22'(offset) << 1));
+      row  = size ^ {22{digits[3*j+2]}};
+      if (j == 0) begin
+        rows[j] = {13'b1010101010101, ~row[21], row[21], row};
+      end else begin
+        rows[j] = 37'({~row[21], row[20:0]}) << (2 * j);
         rows[j][2*j-2] = digits[3*j-1];
       end
-      fixed = fixed - (60'(1) << (xw + 2 * j));
     end
-    rows[11] = fixed + (60'(digits[32]) << 20);
-    rows[12] = addend;
-    return row_sum(rows);
+
+    for (int g = 0; g < 3; g++) begin
+      sum[g]   = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+      carry[g] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+    end
+    sum[3]   = sum[0] ^ carry[0] ^ sum[1];
+    carry[3] = ((sum[0] & carry[0]) | (sum[0] & sum[1]) | (carry[0] & sum[1])) << 1;
+    sum[0]   = carry[1] ^ sum[2] ^ carry[2];
+    carry[0] = ((carry[1] & sum[2]) | (carry[1] & carry[2]) | (sum[2] & carry[2])) << 1;
+    sum[1]   = sum[3] ^ carry[3] ^ sum[0];
+    carry[1] = ((sum[3] & carry[3]) | (sum[3] & sum[0]) | (carry[3] & sum[0])) << 1;
+    sum[2]   = sum[1] ^ carry[1] ^ carry[0];
+    carry[2] = ((sum[1] & carry[1]) | (sum[1] & carry[0]) | (carry[1] & carry[0])) << 1;
+    return sum[2] + carry[2];
   endfunction
 
   // Product of a first moment and an offset given by its digits, plus an
-  // addend, with every row sign-extended.
+  // addend. The rows are built as in mass_product, and the negation bit of
+  // the last digit takes a row of its own.
   function automatic logic signed [59:0] booth_wide(input logic signed [36:0] x, input logic [32:0] digits,
                                                     input logic signed [59:0] addend);
     logic [59:0] rows [13];
 
+    rows[0] = addend;
     for (int j = 0; j < 11; j++) begin
-      logic signed [37:0] size;
+      logic [37:0] size;
+      logic [37:0] row;
 
-      size    = (digits[3*j] ? 38'(x) : 38'sd0) | (digits[3*j+1] ? 38'(x) <<< 1 : 38'sd0);
-      rows[j] = 60'($signed(size ^ {38{digits[3*j+2]}})) << (2 * j);
+      size = ({38{digits[3*j]}} & 38'(x)) | ({38{digits[3*j+1]}} & (38'(x) << 1));
+      row  = size ^ {38{digits[3*j+2]}};
+      if (j == 0) begin
+        rows[1] = {20'b11010101010101010101, ~row[37], row[37], row};
+      end else begin
+        rows[j+1] = 60'({~row[37], row[36:0]}) << (2 * j);
+        rows[j+1][2*j-2] = digits[3*j-1];
+      end
     end
-    rows[11] = '0;
-    for (int j = 0; j < 11; j++) begin
-      rows[11][2*j] = digits[3*j+2];
-    end
-    rows[12] = addend;
+    rows[12] = 60'(digits[32]) << 20;
     return row_sum(rows);
   endfunction
 
@@ -171,10 +191,9 @@ module slc_moments (
   logic signed [20:0] ev_offset [3];
 
   logic               d_valid_q;
-  logic [32:0]        ev_digits [3];
-  logic [32:0]        d_digits_q [3];
+  logic signed [20:0] d_offset_q [3];
+  logic [26:0]        d_mass_digits_q [3];
   logic [15:0]        d_mass_q;
-  logic [15:0]        d_factor_q [3];
   logic [62:0]        d_key_q;
   logic [2:0]         d_side_q;
   logic [4:0]         d_level_q;
@@ -263,7 +282,6 @@ module slc_moments (
       for (int b = 0; b < 21; b++) begin
         ev_offset[a][b] = ev_mask[b] ? coord[b] : ev_sign[a];
       end
-      ev_digits[a] = booth(ev_offset[a]);
     end
   end
 
@@ -286,11 +304,11 @@ module slc_moments (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      d_digits_q <= ev_digits;
-      d_mass_q   <= ev_mass;
+      d_offset_q      <= ev_offset;
       for (int a = 0; a < 3; a++) begin
-        d_factor_q[a] <= ev_mass;
+        d_mass_digits_q[a] <= mass_booth(ev_mass);
       end
+      d_mass_q        <= ev_mass;
       d_key_q    <= ev_key;
       d_side_q   <= ev_side;
       d_level_q  <= ev_level;
@@ -318,10 +336,10 @@ module slc_moments (
   always_ff @(posedge clk) begin
     if (d_go) begin
       for (int a = 0; a < 3; a++) begin
-        w_first_q[a] <= 37'(booth_product(37'($signed({1'b0, d_factor_q[a]})), 17, d_digits_q[a], 60'sd0));
+        w_first_q[a] <= mass_product(d_offset_q[a], d_mass_digits_q[a]);
       end
       for (int i = 0; i < 6; i++) begin
-        w_digits_q[i] <= d_digits_q[MAC_OFFSET[i]];
+        w_digits_q[i] <= booth(d_offset_q[MAC_OFFSET[i]]);
       end
       w_mass_q   <= d_mass_q;
       w_open_q   <= d_open_q;
@@ -649,7 +667,7 @@ module slc_moments (
   logic [1:0]         x_base_q [10][2];
   logic [4:0]         x_shift_first [2];
   logic [3:0]         x_shift_cross [3][2];
-  logic [4:0]         x_shift_mass [2];
+  logic [3:0]         x_shift_mass [2];
   logic [2:0]         x_drop [6][2];
   logic [3:0]         x_scale;
   logic [2:0]         x_neg_q [6][2];
@@ -692,7 +710,8 @@ module slc_moments (
         for (int a = 0; a < 3; a++) begin
           x_shift_cross[a][h] <= (c == 5'd21) ? 4'd0 : low ? 4'(c + 5'd8) : 4'(5'd20 - c);
         end
-        x_shift_mass[h] <= (c == 5'd21) ? 5'd0 : low ? 5'd28 : 5'd20 - c + 5'd20 - c;
+        // the corner shift is even, so it is kept in steps of two bits
+        x_shift_mass[h] <= (c == 5'd21) ? 4'd0 : low ? 4'd14 : 4'(5'd20 - c);
         // the drop is even, so it is kept in steps of two bits
         for (int i = 0; i < 6; i++) begin
           x_drop[i][h] <= !low ? 3'd0 : (slot_q[1].kind == OP_LEAF) ? 3'(5'd6 - c) : 3'd1;
@@ -728,6 +747,7 @@ module slc_moments (
   logic               x_parent;
   logic [5:0]         x_addr;
   logic               x_fresh;
+  logic               x_match_q;
   logic               x_needs_data;
   logic               x_save_first;
   logic               x_ready;
@@ -748,7 +768,7 @@ module slc_moments (
   assign x_keyop      = x_op.valid & (x_op.kind == OP_KEY);
   assign x_parent     = x_op.level > level_l;
   assign x_addr       = x_keyop ? 6'(KEY_WORD) + 6'(x_op.level) : 6'(x_op.level - 5'd1);
-  assign x_fresh      = tag_valid_q[2] & (tag_addr_q[2] == x_addr);
+  assign x_fresh      = tag_valid_q[2] & x_match_q;
   assign x_needs_data = x_keyop | (x_inner & x_op.on_stack);
 
   // A level past 20 reads as saved, so that no save starts there.
@@ -799,6 +819,19 @@ module slc_moments (
       for (int i = 0; i < 6; i++) begin
         stk_wdata[167 + 57*i +: 57] = in_second_q[i];
       end
+    end
+  end
+
+  // The address match of the oldest read and slot 0 is worked out a cycle
+  // ahead, for the operation that slot 0 will hold.
+  always_ff @(posedge clk) begin
+    logic [5:0] next_addr;
+
+    next_addr = (slot_q[1].kind == OP_KEY) ? 6'(KEY_WORD) + 6'(slot_q[1].level) : 6'(slot_q[1].level - 5'd1);
+    if (!rst_n) begin
+      x_match_q <= 1'b0;
+    end else begin
+      x_match_q <= tag_addr_q[1] == (freeze ? x_addr : next_addr);
     end
   end
 
@@ -873,10 +906,11 @@ module slc_moments (
   end
 
   // One shifted copy of each first moment and two of the mass serve all
-  // terms; every term then only needs its sign. The second moments add five
-  // operands, so they pass three carry-save rows before the one adder, the
-  // mass term with the deepest shifter last. Each half of a shifter output
-  // takes its own copy of the amount.
+  // terms, and every term then only needs its sign. A diagonal pair has its
+  // cross term twice, so it takes the one copy shifted a bit further and adds
+  // four operands. The other pairs add five, so they pass three carry-save
+  // rows before the one adder, the corner term with the deepest shifter
+  // last. Each half of a shifter output takes its own copy of the amount.
   always_comb begin
     logic [46:0] mass_first;
     logic [56:0] first_shifted [3];
@@ -887,7 +921,7 @@ module slc_moments (
 
     for (int h = 0; h < 2; h++) begin
       mass_first_h[h]  = 47'(child_mass) << x_shift_first[h];
-      mass_second_h[h] = 57'(child_mass) << x_shift_mass[h];
+      mass_second_h[h] = 57'(child_mass) << {x_shift_mass[h], 1'b0};
       for (int a = 0; a < 3; a++) begin
         first_shifted_h[a][h] = 57'(child_first[a]) << x_shift_cross[a][h];
       end
@@ -901,13 +935,15 @@ module slc_moments (
     fold_mass = base_mass + child_mass;
 
     for (int a = 0; a < 3; a++) begin
+      logic [46:0] neg;
+      logic [46:0] zero;
       logic [46:0] term;
       logic [46:0] sum;
       logic [46:0] carry;
 
-      for (int k = 0; k < 47; k++) begin
-        term[k] = ~x_first_zero_q[a][k / 24] & (mass_first[k] ^ x_first_neg_q[a][k / 24]);
-      end
+      neg   = {{23{x_first_neg_q[a][1]}}, {24{x_first_neg_q[a][0]}}};
+      zero  = {{23{x_first_zero_q[a][1]}}, {24{x_first_zero_q[a][0]}}};
+      term  = ~zero & (mass_first ^ neg);
       sum   = base_first[a] ^ child_first[a] ^ term;
       carry = {(base_first[a][45:0] & child_first[a][45:0]) | (base_first[a][45:0] & term[45:0])
                | (child_first[a][45:0] & term[45:0]), x_first_neg_q[a][0]};
@@ -917,6 +953,8 @@ module slc_moments (
     for (int i = 0; i < 6; i++) begin
       logic [56:0] own;
       logic [56:0] own_h [2];
+      logic [56:0] neg [3];
+      logic [56:0] zero [3];
       logic [56:0] op [3];
       logic [56:0] s1, c1, s2, c2, s3, c3;
 
@@ -924,22 +962,25 @@ module slc_moments (
         own_h[h] = 57'(child_second[i] >>> {x_drop[i][h], 1'b0});
       end
       own = {own_h[1][56:29], own_h[0][28:0]};
-      for (int k = 0; k < 57; k++) begin
-        logic [2:0] neg;
-        logic [2:0] zero;
-
-        neg  = x_neg_q[i][k / 29];
-        zero = x_zero_q[i][k / 29];
-        op[0][k] = ~zero[0] & (first_shifted[PAIR_B[i]][k] ^ neg[0]);
-        op[1][k] = ~zero[1] & (first_shifted[PAIR_A[i]][k] ^ neg[1]);
-        op[2][k] = ~zero[2] & (mass_second[k] ^ neg[2]);
+      for (int t = 0; t < 3; t++) begin
+        neg[t]  = {{28{x_neg_q[i][1][t]}}, {29{x_neg_q[i][0][t]}}};
+        zero[t] = {{28{x_zero_q[i][1][t]}}, {29{x_zero_q[i][0][t]}}};
       end
+      op[0] = ~zero[0] & (first_shifted[PAIR_B[i]] ^ neg[0]);
+      op[1] = ~zero[1] & (((i < 3) ? first_shifted[PAIR_A[i]] << 1 : first_shifted[PAIR_A[i]]) ^ neg[1]);
+      op[2] = ~zero[2] & (mass_second ^ neg[2]);
 
-      s1 = base_second[i] ^ own ^ op[0];
-      c1 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[0][55:0])
-            | (own[55:0] & op[0][55:0]), x_neg_q[i][0][0]};
-      s2 = s1 ^ c1 ^ op[1];
-      c2 = {(s1[55:0] & c1[55:0]) | (s1[55:0] & op[1][55:0]) | (c1[55:0] & op[1][55:0]), x_neg_q[i][0][1]};
+      if (i < 3) begin
+        s2 = base_second[i] ^ own ^ op[1];
+        c2 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[1][55:0])
+              | (own[55:0] & op[1][55:0]), x_neg_q[i][0][1]};
+      end else begin
+        s1 = base_second[i] ^ own ^ op[0];
+        c1 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[0][55:0])
+              | (own[55:0] & op[0][55:0]), x_neg_q[i][0][0]};
+        s2 = s1 ^ c1 ^ op[1];
+        c2 = {(s1[55:0] & c1[55:0]) | (s1[55:0] & op[1][55:0]) | (c1[55:0] & op[1][55:0]), x_neg_q[i][0][1]};
+      end
       s3 = s2 ^ c2 ^ op[2];
       c3 = {(s2[55:0] & c2[55:0]) | (s2[55:0] & op[2][55:0]) | (c2[55:0] & op[2][55:0]), x_neg_q[i][0][2]};
       fold_second[i] = s3 + c3;
@@ -976,22 +1017,36 @@ module slc_moments (
   // Signs of the cross and corner terms, from the child's half of its
   // parent. They follow slot 0 while it waits, because a leaf's first
   // product can land in its bank after the leaf has entered slot 0.
+  // Both cases are worked out in full and the late freeze picks one at the
+  // end. Slot 0 runs whenever it is valid and not frozen.
   always_ff @(posedge clk) begin
-    logic [1:0] kind;
     logic       bank;
+    logic       mac_moving;
+    logic       mac_holding;
+    logic [2:0] side_moving;
+    logic [2:0] side_holding;
     logic [2:0] side;
     logic       deep;
 
-    kind = freeze ? slot_q[0].kind : slot_q[1].kind;
-    deep = (freeze ? slot_q[0].level : slot_q[1].level) == 5'd21;
-    bank = leaf_bank_q ^ leaf_exec;
-    if (kind != OP_LEAF) begin
-      side = x_exec ? side_next : in_side_q;
-    end else if (mac && w_open_q && mac_target == bank) begin
-      side = next_side_q;
+    bank        = leaf_bank_q ^ x_leaf;
+    mac_moving  = w_valid_q & (~w_open_q | ~bank_wait_q[mac_target] | (x_leaf & (leaf_bank_q == mac_target)));
+    mac_holding = w_valid_q & (~w_open_q | ~bank_wait_q[mac_target]);
+    if (slot_q[1].kind != OP_LEAF) begin
+      side_moving = x_op.valid ? side_next : in_side_q;
+    end else if (mac_moving && w_open_q && mac_target == bank) begin
+      side_moving = next_side_q;
     end else begin
-      side = bank_side_q[bank];
+      side_moving = bank_side_q[bank];
     end
+    if (slot_q[0].kind != OP_LEAF) begin
+      side_holding = in_side_q;
+    end else if (mac_holding && w_open_q && mac_target == leaf_bank_q) begin
+      side_holding = next_side_q;
+    end else begin
+      side_holding = bank_side_q[leaf_bank_q];
+    end
+    side = freeze ? side_holding : side_moving;
+    deep = freeze ? (slot_q[0].level == 5'd21) : (slot_q[1].level == 5'd21);
     for (int h = 0; h < 2; h++) begin
       for (int a = 0; a < 3; a++) begin
         x_first_neg_q[a][h]  <= ~side[a];
