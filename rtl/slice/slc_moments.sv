@@ -104,7 +104,8 @@ module slc_moments (
   // layers and one adder. Each row has its sign bit inverted and row 0 holds
   // the constant that corrects them, so no row is sign-extended. The
   // negation bit of each digit sits in the free low bits of the next row.
-  function automatic logic signed [36:0] mass_product(input logic signed [20:0] offset, input logic [26:0] digits);
+  function automatic logic signed [36:0] mass_product(input logic signed [20:0] offset,
+                                                      input logic [26:0] digits);
     logic [36:0] rows [9];
     logic [36:0] sum [4];
     logic [36:0] carry [4];
@@ -760,6 +761,7 @@ module slc_moments (
   logic               gen_read;
   logic               wr_en;
   logic               rd_en;
+  logic [5:0]         key_addr;
   logic [5:0]         port_addr;
 
   assign x_op         = slot_q[0];
@@ -798,9 +800,8 @@ module slc_moments (
   assign key_write  = x_save_first | eager_save;
   assign wr_en      = x_push | key_write;
   assign rd_en      = x_reread | gen_read;
-  assign port_addr  = x_push ? 6'(in_level_q)
-                    : key_write ? 6'(KEY_WORD) + 6'(x_save_first ? in_level_q : save_level)
-                    : x_reread ? x_addr : rop_addr;
+  assign key_addr   = 6'(KEY_WORD) + 6'(x_save_first ? in_level_q : save_level);
+  assign port_addr  = x_push ? 6'(in_level_q) : key_write ? key_addr : x_reread ? x_addr : rop_addr;
 
   assign stk_ce   = wr_en | rd_en;
   assign stk_we   = wr_en;
@@ -845,8 +846,12 @@ module slc_moments (
     end else begin
       tag_valid_q[0] <= rd_en;
       tag_addr_q[0]  <= port_addr;
+      // A push and a first-particle write never share a cycle, so each is
+      // matched on its own and the late write enables pick the result.
       for (int k = 1; k < 3; k++) begin
-        tag_valid_q[k] <= tag_valid_q[k-1] & ~(wr_en & (tag_addr_q[k-1] == port_addr));
+        tag_valid_q[k] <= tag_valid_q[k-1]
+                        & ~(x_push & (tag_addr_q[k-1] == 6'(in_level_q)))
+                        & ~(key_write & (tag_addr_q[k-1] == key_addr));
         tag_addr_q[k]  <= tag_addr_q[k-1];
       end
     end
@@ -908,9 +913,10 @@ module slc_moments (
   // One shifted copy of each first moment and two of the mass serve all
   // terms, and every term then only needs its sign. A diagonal pair has its
   // cross term twice, so it takes the one copy shifted a bit further and adds
-  // four operands. The other pairs add five, so they pass three carry-save
-  // rows before the one adder, the corner term with the deepest shifter
-  // last. Each half of a shifter output takes its own copy of the amount.
+  // four operands. The other pairs add five in three carry-save rows before
+  // the one adder, and their two cross terms, which come last, pass only
+  // two of the rows. Each half of a shifter output takes its own copy of
+  // the amount.
   always_comb begin
     logic [46:0] mass_first;
     logic [56:0] first_shifted [3];
@@ -974,15 +980,18 @@ module slc_moments (
         s2 = base_second[i] ^ own ^ op[1];
         c2 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[1][55:0])
               | (own[55:0] & op[1][55:0]), x_neg_q[i][0][1]};
+        s3 = s2 ^ c2 ^ op[2];
+        c3 = {(s2[55:0] & c2[55:0]) | (s2[55:0] & op[2][55:0]) | (c2[55:0] & op[2][55:0]), x_neg_q[i][0][2]};
       end else begin
-        s1 = base_second[i] ^ own ^ op[0];
-        c1 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[0][55:0])
-              | (own[55:0] & op[0][55:0]), x_neg_q[i][0][0]};
-        s2 = s1 ^ c1 ^ op[1];
-        c2 = {(s1[55:0] & c1[55:0]) | (s1[55:0] & op[1][55:0]) | (c1[55:0] & op[1][55:0]), x_neg_q[i][0][1]};
+        s1 = base_second[i] ^ own ^ op[2];
+        c1 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[2][55:0])
+              | (own[55:0] & op[2][55:0]), x_neg_q[i][0][2]};
+        s2 = s1 ^ op[0] ^ op[1];
+        c2 = {(s1[55:0] & op[0][55:0]) | (s1[55:0] & op[1][55:0]) | (op[0][55:0] & op[1][55:0]),
+              x_neg_q[i][0][0]};
+        s3 = c1 ^ s2 ^ c2;
+        c3 = {(c1[55:0] & s2[55:0]) | (c1[55:0] & c2[55:0]) | (s2[55:0] & c2[55:0]), x_neg_q[i][0][1]};
       end
-      s3 = s2 ^ c2 ^ op[2];
-      c3 = {(s2[55:0] & c2[55:0]) | (s2[55:0] & op[2][55:0]) | (c2[55:0] & op[2][55:0]), x_neg_q[i][0][2]};
       fold_second[i] = s3 + c3;
     end
   end
