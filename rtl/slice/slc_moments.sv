@@ -146,7 +146,6 @@ module slc_moments (
                                                     input logic signed [59:0] addend);
     logic [59:0] rows [13];
 
-    rows[0] = addend;
     for (int j = 0; j < 11; j++) begin
       logic [37:0] size;
       logic [37:0] row;
@@ -154,13 +153,14 @@ module slc_moments (
       size = ({38{digits[3*j]}} & 38'(x)) | ({38{digits[3*j+1]}} & (38'(x) << 1));
       row  = size ^ {38{digits[3*j+2]}};
       if (j == 0) begin
-        rows[1] = {20'b11010101010101010101, ~row[37], row[37], row};
+        rows[0] = {20'b11010101010101010101, ~row[37], row[37], row};
       end else begin
-        rows[j+1] = 60'({~row[37], row[36:0]}) << (2 * j);
-        rows[j+1][2*j-2] = digits[3*j-1];
+        rows[j] = 60'({~row[37], row[36:0]}) << (2 * j);
+        rows[j][2*j-2] = digits[3*j-1];
       end
     end
-    rows[12] = 60'(digits[32]) << 20;
+    rows[11] = 60'(digits[32]) << 20;
+    rows[12] = addend;
     return row_sum(rows);
   endfunction
 
