@@ -44,8 +44,8 @@ module slc_moments (
   localparam int MAC_OFFSET [6] = '{0, 1, 2, 0, 2, 1};
 
   // Radix-4 Booth digits of an offset, {neg, two, one} for each of eleven
-  // digits. The multipliers take them from flops, so that no digit is
-  // decoded on the way into a product.
+  // digits. The second-moment multipliers take them from flops, so that no
+  // digit is decoded on the way into a product.
   function automatic logic [32:0] booth(input logic signed [20:0] value);
     logic [22:0] bits;
 
@@ -87,58 +87,79 @@ module slc_moments (
     return rows[0] + rows[1];
   endfunction
 
-  // Product of a multiplicand of xw bits and an offset given by its digits,
-  // plus an addend. Each digit row has its sign bit inverted and one constant
-  // row takes the difference, so no row is sign-extended. The negation bit
-  // of each digit sits in the free low bits of the next row, the last one in
-  // the constant row.
-  function automatic logic signed [59:0] booth_product(input logic signed [36:0] x, input int xw,
-                                                       input logic [32:0] digits,
-                                                       input logic signed [59:0] addend);
-    logic [59:0] rows [13];
-    logic [59:0] fixed;
+  // Radix-4 Booth digits of a mass, as for an offset. The top digit is
+  // never negative.
+  function automatic logic [26:0] mass_booth(input logic [15:0] mass);
+    logic [18:0] bits;
 
-    fixed = '0;
-    for (int j = 0; j < 11; j++) begin
-      logic [37:0] size;
-      logic [37:0] row;
+    bits = {2'b00, mass, 1'b0};
+    for (int j = 0; j < 9; j++) begin
+      mass_booth[3*j]   = bits[2*j+1] ^ bits[2*j];
+      mass_booth[3*j+1] = (bits[2*j+2] & ~bits[2*j+1] & ~bits[2*j]) | (~bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+      mass_booth[3*j+2] = bits[2*j+2];
+    end
+  endfunction
 
-      size = '0;
-      for (int k = 0; k <= xw; k++) begin
-        size[k] = (digits[3*j] & x[k < xw ? k : xw - 1]) | (digits[3*j+1] & (k == 0 ? 1'b0 : x[k - 1]));
-      end
-      row = '0;
-      for (int k = 0; k < xw; k++) begin
-        row[k] = size[k] ^ digits[3*j+2];
-      end
-      row[xw] = ~(size[xw] ^ digits[3*j+2]);
-      rows[j] = 60'(row) << (2 * j);
-      if (j > 0) begin
+  // Product of an offset and a mass given by its digits: nine rows, four 3:2
+  // layers and one adder. Each row has its sign bit inverted and row 0 holds
+  // the constant that corrects them, so no row is sign-extended. The
+  // negation bit of each digit sits in the free low bits of the next row.
+  function automatic logic signed [36:0] mass_product(input logic signed [20:0] offset,
+                                                      input logic [26:0] digits);
+    logic [36:0] rows [9];
+    logic [36:0] sum [4];
+    logic [36:0] carry [4];
+
+    for (int j = 0; j < 9; j++) begin
+      logic [21:0] size;
+      logic [21:0] row;
+
+      size = ({22{digits[3*j]}} & 22'(offset)) | ({22{digits[3*j+1]}} & (22'(offset) << 1));
+      row  = size ^ {22{digits[3*j+2]}};
+      if (j == 0) begin
+        rows[j] = {13'b1010101010101, ~row[21], row[21], row};
+      end else begin
+        rows[j] = 37'({~row[21], row[20:0]}) << (2 * j);
         rows[j][2*j-2] = digits[3*j-1];
       end
-      fixed = fixed - (60'(1) << (xw + 2 * j));
     end
-    rows[11] = fixed + (60'(digits[32]) << 20);
-    rows[12] = addend;
-    return row_sum(rows);
+
+    for (int g = 0; g < 3; g++) begin
+      sum[g]   = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+      carry[g] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+    end
+    sum[3]   = sum[0] ^ carry[0] ^ sum[1];
+    carry[3] = ((sum[0] & carry[0]) | (sum[0] & sum[1]) | (carry[0] & sum[1])) << 1;
+    sum[0]   = carry[1] ^ sum[2] ^ carry[2];
+    carry[0] = ((carry[1] & sum[2]) | (carry[1] & carry[2]) | (sum[2] & carry[2])) << 1;
+    sum[1]   = sum[3] ^ carry[3] ^ sum[0];
+    carry[1] = ((sum[3] & carry[3]) | (sum[3] & sum[0]) | (carry[3] & sum[0])) << 1;
+    sum[2]   = sum[1] ^ carry[1] ^ carry[0];
+    carry[2] = ((sum[1] & carry[1]) | (sum[1] & carry[0]) | (carry[1] & carry[0])) << 1;
+    return sum[2] + carry[2];
   endfunction
 
   // Product of a first moment and an offset given by its digits, plus an
-  // addend, with every row sign-extended.
+  // addend. The rows are built as in mass_product, and the negation bit of
+  // the last digit takes a row of its own.
   function automatic logic signed [59:0] booth_wide(input logic signed [36:0] x, input logic [32:0] digits,
                                                     input logic signed [59:0] addend);
     logic [59:0] rows [13];
 
     for (int j = 0; j < 11; j++) begin
-      logic signed [37:0] size;
+      logic [37:0] size;
+      logic [37:0] row;
 
-      size    = (digits[3*j] ? 38'(x) : 38'sd0) | (digits[3*j+1] ? 38'(x) <<< 1 : 38'sd0);
-      rows[j] = 60'($signed(size ^ {38{digits[3*j+2]}})) << (2 * j);
+      size = ({38{digits[3*j]}} & 38'(x)) | ({38{digits[3*j+1]}} & (38'(x) << 1));
+      row  = size ^ {38{digits[3*j+2]}};
+      if (j == 0) begin
+        rows[0] = {20'b11010101010101010101, ~row[37], row[37], row};
+      end else begin
+        rows[j] = 60'({~row[37], row[36:0]}) << (2 * j);
+        rows[j][2*j-2] = digits[3*j-1];
+      end
     end
-    rows[11] = '0;
-    for (int j = 0; j < 11; j++) begin
-      rows[11][2*j] = digits[3*j+2];
-    end
+    rows[11] = 60'(digits[32]) << 20;
     rows[12] = addend;
     return row_sum(rows);
   endfunction
@@ -171,10 +192,9 @@ module slc_moments (
   logic signed [20:0] ev_offset [3];
 
   logic               d_valid_q;
-  logic [32:0]        ev_digits [3];
-  logic [32:0]        d_digits_q [3];
+  logic signed [20:0] d_offset_q [3];
+  logic [26:0]        d_mass_digits_q [3];
   logic [15:0]        d_mass_q;
-  logic [15:0]        d_factor_q [3];
   logic [62:0]        d_key_q;
   logic [2:0]         d_side_q;
   logic [4:0]         d_level_q;
@@ -263,7 +283,6 @@ module slc_moments (
       for (int b = 0; b < 21; b++) begin
         ev_offset[a][b] = ev_mask[b] ? coord[b] : ev_sign[a];
       end
-      ev_digits[a] = booth(ev_offset[a]);
     end
   end
 
@@ -286,11 +305,11 @@ module slc_moments (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      d_digits_q <= ev_digits;
-      d_mass_q   <= ev_mass;
+      d_offset_q      <= ev_offset;
       for (int a = 0; a < 3; a++) begin
-        d_factor_q[a] <= ev_mass;
+        d_mass_digits_q[a] <= mass_booth(ev_mass);
       end
+      d_mass_q        <= ev_mass;
       d_key_q    <= ev_key;
       d_side_q   <= ev_side;
       d_level_q  <= ev_level;
@@ -318,10 +337,10 @@ module slc_moments (
   always_ff @(posedge clk) begin
     if (d_go) begin
       for (int a = 0; a < 3; a++) begin
-        w_first_q[a] <= 37'(booth_product(37'($signed({1'b0, d_factor_q[a]})), 17, d_digits_q[a], 60'sd0));
+        w_first_q[a] <= mass_product(d_offset_q[a], d_mass_digits_q[a]);
       end
       for (int i = 0; i < 6; i++) begin
-        w_digits_q[i] <= d_digits_q[MAC_OFFSET[i]];
+        w_digits_q[i] <= booth(d_offset_q[MAC_OFFSET[i]]);
       end
       w_mass_q   <= d_mass_q;
       w_open_q   <= d_open_q;
@@ -489,6 +508,7 @@ module slc_moments (
   logic               src_last;
   logic               src_key;
   logic [20:0]        src_held;
+  logic [31:0]        src_held_all;
   logic               rop_key;
   logic               rop_parent;
   logic               rop_pop;
@@ -542,11 +562,17 @@ module slc_moments (
   assign after_valid = leaf_parent | plan_valid_q;
   assign after_key   = leaf_inner ? plan_key_q : (leaf_parent | plan_key_q);
 
+  // Levels are five bits wide, so every level-indexed flag goes through a
+  // 32-entry view. An index past level 20 reads as not held and writes
+  // nothing.
   always_comb begin
-    after_held = plan_held_q;
+    logic [31:0] held;
+
+    held = 32'(plan_held_q);
     if (leaf_push) begin
-      after_held[plan_level_q] = 1'b1;
+      held[plan_level_q] = 1'b1;
     end
+    after_held = held[20:0];
   end
 
   assign leaf_op = '{valid: 1'b1, kind: OP_LEAF, level: cq_head.level, on_stack: leaf_push,
@@ -563,7 +589,8 @@ module slc_moments (
   // before it is sent.
   assign rop_key    = ~src_key;
   assign rop_parent = src_level > level_l;
-  assign rop_pop    = ~rop_key & rop_parent & src_held[rop_parent ? src_level - 5'd1 : 5'd0];
+  assign src_held_all = 32'(src_held);
+  assign rop_pop    = ~rop_key & rop_parent & src_held_all[src_level - 5'd1];
   assign rop_read   = rop_key | rop_pop;
   assign rop_done   = ~rop_key & (src_level == src_close);
   assign rop_addr   = rop_key ? 6'(KEY_WORD) + 6'(src_level) : 6'(src_level - 5'd1);
@@ -594,17 +621,17 @@ module slc_moments (
       logic [4:0]  next_level;
       logic        next_valid;
       logic        next_key;
-      logic [20:0] next_held;
+      logic [31:0] next_held;
 
       next_level = plan_level_q;
       next_valid = plan_valid_q;
       next_key   = plan_key_q;
-      next_held  = plan_held_q;
+      next_held  = 32'(plan_held_q);
       if (leaf_gen) begin
         next_level = after_level;
         next_valid = after_valid;
         next_key   = after_key;
-        next_held  = after_held;
+        next_held  = 32'(after_held);
       end
       if (rop_gen) begin
         if (rop_key) begin
@@ -625,7 +652,7 @@ module slc_moments (
       plan_level_q <= next_level;
       plan_valid_q <= next_valid;
       plan_key_q   <= next_key;
-      plan_held_q  <= next_held;
+      plan_held_q  <= next_held[20:0];
     end
   end
 
@@ -641,7 +668,7 @@ module slc_moments (
   logic [1:0]         x_base_q [10][2];
   logic [4:0]         x_shift_first [2];
   logic [3:0]         x_shift_cross [3][2];
-  logic [4:0]         x_shift_mass [2];
+  logic [3:0]         x_shift_mass [2];
   logic [2:0]         x_drop [6][2];
   logic [3:0]         x_scale;
   logic [2:0]         x_neg_q [6][2];
@@ -684,7 +711,8 @@ module slc_moments (
         for (int a = 0; a < 3; a++) begin
           x_shift_cross[a][h] <= (c == 5'd21) ? 4'd0 : low ? 4'(c + 5'd8) : 4'(5'd20 - c);
         end
-        x_shift_mass[h] <= (c == 5'd21) ? 5'd0 : low ? 5'd28 : 5'd20 - c + 5'd20 - c;
+        // the corner shift is even, so it is kept in steps of two bits
+        x_shift_mass[h] <= (c == 5'd21) ? 4'd0 : low ? 4'd14 : 4'(5'd20 - c);
         // the drop is even, so it is kept in steps of two bits
         for (int i = 0; i < 6; i++) begin
           x_drop[i][h] <= !low ? 3'd0 : (slot_q[1].kind == OP_LEAF) ? 3'(5'd6 - c) : 3'd1;
@@ -708,6 +736,7 @@ module slc_moments (
   logic               in_key_ok_q;
   logic [2:0]         in_side_q;
   logic [20:0]        key_saved_q;
+  logic [31:0]        key_saved_all;
   logic [9:0]         ev_end_q;
   logic               tag_valid_q [3];
   logic [5:0]         tag_addr_q [3];
@@ -719,6 +748,7 @@ module slc_moments (
   logic               x_parent;
   logic [5:0]         x_addr;
   logic               x_fresh;
+  logic               x_match_q;
   logic               x_needs_data;
   logic               x_save_first;
   logic               x_ready;
@@ -731,6 +761,7 @@ module slc_moments (
   logic               gen_read;
   logic               wr_en;
   logic               rd_en;
+  logic [5:0]         key_addr;
   logic [5:0]         port_addr;
 
   assign x_op         = slot_q[0];
@@ -739,11 +770,14 @@ module slc_moments (
   assign x_keyop      = x_op.valid & (x_op.kind == OP_KEY);
   assign x_parent     = x_op.level > level_l;
   assign x_addr       = x_keyop ? 6'(KEY_WORD) + 6'(x_op.level) : 6'(x_op.level - 5'd1);
-  assign x_fresh      = tag_valid_q[2] & (tag_addr_q[2] == x_addr);
+  assign x_fresh      = tag_valid_q[2] & x_match_q;
   assign x_needs_data = x_keyop | (x_inner & x_op.on_stack);
 
+  // A level past 20 reads as saved, so that no save starts there.
+  assign key_saved_all = {11'h7ff, key_saved_q};
+
   // A level can only be pushed once its first particle is in the stack.
-  assign x_save_first = x_leaf & x_op.on_stack & ~key_saved_q[in_level_q];
+  assign x_save_first = x_leaf & x_op.on_stack & ~key_saved_all[in_level_q];
   assign x_ready      = x_op.valid & (~x_needs_data | x_fresh) & ~x_save_first & (~x_leaf | closed_ready);
   assign node_valid   = x_ready & ~x_keyop;
   assign x_exec       = x_ready & (x_keyop | node_ready);
@@ -761,14 +795,13 @@ module slc_moments (
   // first particle on, so that is the level saved in that cycle.
   assign gen_read   = rop_gen & rop_read;
   assign save_level = x_inner ? x_op.level - 5'd1 : in_level_q;
-  assign eager_save = ~port_x & ~gen_read & ~x_keyop & ~key_saved_q[save_level]
+  assign eager_save = ~port_x & ~gen_read & ~x_keyop & ~key_saved_all[save_level]
                     & (x_inner ? (x_exec & ~x_op.on_stack & x_parent) : (in_valid_q & in_key_ok_q));
   assign key_write  = x_save_first | eager_save;
   assign wr_en      = x_push | key_write;
   assign rd_en      = x_reread | gen_read;
-  assign port_addr  = x_push ? 6'(in_level_q)
-                    : key_write ? 6'(KEY_WORD) + 6'(x_save_first ? in_level_q : save_level)
-                    : x_reread ? x_addr : rop_addr;
+  assign key_addr   = 6'(KEY_WORD) + 6'(x_save_first ? in_level_q : save_level);
+  assign port_addr  = x_push ? 6'(in_level_q) : key_write ? key_addr : x_reread ? x_addr : rop_addr;
 
   assign stk_ce   = wr_en | rd_en;
   assign stk_we   = wr_en;
@@ -790,6 +823,19 @@ module slc_moments (
     end
   end
 
+  // The address match of the oldest read and slot 0 is worked out a cycle
+  // ahead, for the operation that slot 0 will hold.
+  always_ff @(posedge clk) begin
+    logic [5:0] next_addr;
+
+    next_addr = (slot_q[1].kind == OP_KEY) ? 6'(KEY_WORD) + 6'(slot_q[1].level) : 6'(slot_q[1].level - 5'd1);
+    if (!rst_n) begin
+      x_match_q <= 1'b0;
+    end else begin
+      x_match_q <= tag_addr_q[1] == (freeze ? x_addr : next_addr);
+    end
+  end
+
   // reads in flight; a write to the same word makes them stale
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -800,8 +846,12 @@ module slc_moments (
     end else begin
       tag_valid_q[0] <= rd_en;
       tag_addr_q[0]  <= port_addr;
+      // A push and a first-particle write never share a cycle, so each is
+      // matched on its own and the late write enables pick the result.
       for (int k = 1; k < 3; k++) begin
-        tag_valid_q[k] <= tag_valid_q[k-1] & ~(wr_en & (tag_addr_q[k-1] == port_addr));
+        tag_valid_q[k] <= tag_valid_q[k-1]
+                        & ~(x_push & (tag_addr_q[k-1] == 6'(in_level_q)))
+                        & ~(key_write & (tag_addr_q[k-1] == key_addr));
         tag_addr_q[k]  <= tag_addr_q[k-1];
       end
     end
@@ -861,10 +911,12 @@ module slc_moments (
   end
 
   // One shifted copy of each first moment and two of the mass serve all
-  // terms; every term then only needs its sign. The second moments add five
-  // operands, so they pass three carry-save rows before the one adder, the
-  // mass term with the deepest shifter last. Each half of a shifter output
-  // takes its own copy of the amount.
+  // terms, and every term then only needs its sign. A diagonal pair has its
+  // cross term twice, so it takes the one copy shifted a bit further and adds
+  // four operands. The other pairs add five in three carry-save rows before
+  // the one adder, and their two cross terms, which come last, pass only
+  // two of the rows. Each half of a shifter output takes its own copy of
+  // the amount.
   always_comb begin
     logic [46:0] mass_first;
     logic [56:0] first_shifted [3];
@@ -875,7 +927,7 @@ module slc_moments (
 
     for (int h = 0; h < 2; h++) begin
       mass_first_h[h]  = 47'(child_mass) << x_shift_first[h];
-      mass_second_h[h] = 57'(child_mass) << x_shift_mass[h];
+      mass_second_h[h] = 57'(child_mass) << {x_shift_mass[h], 1'b0};
       for (int a = 0; a < 3; a++) begin
         first_shifted_h[a][h] = 57'(child_first[a]) << x_shift_cross[a][h];
       end
@@ -889,13 +941,15 @@ module slc_moments (
     fold_mass = base_mass + child_mass;
 
     for (int a = 0; a < 3; a++) begin
+      logic [46:0] neg;
+      logic [46:0] zero;
       logic [46:0] term;
       logic [46:0] sum;
       logic [46:0] carry;
 
-      for (int k = 0; k < 47; k++) begin
-        term[k] = ~x_first_zero_q[a][k / 24] & (mass_first[k] ^ x_first_neg_q[a][k / 24]);
-      end
+      neg   = {{23{x_first_neg_q[a][1]}}, {24{x_first_neg_q[a][0]}}};
+      zero  = {{23{x_first_zero_q[a][1]}}, {24{x_first_zero_q[a][0]}}};
+      term  = ~zero & (mass_first ^ neg);
       sum   = base_first[a] ^ child_first[a] ^ term;
       carry = {(base_first[a][45:0] & child_first[a][45:0]) | (base_first[a][45:0] & term[45:0])
                | (child_first[a][45:0] & term[45:0]), x_first_neg_q[a][0]};
@@ -905,6 +959,8 @@ module slc_moments (
     for (int i = 0; i < 6; i++) begin
       logic [56:0] own;
       logic [56:0] own_h [2];
+      logic [56:0] neg [3];
+      logic [56:0] zero [3];
       logic [56:0] op [3];
       logic [56:0] s1, c1, s2, c2, s3, c3;
 
@@ -912,24 +968,30 @@ module slc_moments (
         own_h[h] = 57'(child_second[i] >>> {x_drop[i][h], 1'b0});
       end
       own = {own_h[1][56:29], own_h[0][28:0]};
-      for (int k = 0; k < 57; k++) begin
-        logic [2:0] neg;
-        logic [2:0] zero;
-
-        neg  = x_neg_q[i][k / 29];
-        zero = x_zero_q[i][k / 29];
-        op[0][k] = ~zero[0] & (first_shifted[PAIR_B[i]][k] ^ neg[0]);
-        op[1][k] = ~zero[1] & (first_shifted[PAIR_A[i]][k] ^ neg[1]);
-        op[2][k] = ~zero[2] & (mass_second[k] ^ neg[2]);
+      for (int t = 0; t < 3; t++) begin
+        neg[t]  = {{28{x_neg_q[i][1][t]}}, {29{x_neg_q[i][0][t]}}};
+        zero[t] = {{28{x_zero_q[i][1][t]}}, {29{x_zero_q[i][0][t]}}};
       end
+      op[0] = ~zero[0] & (first_shifted[PAIR_B[i]] ^ neg[0]);
+      op[1] = ~zero[1] & (((i < 3) ? first_shifted[PAIR_A[i]] << 1 : first_shifted[PAIR_A[i]]) ^ neg[1]);
+      op[2] = ~zero[2] & (mass_second ^ neg[2]);
 
-      s1 = base_second[i] ^ own ^ op[0];
-      c1 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[0][55:0])
-            | (own[55:0] & op[0][55:0]), x_neg_q[i][0][0]};
-      s2 = s1 ^ c1 ^ op[1];
-      c2 = {(s1[55:0] & c1[55:0]) | (s1[55:0] & op[1][55:0]) | (c1[55:0] & op[1][55:0]), x_neg_q[i][0][1]};
-      s3 = s2 ^ c2 ^ op[2];
-      c3 = {(s2[55:0] & c2[55:0]) | (s2[55:0] & op[2][55:0]) | (c2[55:0] & op[2][55:0]), x_neg_q[i][0][2]};
+      if (i < 3) begin
+        s2 = base_second[i] ^ own ^ op[1];
+        c2 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[1][55:0])
+              | (own[55:0] & op[1][55:0]), x_neg_q[i][0][1]};
+        s3 = s2 ^ c2 ^ op[2];
+        c3 = {(s2[55:0] & c2[55:0]) | (s2[55:0] & op[2][55:0]) | (c2[55:0] & op[2][55:0]), x_neg_q[i][0][2]};
+      end else begin
+        s1 = base_second[i] ^ own ^ op[2];
+        c1 = {(base_second[i][55:0] & own[55:0]) | (base_second[i][55:0] & op[2][55:0])
+              | (own[55:0] & op[2][55:0]), x_neg_q[i][0][2]};
+        s2 = s1 ^ op[0] ^ op[1];
+        c2 = {(s1[55:0] & op[0][55:0]) | (s1[55:0] & op[1][55:0]) | (op[0][55:0] & op[1][55:0]),
+              x_neg_q[i][0][0]};
+        s3 = c1 ^ s2 ^ c2;
+        c3 = {(c1[55:0] & s2[55:0]) | (c1[55:0] & c2[55:0]) | (s2[55:0] & c2[55:0]), x_neg_q[i][0][1]};
+      end
       fold_second[i] = s3 + c3;
     end
   end
@@ -964,22 +1026,36 @@ module slc_moments (
   // Signs of the cross and corner terms, from the child's half of its
   // parent. They follow slot 0 while it waits, because a leaf's first
   // product can land in its bank after the leaf has entered slot 0.
+  // Both cases are worked out in full and the late freeze picks one at the
+  // end. Slot 0 runs whenever it is valid and not frozen.
   always_ff @(posedge clk) begin
-    logic [1:0] kind;
     logic       bank;
+    logic       mac_moving;
+    logic       mac_holding;
+    logic [2:0] side_moving;
+    logic [2:0] side_holding;
     logic [2:0] side;
     logic       deep;
 
-    kind = freeze ? slot_q[0].kind : slot_q[1].kind;
-    deep = (freeze ? slot_q[0].level : slot_q[1].level) == 5'd21;
-    bank = leaf_bank_q ^ leaf_exec;
-    if (kind != OP_LEAF) begin
-      side = x_exec ? side_next : in_side_q;
-    end else if (mac && w_open_q && mac_target == bank) begin
-      side = next_side_q;
+    bank        = leaf_bank_q ^ x_leaf;
+    mac_moving  = w_valid_q & (~w_open_q | ~bank_wait_q[mac_target] | (x_leaf & (leaf_bank_q == mac_target)));
+    mac_holding = w_valid_q & (~w_open_q | ~bank_wait_q[mac_target]);
+    if (slot_q[1].kind != OP_LEAF) begin
+      side_moving = x_op.valid ? side_next : in_side_q;
+    end else if (mac_moving && w_open_q && mac_target == bank) begin
+      side_moving = next_side_q;
     end else begin
-      side = bank_side_q[bank];
+      side_moving = bank_side_q[bank];
     end
+    if (slot_q[0].kind != OP_LEAF) begin
+      side_holding = in_side_q;
+    end else if (mac_holding && w_open_q && mac_target == leaf_bank_q) begin
+      side_holding = next_side_q;
+    end else begin
+      side_holding = bank_side_q[leaf_bank_q];
+    end
+    side = freeze ? side_holding : side_moving;
+    deep = freeze ? (slot_q[0].level == 5'd21) : (slot_q[1].level == 5'd21);
     for (int h = 0; h < 2; h++) begin
       for (int a = 0; a < 3; a++) begin
         x_first_neg_q[a][h]  <= ~side[a];
@@ -1023,7 +1099,6 @@ module slc_moments (
       in_level_q  <= '0;
       in_valid_q  <= 1'b0;
       in_key_ok_q <= 1'b1;
-      key_saved_q <= '0;
     end else begin
       if (x_exec) begin
         if (x_keyop) begin
@@ -1044,12 +1119,23 @@ module slc_moments (
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_saved_q <= '0;
+    end else begin
+      logic [31:0] saved;
+
+      saved = key_saved_all;
       if (key_write) begin
-        key_saved_q[x_save_first ? in_level_q : save_level] <= 1'b1;
+        saved[x_save_first ? in_level_q : save_level] = 1'b1;
       end
       if (x_exec && x_inner) begin
-        key_saved_q[x_op.level] <= 1'b0;
+        saved[x_op.level] = 1'b0;
       end
+      key_saved_q <= saved[20:0];
     end
   end
 
@@ -1093,24 +1179,34 @@ module slc_moments (
   // checks
   //--------------------------------------------------------------------------
 
-  a_leaf_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // In a netlist the reset can come from flops that start at any value, so
+  // the checks wait for a first reset. The flag has no load in synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_leaf_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     leaf_exec |-> closed_ready);
 
-  a_leaf_parent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_leaf_parent : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     leaf_exec |-> (x_op.inner ? (in_valid_q && in_level_q == x_op.level - 5'd1)
                 : x_op.on_stack ? (in_valid_q && in_level_q < x_op.level - 5'd1)
                 : !in_valid_q));
 
-  a_inner_level : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_inner_level : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     x_exec && x_inner |-> in_valid_q && in_level_q == x_op.level && in_key_ok_q);
 
-  a_push_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_push_first : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     x_save_first |-> in_key_ok_q);
 
-  a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(x_push && key_write) && !(wr_en && rd_en));
 
-  a_slot_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_slot_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     leaf_gen && !freeze |-> !slot_q[2].valid);
 
   // Pops and pushes of sums: a pop reads the parent of a closing internal
@@ -1132,7 +1228,7 @@ module slc_moments (
     end
   end
 
-  a_stack_accesses : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_stack_accesses : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     x_exec && x_op.last
       |-> access_count_q + 12'(!x_keyop && x_op.on_stack) <= {inner_count_q + 11'(x_inner), 1'b0});
 
