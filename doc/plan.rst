@@ -295,13 +295,22 @@ Floorplan
 
 The die is a strip of about 6:1, 1,630.8 by 270.0 um at present, with the
 particle input on the north edge, both outputs on the south edge and APB and
-test on the west edge. The outline is fixed at RTL freeze from the measured
-cell area at 63% slice utilization. The height is the south band (60.48 um),
+test on the west edge. The height is the south band (60.48 um),
 a slice (197.1 um) and the north band (12.4 um). The width is the west end
 (30.2 um), eight slices on a pitch of 198.72 um (190.08 um and a channel of
 8.64 um) and an east margin of 19.4 um, where the ties of slice 7's unused
 chain inputs stand beside their pins. With a margin of 2 um they went to the
 north band, and their wires overflowed global routing at the east end.
+
+The outline was fixed at RTL freeze from the routed slice of route-3. Its
+core is 37,047.8 um2, of which the ten macros take 14,348.0 um2 (eight of
+16.72 by 84 um and two of 33.25 by 46.8 um), and the routed cells take
+14,164 um2. At 63% they would need 22,482.5 um2 beside the macros, a core of
+36,830.5 um2, 0.6% less than now. The width is set by the four bank columns
+and their two logic channels and the height by the two bank rows and the
+row channel, and neither can give up 0.6% without narrowing a channel, so
+the slice stays at 190.08 by 197.1 um and routes at 62.4%. The top's outline
+follows from the slice and the measured bands above.
 
 The south band was planned at 20 um for a node unit of about 18,000 cells.
 The unit came out at about 90,000 cells (about 14,000 um2 of cells), and in a
@@ -375,11 +384,11 @@ Size
    * - part
      - cells (estimate)
      - flops (budget)
-     - measured at synth-2
+     - measured at RTL freeze
    * - slice: sort (tables, lanes, queues)
      - 12,000
      - 3,300
-     - slice in all: 84,231 cells, 12,818 flops
+     - slice in all: 81,856 cells, 12,799 flops
    * - slice: walk, moments, chain stages
      - 14,000
      - 4,300
@@ -403,7 +412,7 @@ Size
    * - whole block with eight slices
      - about 310,000
      - about 93,000
-     - about 767,000 cells, 118,615 flops
+     - about 754,000 cells, 118,570 flops
 
 The flop budget follows from the scan plan. Four chains of at most 3,000
 flops pass through each slice and take a share of the top's flops, so a
@@ -416,3 +425,13 @@ to 21 by 48 bits before rounding. ``SLICES`` stays at 8 even so: four slices
 would come nearer 310,000 cells (about 430,000), but the block's 80 macros and
 its rate of one particle a cycle need eight, and four would sustain about 585
 records per 1,000 cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 75f6f80. From there on, a change to rtl/ needs
+a reason from a report, a review finding or a failing test, and its commit
+names that reason. The frozen RTL still misses the flop budget (12,799 flops
+in a slice, 16,178 at the top), so no scan chain can meet 3,000 flops; that
+and the top's cell count are open and listed in the sign-off's pending
+items.
