@@ -132,6 +132,27 @@ foreach entry $::sram_clock_pins {
 }
 utl::info FLW 903 "[llength $::sram_clock_pins] SRAM clock pins joined the flops' tree."
 
+# A joined net also drives an SRAM clock pin and the wire to it, which the
+# tree builder did not size for: its BUFx6f took the 57 flops of such a
+# leaf to 91 ps of slew at TT, over sign-off's 60 ps (498 pins in all).
+# The net's buffer becomes CTS_SRAM_LEAF_BUFFER.
+if { [info exists ::env(CTS_SRAM_LEAF_BUFFER)] } {
+  set leaf_master [[ord::get_db] findMaster $::env(CTS_SRAM_LEAF_BUFFER)]
+  set resized 0
+  foreach entry $::sram_clock_pins {
+    set net [[[$block findInst [lindex $entry 0]] findITerm clk] getNet]
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if { [$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]
+           && [$driver getMaster] != $leaf_master } {
+        $driver swapMaster $leaf_master
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 905 "$resized clock buffers of SRAM leaves resized to $::env(CTS_SRAM_LEAF_BUFFER)."
+}
+
 # Port budgets count from the mean clock arrival, which only now exists, so
 # the constraints are read again before the repair.
 set ::clock_tree_built 1

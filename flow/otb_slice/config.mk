@@ -141,3 +141,4 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 75 -max_s
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export CTS_SRAM_EARLY_LEVELS = 0
+export CTS_SRAM_LEAF_BUFFER = BUFx16f_ASAP7_75t_SL
