@@ -54,8 +54,10 @@ if {$sdc_mode eq "shift"} {
   set_input_delay {*}$scan -min 0 [all_inputs -no_clocks]
   set_output_delay {*}$scan -max $shift_budget [all_outputs]
   set_output_delay {*}$scan -min 0 [all_outputs]
-  # rst_n and presetn enter the synchronizers in shift too, and a first stage
-  # may sample either value, so hold has no meaning there (as in func).
+  # rst_n and presetn enter the synchronizers in shift too. A first stage
+  # may sample either value, so hold has no meaning there (as in func), and
+  # one shift period bounds their wires.
+  set_max_delay -ignore_clock_latency $scan_period -from [get_ports {rst_n presetn}]
   set_false_path -hold -from [get_ports {rst_n presetn}]
 } else {
   set core [at_mean_arrival core_clk]
