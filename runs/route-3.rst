@@ -26,11 +26,11 @@ otherwise.
      - 0
      - 270 tracks (route-2: 3,108)
    * - top
-     - TOP_PLACED
-     - TOP_ROUTED
-     - TOP_HOLD
-     - TOP_DRC
-     - TOP_OVERFLOW
+     - +12.8 ps / 0 (route-2: +14.9 ps)
+     - -112.8 ps / -26.7 ns (route-2: -134.6 ps / -51.0 ns)
+     - +9.7 ps
+     - 0
+     - 20 tracks
 
 .. code-block:: text
 
@@ -43,6 +43,12 @@ otherwise.
               dn_node_data -54.8, dn_part_data -65.4, ex_node_data -50.3
               utilization 62.4%, SLVT 23.6%, collar flops within 15.5 um,
               4 chains of 3,199 to 3,200 flops (scripts/check_floorplan.tcl)
+   otb_top    6_final on extracted parasitics (slices by their routed views), SS
+              u_merge.fp_data[538]                               -112.8
+              u_dispatch.ld_data[62]                             -104.3 (in_data behind hold buffers)
+              tree latency 337 to 679 ps; 32 chains of 3,200 to 5,041 flops
+   flat       scripts/flat_timing.tcl: func SS setup -258.9, hold -99.1;
+              func FF setup +18.0, hold -94.8; shift hold -75.5 (SS), -87.3 (FF)
 
 What changed the result:
 
@@ -91,4 +97,6 @@ their input, so each figure above is one run, not a trend. The chain
 registers drive both the east-edge and the south-edge copies of the
 downstream ports, which is what the last trial ran into.
 
-Not run here: sign-off (see signoff-3).
+The scan shift of all 32 chains and BIST over APB (2,620 cycles) pass on
+both routed netlists (make netsim), and both routed netlists are proved
+equal to the RTL (make equiv). Not run here: sign-off (see signoff-3).

@@ -199,3 +199,43 @@ derate, so they are estimates.
      - not run
      - 98,887 and 8 slices
      - `Second sign-off <signoff-2.rst>`_
+   * - route-3
+     - slice
+     - routed, GDS
+     - -65.4
+     - -35,459
+     - +7.4
+     - 270
+     - 0
+     - 81,856 (12,799 flops)
+     - `Third routing <route-3.rst>`_
+   * - route-3
+     - top
+     - routed, GDS
+     - -112.8
+     - -26,716
+     - +9.7
+     - 20
+     - 0
+     - 99,063 and 8 slices
+     - `Third routing <route-3.rst>`_
+   * - signoff-3
+     - slice
+     - whole sign-off of the routed slice
+     - -57.9
+     - -14,430
+     - met
+     - n/a
+     - 0
+     - 81,856
+     - `Third sign-off <signoff-3.rst>`_
+   * - signoff-3
+     - top
+     - sign-off of the routed top, drc, mutants and coverage left out
+     - -121.7
+     - -28,780
+     - -153.8 (shift, scan_in[3])
+     - n/a
+     - not run
+     - 99,063 and 8 slices
+     - `Third sign-off <signoff-3.rst>`_

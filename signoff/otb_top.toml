@@ -18,6 +18,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the chains by location after a first placement, so the scan muxes and the scan port wiring exist only in the layout netlist; there a slice's scan_in pins take the chain from top flops and lockup latches instead of the scan_in ports, and with scan_en at 0 a slice does not read them (proved at the slice's own level with the same hold)"
 
+[[retimed]]
+registers = ["u_node_fp.*"]
+reason = "synthesis drops the node unit's registers that stay constant from reset on (low bits of the reciprocal steps' partial sums) and joins equal ones, which a register-by-register comparison cannot pair; the routed top netlist is proved equal to the RTL by the equivalence check of the project (make equiv)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/otb_top_func.sdc"]
@@ -94,6 +98,6 @@ reason = "the slices' sticky BIST fail flags, stable after the run, copied into 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_*_*", "u_apb_rst_sync.rst_sync_n"]
-to = ["u_slice_*.scan_in", "scan_lockup_*", "scan_out"]
+from = ["scan_lockup_*_*"]
+to = ["u_slice_*.scan_in"]
 reason = "scan chain paths, shifted only in shift mode, where both domains run on scan_clk"
