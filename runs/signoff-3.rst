@@ -92,11 +92,11 @@ slice's passing drc stand in, and the pending list carries the item.
      - port registers within 37 ps of the mean arrival (pending row stale,
        since removed)
    * - crossings
-     - open, then RERUN_CROSSINGS
+     - open, then pass
      - the reset synchronizer's first stage now feeds only its second stage;
        the scan lockup entry named paths that the new stitch no longer has
    * - rtl
-     - open, then RERUN_RTL
+     - open, then pass
      - the RTL is read now (59 memories mapped); 112 node-unit registers
        differ where synthesis dropped constant ones and joined equal ones
    * - size
@@ -128,3 +128,6 @@ slice's passing drc stand in, and the pending list carries the item.
 
 The rerun of crossings and rtl alone (``--only crossings,rtl``) followed
 with the narrowed lockup entry and the node unit under ``[[retimed]]``.
+Both passed their items; each then failed only on its pending row, since
+removed. rtl notes that 326 of 47,782 compare points rest on 20,000 random
+cycles rather than a proof.
