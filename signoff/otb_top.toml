@@ -16,7 +16,7 @@ gds = "build/pnr/otb_top/results/asap7/otb_top/base/6_final.gds"
 hold = { scan_en = 0, test_mode = 0, "otb_slice/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the chains by location after a first placement, so the scan muxes and the scan port wiring exist only in the layout netlist; there a slice's scan_in pins take the chain from top flops and lockup latches instead of the scan_in ports, and with scan_en at 0 a slice does not read them (proved at the slice's own level with the same hold)"
+reason = "the layout flow swaps the flops for scan flops after the floorplan and stitches the chains by location after a first placement, so the scan muxes and the scan port wiring exist only in the layout netlist; there a slice's scan_in pins take the chain from top flops and lockup latches instead of the scan_in ports, and with scan_en at 0 a slice does not read them (its own equivalence passes with scan_en held at 0 and scan_in left free)"
 
 [[retimed]]
 registers = ["u_node_fp.*"]
