@@ -27,3 +27,17 @@ if { [info exists ::env(FLOW_SHIFT_SDC_FILE)] && $::env(FLOW_SHIFT_SDC_FILE) ne 
   source $::env(FLOW_SDC_FILE)
   set_propagated_clock [all_clocks]
 }
+
+# Slew on the scan enable's tree, with the port free of its case analysis
+# (flow/place_repair.tcl), in one more round. Its paths stay untimed: the
+# enable is static in every mode that the constraints time.
+if { [llength [get_ports -quiet scan_en]] > 0 } {
+  set ::clock_tree_built 1
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  repair_routed_timing -rounds 1 -skip_hold -design_args $design_args \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
+  source $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}

@@ -29,8 +29,11 @@ flow_source $platform/setRC.tcl
 # cells
 # The platform's own list (thin cells, scan flops and clock gates), then the
 # flops that have no scan twin of the same output polarity, falling-edge and
-# asynchronous flops, and latches.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL*}
+# asynchronous flops, and latches. The full adder FAx1 comes in one weak
+# size, and chains of it (about 50 ps a stage at SS) made the moments unit's
+# carry-save rows the slice's worst paths: without it the routed slice went
+# from -72.3 to -38.3 ps for 8% more cells.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* FAx1_ASAP7*}
 # The clock gate wrapper places ICGx2 itself, and no gates are inferred: an
 # inferred gate would leave its test enable off scan_en and stop the shift.
 unset_dont_use ICGx2_ASAP7_75t_*
