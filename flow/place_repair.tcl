@@ -14,7 +14,22 @@ set_dont_use {HB*_ASAP7*}
 
 # The port buffers and the output registers beside them, held through
 # global placement (port_buffers.tcl), come free for sizing; the tool's
-# settings keep the buffers.
+# settings keep the buffers. A register may stand behind one inverter, as
+# the up ready registers do.
+proc free_port_register { net through_inverter } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set driver [$iterm getInst]
+    if { [[$driver getMaster] isSequential] && [$driver getPlacementStatus] == "FIRM" } {
+      $driver setPlacementStatus PLACED
+    } elseif { $through_inverter && [string match INV* [[$driver getMaster] getName]] } {
+      free_port_register [[$driver findITerm A] getNet] 0
+    }
+  }
+}
+
 if { [info exists ::env(PORT_BUFFER_CELL)] } {
   foreach inst [[ord::get_db_block] getInsts] {
     if { [$inst isDoNotTouch] && [[$inst getMaster] getName] == $::env(PORT_BUFFER_CELL) } {
@@ -22,13 +37,7 @@ if { [info exists ::env(PORT_BUFFER_CELL)] } {
       if { [$inst getPlacementStatus] == "FIRM" } {
         $inst setPlacementStatus PLACED
       }
-      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-        set driver [$iterm getInst]
-        if { [$iterm isOutputSignal] && [[$driver getMaster] isSequential]
-             && [$driver getPlacementStatus] == "FIRM" } {
-          $driver setPlacementStatus PLACED
-        }
-      }
+      free_port_register [[$inst findITerm A] getNet] 1
     }
   }
 }
@@ -40,6 +49,16 @@ if { [info exists ::env(PORT_BUFFER_CELL)] } {
 # setup missed by 1.25 ns.
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 detailed_placement
+
+# Slew on the scan enable's tree
+# The constraints hold scan_en by case analysis in every mode, and timing
+# gives a constant net no slew, so no repair saw its tree: the routed top
+# had hold buffers on it and slews up to 0.45 ns. It is repaired here with
+# the port free, and the constraints are read again after it.
+unset_case_analysis [get_ports -quiet scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN)
+source $::env(FLOW_SDC_FILE)
 
 # Setup repair on the legal placement
 # Synthesis sized the netlist for its own wire estimate. Sizing and buffering

@@ -38,6 +38,59 @@ foreach clock [all_clocks] {
   }
 }
 
+# One tie cell for each load of a constant
+# Synthesis drives all the constants of a level from a few tie cells. On the
+# top one such net took 103 node-record output ports (515 fF), and the repair
+# buffer on it gave a 0.58 ns slew, which no repair saw, since a constant
+# does not switch. A port keeps the net of its own name.
+proc split_tie { block net } {
+  set tie ""
+  set loads {}
+  set own_port 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set tie [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if { $tie == "" || ![string match TIE* [[$tie getMaster] getName]] } {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getName] eq [$net getName] } {
+      set own_port 1
+    } else {
+      lappend loads $bterm
+    }
+  }
+
+  # the net's own port, or else its first load, stays on the old tie
+  set moved [expr { $own_port ? $loads : [lrange $loads 1 end] }]
+  foreach load $moved {
+    set index [incr ::tie_count]
+    set cell [odb::dbInst_create $block [$tie getMaster] "tie_split_$index"]
+    set new_net [odb::dbNet_create $block "tie_split_${index}_net"]
+    foreach iterm [$cell getITerms] {
+      if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
+        $iterm connect $new_net
+      }
+    }
+    $load disconnect
+    $load connect $new_net
+  }
+  return [llength $moved]
+}
+
+set ::tie_count 0
+set split 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "SIGNAL" } {
+    incr split [split_tie $block $net]
+  }
+}
+puts "Tie cells added for constant loads: $split"
+
 # buffer every other signal port
 set_dont_use $::env(DONT_USE_CELLS)
 set ports {}

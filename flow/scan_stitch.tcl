@@ -152,6 +152,20 @@ proc free_port { block bterm net } {
   drop_unloaded $old
 }
 
+# A port that had no buffer gets one at its pin, for the detailed placement
+# to legalize. Without it the slice's scan_out[0] was driven by the chain's
+# last flop itself, across the slice to its pin.
+proc port_buffer_at { block db bterm net name } {
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(PORT_BUFFER_CELL)] $name]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block "${name}_y"]
+  [$buffer findITerm Y] connect $out
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
 # A net that drives nothing any more goes, with the buffers and ties that
 # only drove it
 proc drop_unloaded { net } {
@@ -529,6 +543,9 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     }
   } else {
     free_port $block $scan_out $previous
+    if { [info exists ::env(PORT_BUFFER_CELL)] && $::env(PORT_BUFFER_CELL) != "" } {
+      set previous [port_buffer_at $block $db $scan_out $previous "scan_out_buffer_$chain"]
+    }
     if { [$scan_out getNet] != $previous } {
       $scan_out connect $previous
     }
