@@ -3,9 +3,12 @@
 // and mass are read from B a second time, five steps behind, into a short
 // buffer where they wait until the key eight places on has given the
 // particle's leaf level. Eight steps without a record finish the last leaves.
+// While the chain stage is full at a bucket's start, the walk runs ahead on
+// keys alone and sends those records later.
 module slc_walk #(
   parameter int KEYS  = 4,
-  parameter int INFOS = 4
+  parameter int INFOS = 4,
+  parameter int LEAD  = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -63,6 +66,9 @@ module slc_walk #(
   logic              match_q;
   logic [10:0]       step_q;
   logic              last_q;
+  logic [10:0]       part_q;
+  logic [4:0]        behind_q;
+  logic              lead_q;
   logic [10:0]       out_idx_q;
   logic [10:0]       tr_idx_q;
   logic [10:0]       tr_cap_q;
@@ -83,10 +89,16 @@ module slc_walk #(
   logic              match;
   logic              match_d;
   logic [10:0]       step_next;
+  logic [10:0]       part_next;
   logic              room;
+  logic              lag;
   logic              accept;
+  logic              ahead;
+  logic              more;
+  logic              lead_d;
   logic              reject;
   logic              flush;
+  logic              rec_step;
   logic              step;
   logic              consume;
   logic [10:0]       issue_idx;
@@ -174,15 +186,49 @@ module slc_walk #(
   assign in_records = step_q < srt_count;
   assign match      = match_q;
   assign room       = info_count_q != IW'(INFOS);
-  assign part_valid = match & room;
+  assign part_valid = match & ~lead_q & (lag | room);
   assign accept     = part_valid & part_ready;
-  assign reject     = match & ~accept;
-  assign issue_idx  = reject ? step_q : rd_idx_q;
+  assign reject     = match & ~accept & ~lead_d;
+  assign issue_idx  = reject ? part_q : rd_idx_q;
   assign issue      = active_q & (issue_idx < srt_count);
   assign wk_rd_en   = issue;
   assign wk_rd_idx  = issue_idx[9:0];
   assign part_data  = rd_data_q;
   assign part_last  = last_q;
+
+  // lead on keys
+  // A waiting slice would otherwise stop after the two records that fill its
+  // chain stage, and its first node would leave about 14 cycles after the
+  // turn, too late for the node port's handover. Instead, a record that the
+  // stage refuses is stepped on its key alone, and the records after it follow
+  // while the stage stays full, up to record LEAD. The lead then ends, the
+  // walk reads again from the first record not yet sent, and key steps wait
+  // until the records sent have caught up. Those sends carry no step. The
+  // lead also ends as soon as the stage could take a record.
+  assign lag    = behind_q != '0;
+  assign ahead  = match & (lead_q | ~lag) & ~part_ready & room & in_records & (step_q < 11'(LEAD));
+  assign more   = (step_next < 11'(LEAD)) & (step_next < srt_count);
+  assign lead_d = ahead & more;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      behind_q <= '0;
+      lead_q   <= 1'b0;
+    end else begin
+      behind_q <= behind_q + 5'(ahead) - 5'(accept & lag);
+      lead_q   <= lead_d;
+    end
+  end
+
+  assign part_next = part_q + 11'd1;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      part_q <= '0;
+    end else if (accept) begin
+      part_q <= part_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,13 +246,14 @@ module slc_walk #(
     rd_data_q     <= wk_rd_data;
   end
 
-  // Both outcomes of this cycle's step are compared from flops, and the step
-  // only picks one. A bucket's last event leaves well after its last record,
-  // so the count compare also covers the end of the bucket.
+  // Every outcome of this cycle is compared from flops, and the lead and the
+  // send only pick one. A bucket's last event leaves well after its last
+  // record, so the count compare also covers the end of the bucket.
   assign step_next = step_q + 11'd1;
   assign match_d   = pipe_valid_q[2] & active_q
-                   & (step ? (pipe_idx_q[2] == step_next[9:0]) & (step_next < srt_count)
-                           : (pipe_idx_q[2] == step_q[9:0]) & in_records);
+                   & (lead_d ? (pipe_idx_q[2] == step_next[9:0]) & more
+                    : accept ? (pipe_idx_q[2] == part_next[9:0]) & (part_next < srt_count)
+                             : (pipe_idx_q[2] == part_q[9:0]) & (part_q < srt_count));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,8 +272,13 @@ module slc_walk #(
   end
 
   // steps
-  assign flush   = active_q & ~in_records & (step_q < srt_count + 11'd8) & (info_count_q != IW'(INFOS));
-  assign step    = accept | flush;
+  // While records wait behind the lead, the flush stops short of the last
+  // particle's event, so the bucket cannot end and let B go before every
+  // record is sent.
+  assign flush    = active_q & ~in_records & room
+                  & (lag ? (step_next < srt_count + 11'd8) : (step_q < srt_count + 11'd8));
+  assign rec_step = (accept & ~lag) | ahead;
+  assign step     = rec_step | flush;
   assign consume = ev_take;
 
   always_ff @(posedge clk) begin
@@ -258,8 +310,8 @@ module slc_walk #(
   always_ff @(posedge clk) begin
     if (start) begin
       last_q <= srt_count == 11'd1;
-    end else if (step) begin
-      last_q <= step_next == final_q;
+    end else if (accept) begin
+      last_q <= part_next == final_q;
     end
   end
 
@@ -269,7 +321,7 @@ module slc_walk #(
   assign prev_key = prev_key_q;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (rec_step) begin
       prev_key_q <= new_key;
     end
   end
@@ -283,7 +335,7 @@ module slc_walk #(
   // are dropped, as on the sort's read side.
   assign tr_drop   = tr_pipe_q[2] & (key_count_q == KW'(KEYS));
   assign tr_land   = tr_pipe_q[2] & ~tr_drop;
-  assign tr_clash  = (tr_idx_q[1:0] == rd_idx_q[1:0] && rd_idx_q < srt_count) || (match_q && tr_idx_q[1:0] == step_q[1:0]);
+  assign tr_clash  = (tr_idx_q[1:0] == rd_idx_q[1:0] && rd_idx_q < srt_count) || (match_q && tr_idx_q[1:0] == part_q[1:0]);
   assign tr_issue  = active_q & ~tr_drop & (step_q >= tr_idx_q + 11'd5) & (tr_idx_q < srt_count) & ~tr_clash;
   assign wk_tr_en  = tr_issue;
   assign wk_tr_idx = tr_idx_q[9:0];
@@ -342,7 +394,7 @@ module slc_walk #(
   always_comb begin
     logic same;
 
-    same = accept & (step_q != 11'd0);
+    same = rec_step & (step_q != 11'd0);
     near_new[0] = same;
     for (int k = 1; k < 22; k++) begin
       same = same & (prev_key[65-3*k -: 3] == new_key[65-3*k -: 3]);
@@ -353,7 +405,7 @@ module slc_walk #(
   // pair (s-8, s) and the deepest pair around particle s-8
   // pair_min_q holds the shared levels of keys s-8 to s-1 and pair_max_q the
   // deepest of the pairs (s-16, s-8) to (s-9, s-1), both as thermometer codes.
-  assign pair_exists   = accept & (step_q >= 11'd8);
+  assign pair_exists   = rec_step & (step_q >= 11'd8);
   assign pair_new      = pair_exists ? (pair_min_q & near_new) : 22'd0;
   assign deepest       = pair_max_q | pair_new;
   // The bucket level and the cap at level 21 go into the code before the
@@ -465,9 +517,16 @@ module slc_walk #(
     tr_issue |-> !(issue && issue_idx[1:0] == tr_idx_q[1:0]));
 
   a_match_ahead : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    match_q == (pipe_valid_q[3] && pipe_idx_q[3] == step_q[9:0] && active_q && in_records));
+    match_q == (pipe_valid_q[3] && active_q && (lead_q ? pipe_idx_q[3] == step_q[9:0] && in_records
+                                                       : pipe_idx_q[3] == part_q[9:0] && part_q < srt_count)));
 
   a_last_exact : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    active_q |-> last_q == (step_q == final_q));
+    active_q |-> last_q == (part_q == final_q));
+
+  a_lead_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    lead_q |-> match_q && lag);
+
+  a_behind : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    active_q |-> part_q + 11'(behind_q) == (in_records ? step_q : srt_count) && behind_q <= 5'(LEAD));
 
 endmodule
