@@ -54,6 +54,7 @@ module otb_dispatch #(
   logic              full_q;
 
   logic [SLICES-1:0] claim_q;
+  logic [SLICES-1:0] fresh_q;
   logic [SLICES-1:0] avail;
   logic [SLICES-1:0] next_onehot;
   logic [2:0]        next_q;
@@ -152,18 +153,26 @@ module otb_dispatch #(
   endfunction
 
   assign next_onehot = SLICES'(1) << next_q;
-  assign avail       = ld_free & ~claim_q;
+  assign avail       = (ld_free | fresh_q) & ~claim_q;
 
   // A claim covers the round trip of ld_free through the stages and ends
   // when the slice is seen busy. The choice right after a start may still
   // name the slice just taken, which is why in_ready stays low for that
   // one cycle after a bucket of one record.
+  // After a core reset every slice is free, but the outer slices' ld_free
+  // comes back up to three cycles after the centre ones'. Until its ld_free
+  // has first come back, a slice counts as free and a claim on it holds, so
+  // the first bucket goes to slice 7 even when offered at once. A slice
+  // shows ld_free for a few cycles before a bucket's first record can reach
+  // it, so its claim still sees it free and then busy.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       claim_q <= '0;
+      fresh_q <= '1;
       next_q  <= 3'(SLICES - 1);
     end else begin
-      claim_q <= (claim_q & ld_free) | (start ? next_onehot : '0);
+      claim_q <= (claim_q & (ld_free | fresh_q)) | (start ? next_onehot : '0);
+      fresh_q <= fresh_q & ~ld_free;
       next_q  <= pick(avail, ld_slice);
     end
   end

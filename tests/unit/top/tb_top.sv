@@ -408,8 +408,8 @@ module tb_top;
   // dispatch order and upstream starts
   // A bucket goes to the highest idle slice below the last one used, or to
   // the highest idle slice when none below is idle. Idle means available to
-  // dispatch (ld_free back at the centre and no claim), one cycle before the
-  // start. Slice s counts in up_start every bucket sent to a lower-numbered
+  // dispatch (ld_free back at the centre or not yet back since the core
+  // reset, and no claim), one cycle before the start. Slice s counts in up_start every bucket sent to a lower-numbered
   // slice, and must have counted all those dispatched before its own bucket
   // when the first record of that bucket reaches it.
   int                last_slice = -1;
