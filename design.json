@@ -81,7 +81,7 @@
       "+test=framing",
       "+test=edges",
       "+test=random_ready",
-      "+test=handover +handover_ports=particle"
+      "+test=handover"
     ]
   },
   "spec": "doc/interface.rst",
