@@ -160,6 +160,18 @@ Each closed cell leaves at once as a 659-bit node-sum record into a FIFO of
 two records, which the node chain drains. The walk waits only when that FIFO
 or the particle chain input is full.
 
+A slice whose bucket waits for its turn fills its particle chain stage with
+two records, but the first particle's leaf is known only once key 8 has been
+compared. So the walk does not stop there. While the particle stage is full
+it steps on the keys alone, up to record 16 or until its event queue is full,
+and then reads again from the first record not yet sent. A first leaf that
+holds the first particle alone is then closed, and its record waits in the
+node chain stage when the turn comes. After the turn the walk sends the
+records it stepped over without steps of their own, and key steps go on once
+the sends have caught up. The flush at the end of a bucket stops short of the
+last event while records are still owed, so B is never let go early. This
+costs 17 flops a slice.
+
 Merge chain and node unit
 -------------------------
 
@@ -184,10 +196,9 @@ bucket's last record. At the wrap the turn opens downstream, where the walk
 offers its first record again only every four cycles (its read loop), so
 the particle port can idle for up to three cycles there. Rising order had
 that cost at every handover and took the particle output rate to 994
-records per 1,000 cycles, against 995. The node port also idles for up to
-three cycles at a handover downward, because the next slice's walk stops
-once its particle stage is full, before its first leaf has closed; that
-misses the one-cycle bound of the interface specification and is listed.
+records per 1,000 cycles, against 995. The node port keeps to the same
+bounds because the waiting slice's walk has already closed its first leaf
+(see Walk and moments).
 
 ``otb_merge`` takes both streams already in bucket order, restores x, y and
 z from the key, and passes node sums through ``otb_node_fp``. That unit

@@ -329,3 +329,23 @@ derate, so they are estimates.
      - not run (route-3: pass)
      - 107,081 and 8 slices
      - `Fourth sign-off <signoff-4.rst>`_
+   * - handover-1
+     - slice
+     - synthesis
+     - -117
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 76,729 (11,410 flops)
+     - `Node port handover and the first bucket after a reset <handover-1.rst>`_
+   * - handover-1
+     - top
+     - synthesis
+     - +6
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - 90,089 (14,107 flops)
+     - `Node port handover and the first bucket after a reset <handover-1.rst>`_
