@@ -1994,9 +1994,7 @@ module otb_tb;
     bit particle_only;
     int level;
     // +handover_ports=particle holds only the particle port to its bounds and
-    // reports the node port's idle cycles. Sign-off's bench runs it so, since
-    // its coverage and mutant checks need every run to pass while the node
-    // port misses (make handover-node runs the full check).
+    // only reports the node port's idle cycles.
     particle_only = $test$plusargs("handover_ports=particle");
     level = 5;
     set_level(level);
