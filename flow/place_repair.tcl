@@ -14,22 +14,9 @@ set_dont_use {HB*_ASAP7*}
 
 # The port buffers and the output registers beside them, held through
 # global placement (port_buffers.tcl), come free for sizing; the tool's
-# settings keep the buffers. A register may stand behind one inverter, as
-# the up ready registers do.
-proc free_port_register { net through_inverter } {
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      continue
-    }
-    set driver [$iterm getInst]
-    if { [[$driver getMaster] isSequential] && [$driver getPlacementStatus] == "FIRM" } {
-      $driver setPlacementStatus PLACED
-    } elseif { $through_inverter && [string match INV* [[$driver getMaster] getName]] } {
-      free_port_register [[$driver findITerm A] getNet] 0
-    }
-  }
-}
-
+# settings keep the buffers. The up ready registers, which stand behind an
+# inverter, stay held: freed, one moved 27 um from its pin, and its input
+# path from the upstream slice missed by 44 ps.
 if { [info exists ::env(PORT_BUFFER_CELL)] } {
   foreach inst [[ord::get_db_block] getInsts] {
     if { [$inst isDoNotTouch] && [[$inst getMaster] getName] == $::env(PORT_BUFFER_CELL) } {
@@ -37,7 +24,13 @@ if { [info exists ::env(PORT_BUFFER_CELL)] } {
       if { [$inst getPlacementStatus] == "FIRM" } {
         $inst setPlacementStatus PLACED
       }
-      free_port_register [[$inst findITerm A] getNet] 1
+      foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        set driver [$iterm getInst]
+        if { [$iterm isOutputSignal] && [[$driver getMaster] isSequential]
+             && [$driver getPlacementStatus] == "FIRM" } {
+          $driver setPlacementStatus PLACED
+        }
+      }
     }
   }
 }
