@@ -29,16 +29,20 @@ flow_source $platform/setRC.tcl
 # cells
 # The platform's own list (thin cells, scan flops and clock gates), then the
 # flops that have no scan twin of the same output polarity, falling-edge and
-# asynchronous flops, and latches. The full adder FAx1 comes in one weak
-# size, and chains of it (about 50 ps a stage at SS) made the moments unit's
-# carry-save rows the slice's worst paths: without it the routed slice went
-# from -72.3 ps (TNS -24.6 ns) to -38.3 ps (-7.7 ns) for 8% more cells. The
-# gates with three transistors in series on both sides (AO33*, OA33*) and
-# the five-input AND and OR then led the pointer table's paths at 95 to
-# 134 ps each under 14 fF; without them the routed slice's TNS went from
-# -5.2 to -3.7 ns.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* FAx1_ASAP7*
-  AO33*_ASAP7* OA33*_ASAP7* AND5*_ASAP7* OR5*_ASAP7*}
+# asynchronous flops, and latches.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL*}
+# The slice also goes without the full adder FAx1, which comes in one weak
+# size: its chains (about 50 ps a stage at SS) made the moments unit's
+# carry-save rows the worst paths, and without it the routed slice went from
+# -72.3 ps (TNS -24.6 ns) to -38.3 ps (-7.7 ns) for 8% more cells. The gates
+# with three transistors in series on both sides (AO33*, OA33*) and the
+# five-input AND and OR then led the pointer table's paths at 95 to 134 ps
+# each under 14 fF; without them the TNS went from -5.2 to -3.7 ns. The top
+# keeps them: its node unit grew by 4,800 cells without them, spilled 1,119
+# flops out of the east end, and global routing overflowed there.
+if { $top eq "otb_slice" } {
+  set_dont_use {FAx1_ASAP7* AO33*_ASAP7* OA33*_ASAP7* AND5*_ASAP7* OR5*_ASAP7*}
+}
 # The clock gate wrapper places ICGx2 itself, and no gates are inferred: an
 # inferred gate would leave its test enable off scan_en and stop the shift.
 unset_dont_use ICGx2_ASAP7_75t_*
