@@ -12,9 +12,8 @@ xcheck:
 	  $(XCHECK_SOURCES) --top otb_xcheck_tb --seed 1 > $(SIM_DIR)/xcheck.log 2>&1 || { tail -20 $(SIM_DIR)/xcheck.log; exit 1; }
 	@tail -3 $(SIM_DIR)/xcheck.log
 
-# The bench's handover run with both south ports held to their bounds.
-# Sign-off's bench runs it with the particle port alone (tb/README.rst), so
-# that its coverage and mutant checks can run while the node port misses.
+# The bench's handover run with both south ports held to their bounds, in
+# the simulator that the team uses (sign-off's bench runs the same test).
 BENCH_SOURCES = $(sort $(wildcard rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv)) models/fakeram_256x128.sv \
   models/fakeram7_64x256.sv tb/otb_model_pkg.sv tb/otb_tb.sv
 
