@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # synthesis
 synth: synth-slice synth-top
