@@ -256,12 +256,17 @@ def check_sdc(folder, level, mode):
         r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?(\w+)\}?\]", text, flags=re.M))
     for port, value in MODE_CASES[mode].items():
         expect(cases.get(port) == value, f"case analysis on {port} {cases.get(port)}, not {value}")
+    # The BIST mode holds the slices' bist_en, a port of the slice and a pin
+    # of each slice instance at the top.
+    bist = re.findall(r"^set_case_analysis\s+1\s+\[get_(?:ports|pins)\s+\{?(\S*bist_en)\}?\]", text, flags=re.M)
+    expect(bool(bist) == (mode == "mbist"), f"bist_en held at 1 on {len(bist)} pins in {mode}")
     expect(not re.search(r"^\s*source\b", text, flags=re.M), "sources another file")
     expect(not re.search(r"set_driving_cell.*-library", text), "driving cell names one corner's library")
     delays = len(re.findall(r"^set_(?:input|output)_delay\b", text, flags=re.M))
     expect(delays > 0, "no port delays")
     names = ", ".join(f"{name} on {port}" for port, name in sorted(clocks.items()))
-    return f"clocks {names}, {delays} port delays"
+    held = f", bist_en held on {len(bist)}" if bist else ""
+    return f"clocks {names}, {delays} port delays{held}"
 
 
 def main():
