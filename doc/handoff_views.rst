@@ -39,7 +39,9 @@ Views
      - ``LEVEL_sim.f``
      - the kit's cell models (renamed copies for the LVT and SLVT cells), the
        SRAM models of ``models/`` and the netlists. Paths count from
-       ``build/handoff``.
+       ``build/handoff``. The netlists and the SRAM models have no timescale,
+       so the simulator needs a default one (the project's netlist runs give
+       1 ns / 1 ps).
    * - parasitics
      - ``LEVEL.spef``
      - the flow's extraction of the routed level
@@ -88,7 +90,8 @@ Each timing model must have setup, hold and clock-to-output arcs, with the
 worst clock-to-output falling from slow to typical to fast. Every module that
 the netlists instantiate must be defined in a file of the simulation list,
 and each mode's constraints must put the mode's clock on ``clk`` with its
-case analysis on ``test_mode`` and ``scan_en``.
+case analysis on ``test_mode`` and ``scan_en``, and on ``bist_en`` in the
+BIST mode alone.
 
-``make handoff-timing`` times the top's models against the routed top at
-each corner and prints the differences of the port slacks.
+``make handoff-timing`` times each level's models against the routed level
+at each corner and prints the differences of the port slacks.

@@ -106,21 +106,28 @@ handoff-check:
 	$(HANDOFF_PYTHON) $(LAYOUT_ROOT)/scripts/check_handoff.py --handoff $(HANDOFF_DIR) --rtl $(LAYOUT_ROOT)/rtl \
 	  --levels $(HANDOFF_LEVELS) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 
-# The top's Liberty views against the routed top's own timing, at every
-# corner: port slacks under one set of port constraints, from the view alone,
-# from the view with the 5% cell derate of the level above, and from the
-# layout with one corner loaded
-HANDOFF_TIMING_DIR = $(HANDOFF_DIR)/timing/otb_top
+# Liberty views against the routed level's own timing, at every corner: port
+# slacks under one set of port constraints, from the view alone, from the
+# view with the 5% cell derate of the level above, and from the layout with
+# one corner loaded
+HANDOFF_TIMING_DIR = $(HANDOFF_DIR)/timing
+
+define handoff_timing
+.PHONY: handoff-timing-$(1)
+handoff-timing-$(1): handoff-$(1)
+	@mkdir -p $(HANDOFF_TIMING_DIR)/$(1)
+	@for corner in $(HANDOFF_CORNERS); do for view in model derated routed; do \
+	  TIMING_VIEW=$$$$view TIMING_OUT=$(HANDOFF_TIMING_DIR)/$(1)/$$$${view}_$$$$corner.txt \
+	  TIMING_SDC=$(LAYOUT_ROOT)/constraints/$(1)_func.sdc HANDOFF_LEVEL_DIR=$(call handoff_level,$(1)) \
+	    $$(call pnr_run,$(1),$(LAYOUT_ROOT)/scripts/handoff_timing.tcl,handoff_timing_$$$${view}_$$$$corner) \
+	    CORNERS=$$$$corner $$(HANDOFF_VARS_$(1)) > /dev/null \
+	  || { echo "failed, log in $(call handoff_log,$(1),handoff_timing_$$$${view}_$$$$corner)"; exit 1; }; \
+	done; done
+	python3 $(LAYOUT_ROOT)/scripts/handoff_timing.py --dir $(HANDOFF_TIMING_DIR)/$(1) --corners $(HANDOFF_CORNERS) \
+	  | tee $(HANDOFF_TIMING_DIR)/$(1)/comparison.txt
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_timing,$(level))))
 
 .PHONY: handoff-timing
-handoff-timing: handoff-otb_top
-	@mkdir -p $(HANDOFF_TIMING_DIR)
-	@for corner in $(HANDOFF_CORNERS); do for view in model derated routed; do \
-	  TIMING_VIEW=$$view TIMING_OUT=$(HANDOFF_TIMING_DIR)/$${view}_$$corner.txt \
-	  TIMING_SDC=$(LAYOUT_ROOT)/constraints/otb_top_func.sdc HANDOFF_LEVEL_DIR=$(call handoff_level,otb_top) \
-	    $(call pnr_run,otb_top,$(LAYOUT_ROOT)/scripts/handoff_timing.tcl,handoff_timing_$${view}_$$corner) \
-	    CORNERS=$$corner $(HANDOFF_VARS_otb_top) > /dev/null \
-	  || { echo "failed, log in $(call handoff_log,otb_top,handoff_timing_$${view}_$$corner)"; exit 1; }; \
-	done; done
-	python3 $(LAYOUT_ROOT)/scripts/handoff_timing.py --dir $(HANDOFF_TIMING_DIR) --corners $(HANDOFF_CORNERS) \
-	  | tee $(HANDOFF_TIMING_DIR)/comparison.txt
+handoff-timing: $(foreach level,$(HANDOFF_LEVELS),handoff-timing-$(level))

@@ -329,3 +329,13 @@ derate, so they are estimates.
      - not run (route-3: pass)
      - 107,081 and 8 slices
      - `Fourth sign-off <signoff-4.rst>`_
+   * - handoff-1
+     - both
+     - hand-off views of route-4 (i10)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Hand-off views <handoff-1.rst>`_
