@@ -21,8 +21,8 @@ handoff_constraints = $(LAYOUT_ROOT)/constraints/$(1).sdc \
 
 # Content stamps
 # A view is written again only when the content of what it reads changed:
-# the routed database, the committed constraints and scripts. $(1) stamp,
-# $(2) files.
+# the routed database, the committed constraints, settings and scripts, this
+# file included. $(1) stamp, $(2) files.
 define handoff_stamp
 	@mkdir -p $(dir $(1))
 	@md5sum $(2) | cut -c1-32 > $(1).new
@@ -38,11 +38,13 @@ endef
 define handoff_views
 $(call handoff_stamps,$(1))/timing.md5: FORCE
 	$$(call handoff_stamp,$$@,$(call pnr_results,$(1))/6_final.odb $(call pnr_results,$(1))/6_final.spef \
-	  $(HANDOFF_INPUTS_$(1)) $(call handoff_constraints,$(1)) $(call pnr_config,$(1)) $(LAYOUT_ROOT)/flow/abstract.tcl)
+	  $(HANDOFF_INPUTS_$(1)) $(call handoff_constraints,$(1)) $(call pnr_config,$(1)) $(LAYOUT_ROOT)/flow/abstract.tcl \
+	  $(LAYOUT_ROOT)/flow/handoff.mk)
 
 $(call handoff_stamps,$(1))/sdc.md5: FORCE
 	$$(call handoff_stamp,$$@,$(call pnr_results,$(1))/6_final.odb $(call pnr_results,$(1))/6_final.spef \
-	  $(HANDOFF_INPUTS_$(1)) $(call handoff_constraints,$(1)) $(call pnr_config,$(1)) $(LAYOUT_ROOT)/flow/handoff_sdc.tcl)
+	  $(HANDOFF_INPUTS_$(1)) $(call handoff_constraints,$(1)) $(call pnr_config,$(1)) $(LAYOUT_ROOT)/flow/handoff_sdc.tcl \
+	  $(LAYOUT_ROOT)/flow/handoff.mk)
 
 # LEF and one Liberty view a corner, each corner in a session of its own
 $(call handoff_level,$(1))/$(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_level,$(1))/$(1)_$(corner).lib) &: \
