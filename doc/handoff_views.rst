@@ -61,9 +61,9 @@ The clock-to-output arcs of the timing models are written without the 5%
 on-chip-variation derate of the constraints, while the setup and hold arcs
 include it. The level above must apply its own cell derate (late 1.05, early
 0.95) to the model instance, as the project's constraints do with
-``set_timing_derate -cell_delay``. Without it, the top's outputs read 21 to
-62 ps too early at the slow corner for setup and too late for hold (the run
-record handoff-1).
+``set_timing_derate -cell_delay``. Without it, the top's outputs read 35 to
+62 ps too early for setup at the slow corner (21 to 34 ps at the fast one),
+and as much too late for hold (runs/handoff-1.rst).
 
 A timing model leaves out exceptions that end or pass inside the block.
 The top's reset inputs (``rst_n``, ``presetn``) are therefore timed as plain

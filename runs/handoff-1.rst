@@ -1,10 +1,12 @@
-Handoff-1: hand-off views of route-4 and the top's timing models
-================================================================
+Handoff-1: hand-off views of route-4 and their timing models
+============================================================
 
 We wrote the hand-off views of both levels from the route-4 databases (final
-run i10, commit 6bde142) with ``make handoff PNR_THREADS=4``, which took two
-minutes from an empty ``build/handoff`` (the top's sessions take 5 to 10
-seconds each). The view check passed on every view:
+run i10, commit 6bde142) with ``make handoff PNR_THREADS=4``, with
+``PNR_BUILD`` at a copy of that build. From an empty ``build/handoff`` it
+took two minutes for twelve sessions of the layout tool, the copies and the
+check, and a second write of the top's views gave the same files. The view
+check passed on every view:
 
 .. code-block:: text
 
@@ -38,8 +40,8 @@ pin renamed (``scan_out[31]``) and the slice's GDS had one shape removed
 With the macro renamed to ``otb_top_old`` it reported ``MACRO ['otb_top_old'],
 not otb_top``.
 
-Timing models against the routed top
-------------------------------------
+Timing models against the routed levels
+---------------------------------------
 
 ``make handoff-timing`` times the top three ways at each corner, in a session
 of its own with one corner loaded: the Liberty view alone in a wrapper, the
@@ -137,8 +139,8 @@ no view carries another corner's clock-to-output.
 The resets and the scan ports differ by design. The routed top bounds them
 by ``set_max_delay`` (a core period plus the mean clock arrival for the
 resets, the shift period for the scan paths), and the model leaves out
-exceptions that end inside the block (the timer said so: "write_timing_model
-leaves out path exceptions with -through or -to"). The model is pessimistic
+exceptions that end inside the block, as the timer warns when it writes
+the model. The model is pessimistic
 there (``scan_out[27]`` reads -1,082 ps of setup slack at the slow corner
 with zero output delay, where the routed top reads +8,878 ps), and the chip
 must bound those ports itself in functional mode.
@@ -186,7 +188,7 @@ slice's simulation file list passed Verilator's lint (no error, 600
 warnings on the cell models' specify blocks and 3 on modules without a
 timescale, in 3 minutes); the top's had printed no error when it was
 stopped at the 25-minute limit, still converting in 13.5 GB. No netlist was
-simulated from the lists. The view check proves only that every module the
-netlists use is defined in a listed file. The LEF was
-not tried in a chip floorplan, and the merged GDS was not run through drc or
-lvs again (it is the file that sign-off reads, unchanged).
+simulated from the lists, and the view check proves only that every module
+the netlists use is defined in a listed file. The LEF was not tried in a
+chip floorplan, and the merged GDS was not run through drc or lvs again (it
+is the file that sign-off reads, unchanged).
