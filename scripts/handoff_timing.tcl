@@ -36,11 +36,14 @@ if { $view == "model" || $view == "derated" } {
   read_verilog $wrapper
   link_design ${design}_model
 
-  # clocks of the functional constraints
-  create_clock -name core_clk -period 740.7 [get_ports clk]
-  if { [llength [get_ports -quiet pclk]] } {
-    create_clock -name apb_clk -period 10000.0 [get_ports pclk]
+  # clocks of the level's functional constraints view
+  set constraints [open $::env(HANDOFF_LEVEL_DIR)/${design}_func.sdc]
+  foreach line [split [read $constraints] "\n"] {
+    if { [string match "create_clock *" $line] } {
+      eval $line
+    }
   }
+  close $constraints
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   # The model's clock tree arcs give the latency inside the block.
   set_propagated_clock [all_clocks]
