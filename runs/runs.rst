@@ -349,3 +349,13 @@ derate, so they are estimates.
      - n/a
      - 90,089 (14,107 flops)
      - `Node port handover and the first bucket after a reset <handover-1.rst>`_
+   * - handoff-1
+     - both
+     - hand-off views of route-4 (i10)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Hand-off views <handoff-1.rst>`_
