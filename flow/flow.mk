@@ -262,3 +262,23 @@ flat-timing: $(call pnr_results,otb_top)/6_final.odb $(call pnr_results,otb_slic
 	  $(call pnr_run,otb_top,$(LAYOUT_ROOT)/scripts/flat_timing.tcl,flat_$${mode}_$${corner}) > /dev/null 2>&1 || status=1; \
 	  grep -h '^FLAT ' $(call pnr_work,otb_top)/logs/asap7/otb_top/base/flat_$${mode}_$${corner}.log || status=1; \
 	done; done; exit $$status
+
+# Slack of the paths through the slice ports in each mode and corner: the
+# routed top with the slice's timing views, then flat, where the part outside
+# the slices is also held against the slices' port budgets
+# (scripts/slice_ports.tcl)
+PORTS_MODES ?= func shift mbist
+.PHONY: slice-ports
+slice-ports: $(call pnr_results,otb_top)/6_final.odb $(call pnr_results,otb_slice)/6_final.odb
+	@status=0; log=$(call pnr_work,otb_top)/logs/asap7/otb_top/base; \
+	for mode in $(PORTS_MODES); do for corner in $(FLAT_CORNERS); do \
+	  PORTS_LEVEL=top PORTS_MODE=$$mode PORTS_SDC=$(LAYOUT_ROOT)/constraints/otb_top_$$mode.sdc \
+	  $(call pnr_run,otb_top,$(LAYOUT_ROOT)/scripts/slice_ports.tcl,ports_top_$${mode}_$${corner}) \
+	    CORNERS=$$corner > /dev/null 2>&1 || status=1; \
+	  grep -h '^PORTS\|^  worst' $$log/ports_top_$${mode}_$${corner}.log || status=1; \
+	  PORTS_LEVEL=flat PORTS_MODE=$$mode FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_SDC=$(LAYOUT_ROOT)/constraints/otb_top_$$mode.sdc \
+	  TOP_RESULTS=$(call pnr_results,otb_top) SLICE_RESULTS=$(call pnr_results,otb_slice) \
+	  $(call pnr_run,otb_top,$(LAYOUT_ROOT)/scripts/slice_ports.tcl,ports_flat_$${mode}_$${corner}) > /dev/null 2>&1 || status=1; \
+	  grep -h '^PORTS\|^  worst\|^INSERTION\|^REFERENCE' $$log/ports_flat_$${mode}_$${corner}.log || status=1; \
+	done; done; exit $$status
