@@ -91,8 +91,8 @@ proc pin_extreme { pin side } {
   return [tcl::mathfunc::$side {*}$values]
 }
 
-# Clock arrival at the registers, by the top's own, each slice's and the
-# SRAMs. Flat only: with the timing views the registers lie inside the views.
+# Clock arrival at the registers, by the top's own core and APB registers,
+# each slice's and the SRAMs. Flat only: with the timing views the registers lie inside the views.
 if { $level == "flat" } {
   set arrivals [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -101,6 +101,8 @@ if { $level == "flat" } {
       set owner sram
     } elseif { [set cut [string first "/" $name]] < [string last "/" $name] } {
       set owner [string range $name 0 [expr { $cut - 1 }]]
+    } elseif { [string match "u_apb.*" $name] || [string match "u_apb_rst_sync.*" $name] } {
+      set owner apb
     } else {
       set owner top
     }
@@ -128,7 +130,8 @@ if { $level == "flat" } {
     puts [format "REFERENCE %s %s %s %d registers, mean early %.1f late %.1f ps" $mode [lindex $corners 0] $cell \
       $count $mean_early $mean_late]
   }
-  foreach {owner pairs} [list top [dict get $arrivals top] slices $slice_pairs sram [dict get $arrivals sram]] {
+  foreach {owner pairs} [list top [dict get $arrivals top] apb [dict get $arrivals apb] slices $slice_pairs \
+      sram [dict get $arrivals sram]] {
     puts [format "INSERTION %s %s %s %d registers, early %.1f to %.1f, late %.1f to %.1f, mean early %.1f late %.1f ps" \
       $mode [lindex $corners 0] $owner {*}[summary $pairs]]
   }
