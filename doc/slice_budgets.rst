@@ -1,0 +1,475 @@
+Slice port budgets
+==================
+
+The slice ``otb_slice`` is hardened once and placed eight times, so each of
+its ports has a fixed timing budget that the slice and the top close
+against on their own. Every slice input goes into a flop inside the slice
+through at most a select, and every output comes from a flop, so each port
+lies on a path between a flop in the slice and a flop of the top or of the
+neighbouring slice. The budget of a port is the part of that path that lies
+outside the slice, written as an input or output delay in
+``constraints/otb_slice.sdc``.
+
+Both delays count from the mean clock arrival at the registers of their own
+level. The top's clock tree reaches each slice's clock pin early by the
+slice's insertion delay, so that, by intent, the registers on both sides of
+a port share one mean arrival. How far the routed top meets that is
+measured below.
+
+Budgets
+-------
+
+A port delay of D leaves the slice 740.7 - 22 - D ps for its own part:
+clock to output and wire for an output, or wire, select and setup for an
+input. Across a port, the slice's part and the other side's part must fit
+into the 718.7 ps between the two flops, less the wire between the pins.
+
+North ports face the top's register stages in the north band, 12.42 um
+high, which sit above the slice and within one slice pitch of its pins.
+With 370 ps on both sides, each part gets 348.7 ps and the two add up to
+697.4 ps, which leaves 21.3 ps for the wire across the band and for what
+flat timing adds. At the slow corner a flop's clock to output is about
+80 ps and a buffered wire about 60 ps per 100 um, so 348.7 ps covers a flop
+at the far side of the slice's north edge.
+
+The merge chain is split unevenly, because each stage's data register sits
+at the downstream (east) edge of the slice. The forward signals cross the
+whole slice (190 um) from the ``up_*`` pins to that register and leave it at
+once through the ``dn_*`` pins. The readies run the other way: their
+register sits at the west pins, and ``dn_*_ready`` crosses the slice from
+the east pins to the chain's enables. The crossing side gets 528.7 ps
+(delay 190) and the side at the register 168.7 ps (delay 550), which again
+add up to 697.4 ps across a channel of 8.64 um. The port registers are held
+at their pins by the layout flow (``flow/port_buffers.tcl``).
+
+Test ports take 40% of the period, as at the top. In ``shift`` every port
+takes 40% of the 10 ns shift period against ``scan_clk``. Every minimum
+delay is 0, so each side meets hold on its own with the other side's
+signal changing exactly at the mean clock edge.
+
+.. list-table:: Budgets of every slice port, ps
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - edge
+     - ``func``, ``mbist`` max
+     - ``shift`` max
+     - group below
+   * - ``clk``
+     - 1
+     - in
+     - north
+     - clock
+     - clock
+     -
+   * - ``rst_n``
+     - 1
+     - in
+     - north
+     - 370
+     - 4,000
+     - load
+   * - ``ld_valid``
+     - 1
+     - in
+     - north
+     - 370
+     - 4,000
+     - load
+   * - ``ld_last``
+     - 1
+     - in
+     - north
+     - 370
+     - 4,000
+     - load
+   * - ``ld_data``
+     - 128
+     - in
+     - north
+     - 370
+     - 4,000
+     - load
+   * - ``ld_level``
+     - 5
+     - in
+     - north
+     - 370
+     - 4,000
+     - load
+   * - ``up_start``
+     - 1
+     - in
+     - north
+     - 370
+     - 4,000
+     - load
+   * - ``ld_free``
+     - 1
+     - out
+     - north
+     - 370
+     - 4,000
+     - status
+   * - ``idle``
+     - 1
+     - out
+     - north
+     - 370
+     - 4,000
+     - status
+   * - ``bist_en``, ``bist_clear``, ``bist_we``, ``bist_re``,
+       ``bist_data``
+     - 1 each
+     - in
+     - north
+     - 370
+     - 4,000
+     - BIST broadcast
+   * - ``bist_addr``
+     - 8
+     - in
+     - north
+     - 370
+     - 4,000
+     - BIST broadcast
+   * - ``bist_fail``
+     - 10
+     - out
+     - north
+     - 370
+     - 4,000
+     - fail flags
+   * - ``up_part_valid``, ``up_part_last``
+     - 1 each
+     - in
+     - west
+     - 190
+     - 4,000
+     - chain data
+   * - ``up_part_data``
+     - 128
+     - in
+     - west
+     - 190
+     - 4,000
+     - chain data
+   * - ``up_node_valid``, ``up_node_last``
+     - 1 each
+     - in
+     - west
+     - 190
+     - 4,000
+     - chain data
+   * - ``up_node_data``
+     - 659
+     - in
+     - west
+     - 190
+     - 4,000
+     - chain data
+   * - ``up_part_ready``, ``up_node_ready``
+     - 1 each
+     - out
+     - west
+     - 550
+     - 4,000
+     - chain ready
+   * - ``dn_part_valid``, ``dn_part_last``
+     - 1 each
+     - out
+     - east
+     - 550
+     - 4,000
+     - chain data
+   * - ``dn_part_data``
+     - 128
+     - out
+     - east
+     - 550
+     - 4,000
+     - chain data
+   * - ``dn_node_valid``, ``dn_node_last``
+     - 1 each
+     - out
+     - east
+     - 550
+     - 4,000
+     - chain data
+   * - ``dn_node_data``
+     - 659
+     - out
+     - east
+     - 550
+     - 4,000
+     - chain data
+   * - ``dn_part_ready``, ``dn_node_ready``
+     - 1 each
+     - in
+     - east
+     - 190
+     - 4,000
+     - chain ready
+   * - ``test_mode``, ``scan_en``
+     - 1 each
+     - in
+     - north
+     - 296.28, held by case analysis
+     - held by case analysis
+     -
+   * - ``scan_in``
+     - 4
+     - in
+     - north
+     - 296.28
+     - 4,000
+     - scan in
+   * - ``scan_out``
+     - 4
+     - out
+     - north
+     - 296.28
+     - 4,000
+     - scan out
+
+Every minimum delay is 0 ps. ``func`` and ``mbist`` differ only in
+``bist_en``, which ``mbist`` holds at 1 by case analysis.
+
+Measurement
+-----------
+
+``make slice-ports`` (``scripts/slice_ports.tcl``) reads the routed top of
+route-4 (commit 6bde142) in each mode at each corner, twice: once with the
+slice's timing views, as the top's own sign-off sees it, and once flat, with
+every slice copy from its own routed netlist and extracted wires. For every
+group of slice ports it reports the worst setup and hold slack of the paths
+through the eight slices' pins. Flat, it also holds the part outside each
+slice against that slice's budgets, taking the mean clock arrival of the
+slice's own registers as the reference: an input must arrive at most D
+after that mean (late) and not before it (early), and an output must be
+needed no earlier than the period less 22 ps and D after it, and may change
+8 ps after it. A negative budget slack means that the part outside the
+slice took more than its share. The figures below come from the scripts of
+commit 2ef9338. The measured copy of route-4 had been made again by the
+layout flow from route-4's netlists in the measuring checkout. Its top
+(routed netlist, DEF and parasitics) is byte-identical to route-4's, the
+slice's LEF and timing views are too, and ``make flat-timing`` gives
+route-4's six figures to 0.1 ps.
+
+The slices' registers do not share the top's mean clock arrival. Flat, the
+mean arrival of a slice's registers lies between 740.4 and
+767.3 ps late at SS (453.6 to 467.9 ps
+early at FF), against 592.3 and 370.2 ps for
+the top's own registers. The slices are thus about 160 ps late at SS
+against the top. The chain between slices does not see this, because both
+of its ends are slices. Paths from the top into a slice gain setup margin
+and lose hold margin, and paths from a slice into the top lose setup
+margin.
+
+.. list-table:: ``func`` at SS (setup) and FF (hold), ps
+   :header-rows: 1
+
+   * - group
+     - budget
+     - setup, views
+     - setup, flat
+     - budget slack, SS
+     - hold, views
+     - hold, flat
+     - budget slack, FF
+   * - load (``rst_n``, ``ld_*``, ``up_start``)
+     - 370
+     - +121.0
+     - +121.0
+     - +57.2
+     - +24.6
+     - +24.6
+     - -23.0
+   * - BIST broadcast
+     - 370
+     - +162.9
+     - +162.8
+     - +81.5
+     - +25.5
+     - +25.6
+     - -25.2
+   * - status (``ld_free``, ``idle``)
+     - 370
+     - +40.3
+     - +41.1
+     - -6.2
+     - +119.0
+     - +119.1
+     - +129.2
+   * - fail flags
+     - 370
+     - +462.0
+     - +719.8
+     - +680.6
+     - no path
+     - no path
+     - no path
+   * - chain data in (``up_*``)
+     - 190
+     - -5.7
+     - -5.3
+     - +7.6
+     - +44.2
+     - +44.5
+     - +35.0
+   * - chain data out (``dn_*``)
+     - 550
+     - -5.7
+     - -5.3
+     - +65.4
+     - +44.2
+     - +44.5
+     - +63.6
+   * - chain ready out (``up_*_ready``)
+     - 550
+     - +18.0
+     - +19.2
+     - +80.9
+     - +49.7
+     - +49.1
+     - +55.8
+   * - chain ready in (``dn_*_ready``)
+     - 190
+     - +18.0
+     - +19.2
+     - +16.0
+     - +35.7
+     - +35.4
+     - +3.7
+   * - scan in
+     - 296.28
+     - +9,619.0
+     - +9,400.7
+     - not applicable
+     - +42.0
+     - +35.1
+     - +326.6
+   * - scan out
+     - 296.28
+     - +9,388.9
+     - +9,641.1
+     - +9,522.7
+     - +100.1
+     - +100.5
+     - +123.9
+
+``mbist`` gave the same figures as ``func`` to 0.1 ps in every group and at
+both corners. The hold slack at SS is larger than at FF in every group.
+
+The worst paths, by group:
+
+* Chain data: the node-sum chain from slice 4 into slice 5
+  (``g_slice_5.u_slice_5/up_node_data[510]``). Its part outside slice 5 is
+  within budget (+7.6 ps), so the miss of 5.3 ps lies in slice 5's own part
+  of the crossing, from the ``up_node_data`` pins to the stage's register.
+* Status: ``idle`` of slice 0 into the top's idle chain. The top's part is
+  6.2 ps over its 370 ps, but the path meets setup by 41.1 ps because the
+  slice's part is short.
+* Load and BIST broadcast at FF: ``ld_data`` of slice 3 and ``bist_re`` and
+  ``bist_addr`` of slice 2. The top's distribution stages reach the slice
+  pins 23 to 25 ps before the slice registers' mean early clock, which the
+  slice's budget (minimum delay 0) does not allow for. Hold is met flat
+  (+24.6 ps) only because the slice's own input paths have that much more
+  than their budget asked.
+* Chain ready in at FF: ``dn_node_ready`` of slice 7, from the merge, with
+  3.7 ps of budget slack left.
+* Fail flags: the path from a slice's ``bist_fail`` to the APB copy is
+  bounded by three core periods, without clock latency, and has no hold
+  check. With the timing views the slice's internal clock delay counts as
+  data delay, so the views read 258 ps less slack than flat.
+* Scan in: in ``func`` the scan paths are bounded only by the 10 ns shift
+  period, so the 296.28 ps budget of ``scan_in`` is not applied at the top;
+  they arrive at the slices about 5 ns after the clock edge. The slices do
+  not use ``scan_in`` outside ``shift``.
+
+.. list-table:: ``shift``, ps
+   :header-rows: 1
+
+   * - group
+     - setup, flat, SS
+     - budget slack, SS
+     - hold, flat, FF
+     - budget slack, FF
+   * - load
+     - +9,380.3
+     - +3,687.2
+     - +24.6
+     - -23.0
+   * - BIST broadcast
+     - +9,422.1
+     - +3,711.5
+     - +25.6
+     - -25.2
+   * - status
+     - +9,300.4
+     - +3,623.8
+     - +119.1
+     - +129.2
+   * - fail flags
+     - +8,256.2
+     - +2,587.7
+     - +103.6
+     - +107.3
+   * - chain data in
+     - +9,254.0
+     - +3,817.6
+     - +44.5
+     - +35.0
+   * - chain data out
+     - +9,254.0
+     - +3,515.4
+     - +44.5
+     - +63.6
+   * - chain ready out
+     - +9,278.5
+     - +3,530.9
+     - +49.1
+     - +55.8
+   * - chain ready in
+     - +9,278.5
+     - +3,826.0
+     - +35.4
+     - +3.7
+   * - scan in
+     - +4,446.8
+     - -1,227.9
+     - +4,975.3
+     - +4,956.2
+   * - scan out
+     - +4,427.3
+     - -1,245.5
+     - +100.5
+     - +123.9
+
+The timing views gave the same shift figures within 4 ps. The scan chains
+enter and leave the slices through lockup latches of the top, which are
+open while the clock is low. A path into a slice's ``scan_in`` therefore
+starts at the falling edge, 5 ns into the period (from
+``scan_lockup_31_0`` into ``scan_in[3]`` of slice 7, for example), and a
+path from ``scan_out`` must reach its latch by that edge (``scan_out[3]``
+of slice 2 into ``scan_lockup_11_1``). The 4,000 ps budget of the slice's
+scan ports thus cannot hold at the top, but the paths meet setup by more
+than 4.4 ns. In the other groups shift is timed like ``func``, with
+ten times the period.
+
+Open points
+-----------
+
+* The slices' registers arrive about 160 ps after the top's at SS, so the
+  budgets' common reference does not hold. The north inputs then miss
+  their hold budget by up to 25.2 ps at FF, and the slice's ``idle`` and
+  ``ld_free`` outputs exceed theirs by 6.2 ps at SS. Both paths meet
+  timing flat, so nothing fails, but a slice closed to its budgets alone
+  would not guarantee them.
+* The chain crossing from slice 4 to slice 5 misses setup by 5.3 ps flat,
+  inside slice 5.
+* The scan port budgets (296.28 ps in ``func``, 4,000 ps in ``shift``) do
+  not describe how the top drives ``scan_in``. They could be replaced by
+  a bound on the shift period.
