@@ -29,8 +29,9 @@ high, which sit above the slice and within one slice pitch of its pins.
 With 370 ps on both sides, each part gets 348.7 ps and the two add up to
 697.4 ps, which leaves 21.3 ps for the wire across the band and for what
 flat timing adds. At the slow corner a flop's clock to output is about
-80 ps and a buffered wire about 60 ps per 100 um, so 348.7 ps covers a flop
-at the far side of the slice's north edge.
+80 ps and a buffered wire about 60 ps per 100 um, so 348.7 ps covers a
+register stage up to one slice pitch (198.72 um) along the band, with room
+left for the select and setup.
 
 The merge chain is split unevenly, because each stage's data register sits
 at the downstream (east) edge of the slice. The forward signals cross the
@@ -247,10 +248,10 @@ every slice copy from its own routed netlist and extracted wires. For every
 group of slice ports it reports the worst setup and hold slack of the paths
 through the eight slices' pins. Flat, it also holds the part outside each
 slice against that slice's budgets, taking the mean clock arrival of the
-slice's own registers as the reference: an input must arrive at most D
-after that mean (late) and not before it (early), and an output must be
-needed no earlier than the period less 22 ps and D after it, and may change
-8 ps after it. A negative budget slack means that the part outside the
+slice's own registers as the reference. An input must arrive at most D
+after that mean (late) and not before it (early). An output must not be
+needed before the period less 22 ps and D after that mean, and may change
+8 ps after it (the hold uncertainty). A negative budget slack means that the part outside the
 slice took more than its share. The figures below come from the scripts of
 commit 2ef9338. The measured copy of route-4 had been made again by the
 layout flow from route-4's netlists in the measuring checkout. Its top
@@ -259,11 +260,10 @@ slice's LEF and timing views are too, and ``make flat-timing`` gives
 route-4's six figures to 0.1 ps.
 
 The slices' registers do not share the top's mean clock arrival. Flat, the
-mean arrival of a slice's registers lies between 740.4 and
-767.3 ps late at SS (453.6 to 467.9 ps
-early at FF), against 592.3 and 370.2 ps for
-the top's own registers. The slices are thus about 160 ps late at SS
-against the top. The chain between slices does not see this, because both
+mean arrival of a slice's registers lies between 740.4 and 767.3 ps late at
+SS (453.6 to 467.9 ps early at FF), against 592.3 ps (370.2 ps) for the
+top's own registers (``doc/integration.rst``, section Clocks). The slices
+are thus about 160 ps late at SS and about 90 ps at FF. The chain between slices does not see this, because both
 of its ends are slices. Paths from the top into a slice gain setup margin
 and lose hold margin, and paths from a slice into the top lose setup
 margin.
@@ -369,17 +369,18 @@ The worst paths, by group:
   (``g_slice_5.u_slice_5/up_node_data[510]``). Its part outside slice 5 is
   within budget (+7.6 ps), so the miss of 5.3 ps lies in slice 5's own part
   of the crossing, from the ``up_node_data`` pins to the stage's register.
-* Status: ``idle`` of slice 0 into the top's idle chain. The top's part is
-  6.2 ps over its 370 ps, but the path meets setup by 41.1 ps because the
+* Status: the top's part of the ``ld_free`` and ``idle`` paths takes up to
+  6.2 ps more than its 370 ps, but every such path meets setup, by 41.1 ps
+  at least (``idle`` of slice 0 into the top's idle chain), because the
   slice's part is short.
-* Load and BIST broadcast at FF: ``ld_data`` of slice 3 and ``bist_re`` and
-  ``bist_addr`` of slice 2. The top's distribution stages reach the slice
-  pins 23 to 25 ps before the slice registers' mean early clock, which the
-  slice's budget (minimum delay 0) does not allow for. Hold is met flat
-  (+24.6 ps) only because the slice's own input paths have that much more
+* Load and BIST broadcast at FF: the top's distribution stages reach the
+  slice pins up to 23.0 ps (load) and 25.2 ps (broadcast) before the slice
+  registers' mean early clock arrival, which the slice's budget (minimum
+  delay 0) does not allow for. Hold is met flat, by 24.6 ps at least
+  (``ld_data`` of slice 3), because the slice's own input paths hold more
   than their budget asked.
-* Chain ready in at FF: ``dn_node_ready`` of slice 7, from the merge, with
-  3.7 ps of budget slack left.
+* Chain ready in at FF: the part outside the slices leaves 3.7 ps of the
+  hold budget.
 * Fail flags: the path from a slice's ``bist_fail`` to the APB copy is
   bounded by three core periods, without clock latency, and has no hold
   check. With the timing views the slice's internal clock delay counts as
@@ -456,18 +457,18 @@ starts at the falling edge, 5 ns into the period (from
 path from ``scan_out`` must reach its latch by that edge (``scan_out[3]``
 of slice 2 into ``scan_lockup_11_1``). The 4,000 ps budget of the slice's
 scan ports thus cannot hold at the top, but the paths meet setup by more
-than 4.4 ns. In the other groups shift is timed like ``func``, with
-ten times the period.
+than 4.4 ns. The other groups are timed in shift as in ``func``, with the
+10 ns period.
 
 Open points
 -----------
 
 * The slices' registers arrive about 160 ps after the top's at SS, so the
-  budgets' common reference does not hold. The north inputs then miss
-  their hold budget by up to 25.2 ps at FF, and the slice's ``idle`` and
-  ``ld_free`` outputs exceed theirs by 6.2 ps at SS. Both paths meet
-  timing flat, so nothing fails, but a slice closed to its budgets alone
-  would not guarantee them.
+  budgets' common reference does not hold. The top's part of the north
+  inputs misses its hold budget by up to 25.2 ps at FF, and its part of
+  the ``idle`` and ``ld_free`` paths exceeds its setup budget by 6.2 ps at
+  SS. Both meet timing flat, so nothing fails, but the budgets alone would
+  not have guaranteed them.
 * The chain crossing from slice 4 to slice 5 misses setup by 5.3 ps flat,
   inside slice 5.
 * The scan port budgets (296.28 ps in ``func``, 4,000 ps in ``shift``) do
