@@ -251,10 +251,11 @@ slice against that slice's budgets, taking the mean clock arrival of the
 slice's own registers as the reference. An input must arrive at most D
 after that mean (late) and not before it (early). An output must not be
 needed before the period less 22 ps and D after that mean, and may change
-8 ps after it (the hold uncertainty). A negative budget slack means that the part outside the
-slice took more than its share. The figures below come from the scripts of
-commit 2ef9338. The measured copy of route-4 had been made again by the
-layout flow from route-4's netlists in the measuring checkout. Its top
+8 ps after it (the hold uncertainty). A negative budget slack means that
+the part outside the slice took more than its share. The figures below
+come from the scripts of commit 2ef9338. The measured copy of route-4 had
+been made again by the layout flow from route-4's netlists in the
+measuring checkout. Its top
 (routed netlist, DEF and parasitics) is byte-identical to route-4's, the
 slice's LEF and timing views are too, and ``make flat-timing`` gives
 route-4's six figures to 0.1 ps.
@@ -263,10 +264,10 @@ The slices' registers do not share the top's mean clock arrival. Flat, the
 mean arrival of a slice's registers lies between 740.4 and 767.3 ps late at
 SS (453.6 to 467.9 ps early at FF), against 592.3 ps (370.2 ps) for the
 top's own registers (``doc/integration.rst``, section Clocks). The slices
-are thus about 160 ps late at SS and about 90 ps at FF. The chain between slices does not see this, because both
-of its ends are slices. Paths from the top into a slice gain setup margin
-and lose hold margin, and paths from a slice into the top lose setup
-margin.
+are thus about 160 ps late at SS and about 90 ps at FF. The chain between
+slices does not see this, because both of its ends are slices. Paths from
+the top into a slice gain setup margin and lose hold margin, and paths
+from a slice into the top lose setup margin.
 
 .. list-table:: ``func`` at SS (setup) and FF (hold), ps
    :header-rows: 1
