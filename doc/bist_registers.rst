@@ -167,7 +167,8 @@ controller issues them.
 The APB side sees the end event through its own two-stage synchronizer. At
 the next ``pclk`` edge it copies the 80 flags into the fail registers, sets
 ``done``, clears ``busy`` and drops the request, and the controller returns
-to idle two ``clk`` cycles later.
+to idle once its synchronizer has passed the drop on, three ``clk`` cycles
+later.
 
 .. list-table:: BIST run time on the empty block
    :header-rows: 1
@@ -179,18 +180,21 @@ to idle two ``clk`` cycles later.
    * - ``bench_bist_cycles``: the START write to the first read of
        ``done``, in ``clk`` cycles, RTL
      - 2,700 (both runs on the idle block)
-     - 4,000 plus 6 ``pclk`` and 8 ``clk``
-     - sign-off's bench, ``+test=bist``, seed 1, RTL of commit 6bde142
+     - 4,000 (sign-off's goal)
+     - sign-off's bench, ``+test=bist``, seed 1, RTL and testbench of
+       commit 6bde142
    * - ``bist_netlist_cycles``: request reaching the core to the end
        event, routed netlists
      - 2,620
      - 4,000
-     - ``make bist-sim``, seed 1, routed netlists of route-4; all 80 flags 0
+     - ``make bist-sim``, seed 1, the copy of route-4's routed netlists
+       (``doc/slice_budgets.rst``, section Measurement); all 80 flags 0
    * - ``bist_netlist_apb_cycles``: the START write to the first read of
        ``done``, routed netlists
      - 2,716
      - 4,000 plus 6 ``pclk`` and 8 ``clk``
-     - ``make bist-sim``, seed 1, routed netlists of route-4; all 80 flags 0
+     - ``make bist-sim``, seed 1, the copy of route-4's routed netlists
+       (``doc/slice_budgets.rst``, section Measurement); all 80 flags 0
 
 Of the core's cycles, 2,560 are March operations, 25 the flush, and the rest
 the synchronizer, the wait for an empty block and the return of the end
