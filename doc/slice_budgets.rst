@@ -450,7 +450,7 @@ The worst paths, by group:
      - +100.5
      - +123.9
 
-The timing views gave the same shift figures within 4 ps. The scan chains
+The timing views gave the same shift figures within 7 ps. The scan chains
 enter and leave the slices through lockup latches of the top, which are
 open while the clock is low. A path into a slice's ``scan_in`` therefore
 starts at the falling edge, 5 ns into the period (from
