@@ -768,6 +768,7 @@ module slc_moments (
   logic               eager_save;
   logic [4:0]         save_level;
   logic               key_write;
+  logic               push_data;
   logic               gen_read;
   logic               wr_en;
   logic               rd_en;
@@ -817,9 +818,15 @@ module slc_moments (
   assign stk_we   = wr_en;
   assign stk_addr = port_addr;
 
+  // A push and a first-particle write never share a cycle, and the data of a
+  // cycle without a write is not used. So the 512 bits take the sums exactly
+  // when slot 0 holds a leaf that could push, which is known from flops, and
+  // the late write enables stay out of their select.
+  assign push_data = x_leaf & x_op.on_stack & key_saved_all[in_level_q];
+
   always_comb begin
     stk_wdata = '0;
-    if (key_write) begin
+    if (!push_data) begin
       stk_wdata[62:0]  = in_key_q;
       stk_wdata[72:63] = in_begin_q;
     end else begin
@@ -1215,6 +1222,9 @@ module slc_moments (
 
   a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(x_push && key_write) && !(wr_en && rd_en));
+
+  a_write_data : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    wr_en |-> push_data == x_push);
 
   a_slot_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     leaf_gen && !freeze |-> !slot_q[2].valid);
