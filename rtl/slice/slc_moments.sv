@@ -765,6 +765,7 @@ module slc_moments (
   logic               x_exec;
   logic               x_push;
   logic               x_reread;
+  logic               eager_ok;
   logic               eager_save;
   logic [4:0]         save_level;
   logic               key_write;
@@ -806,15 +807,22 @@ module slc_moments (
   // first particle on, so that is the level saved in that cycle.
   assign gen_read   = rop_gen & rop_read;
   assign save_level = x_inner ? x_op.level - 5'd1 : in_level_q;
-  assign eager_save = ~port_x & ~gen_read & ~x_keyop & ~key_saved_all[save_level]
+  assign eager_ok   = ~x_keyop & ~key_saved_all[save_level]
                     & (x_inner ? (x_exec & ~x_op.on_stack & x_parent) : (in_valid_q & in_key_ok_q));
+  assign eager_save = eager_ok & ~port_x & ~gen_read;
   assign key_write  = x_save_first | eager_save;
   assign wr_en      = x_push | key_write;
   assign rd_en      = x_reread | gen_read;
   assign key_addr   = 6'(KEY_WORD) + 6'(x_save_first ? in_level_q : save_level);
-  assign port_addr  = x_push ? 6'(in_level_q) : key_write ? key_addr : x_reread ? x_addr : rop_addr;
 
-  assign stk_ce   = wr_en | rd_en;
+  // The generator's read is known last. It only picks between its own
+  // address and that of an early save, and the enable takes the save's
+  // condition without it, because a read then takes the port anyway. Without
+  // an access the address is not used.
+  assign port_addr  = port_x ? (x_push ? 6'(in_level_q) : x_save_first ? key_addr : x_addr)
+                    : gen_read ? rop_addr : key_addr;
+
+  assign stk_ce   = port_x | gen_read | eager_ok;
   assign stk_we   = wr_en;
   assign stk_addr = port_addr;
 
