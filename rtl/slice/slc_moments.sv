@@ -513,12 +513,25 @@ module slc_moments (
   logic [20:0]        after_held;
   op_t                leaf_op;
 
+  typedef struct packed {
+    logic        parent;
+    logic        inner;
+    logic        push;
+    logic        cascade;
+    logic        key;
+    logic [20:0] held;
+    logic        pop;
+    logic        done;
+  } head_t;
+
+  head_t              head_view [2];
+  head_t              head;
+
   logic [4:0]         src_level;
   logic [4:0]         src_close;
   logic               src_last;
   logic               src_key;
-  logic [20:0]        src_held;
-  logic [31:0]        src_held_all;
+  logic [31:0]        plan_held_all;
   logic               rop_key;
   logic               rop_parent;
   logic               rop_pop;
@@ -563,27 +576,47 @@ module slc_moments (
     end
   end
 
-  // the event's leaf
-  assign leaf_parent = cq_head.level > level_l;
-  assign leaf_inner  = leaf_parent & plan_valid_q & (plan_level_q == cq_head.level - 5'd1);
-  assign leaf_push   = leaf_parent & plan_valid_q & (plan_level_q != cq_head.level - 5'd1);
-  assign cascade     = leaf_parent & (cq_head.close < cq_head.level);
+  // the event's leaf and the first operation of its cascade
+  // The empty flag of the queue picks the head late, so the event in stage D
+  // and the oldest queued one are each decoded in full and the flag picks
+  // only the results. Levels are five bits wide, so every level-indexed flag
+  // goes through a 32-entry view. An index past level 20 reads as not held
+  // and writes nothing.
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      close_t      entry;
+      logic [4:0]  level;
+      logic [31:0] held;
+
+      entry = (c == 0) ? '{level: d_level_q, close: d_close_q, last: d_last_q} : cq_q[0];
+      level = entry.level - 5'd1;
+      head_view[c].parent  = entry.level > level_l;
+      head_view[c].inner   = head_view[c].parent & plan_valid_q & (plan_level_q == level);
+      head_view[c].push    = head_view[c].parent & plan_valid_q & (plan_level_q != level);
+      head_view[c].cascade = head_view[c].parent & (entry.close < entry.level);
+      head_view[c].key     = head_view[c].inner ? plan_key_q : (head_view[c].parent | plan_key_q);
+
+      held = 32'(plan_held_q);
+      if (head_view[c].push) begin
+        held[plan_level_q] = 1'b1;
+      end
+      head_view[c].held = held[20:0];
+
+      held = 32'(head_view[c].held);
+      head_view[c].pop  = head_view[c].key & (level > level_l) & held[level - 5'd1];
+      head_view[c].done = head_view[c].key & (level == entry.close);
+    end
+  end
+
+  assign head        = cq_empty ? head_view[0] : head_view[1];
+  assign leaf_parent = head.parent;
+  assign leaf_inner  = head.inner;
+  assign leaf_push   = head.push;
+  assign cascade     = head.cascade;
   assign after_level = leaf_parent ? cq_head.level - 5'd1 : plan_level_q;
   assign after_valid = leaf_parent | plan_valid_q;
-  assign after_key   = leaf_inner ? plan_key_q : (leaf_parent | plan_key_q);
-
-  // Levels are five bits wide, so every level-indexed flag goes through a
-  // 32-entry view. An index past level 20 reads as not held and writes
-  // nothing.
-  always_comb begin
-    logic [31:0] held;
-
-    held = 32'(plan_held_q);
-    if (leaf_push) begin
-      held[plan_level_q] = 1'b1;
-    end
-    after_held = held[20:0];
-  end
+  assign after_key   = head.key;
+  assign after_held  = head.held;
 
   assign leaf_op = '{valid: 1'b1, kind: OP_LEAF, level: cq_head.level, on_stack: leaf_push,
                      inner: leaf_inner, last: cq_head.last & ~cascade};
@@ -593,16 +626,16 @@ module slc_moments (
   assign src_close = gen_busy_q ? gen_close_q : cq_head.close;
   assign src_last  = gen_busy_q ? gen_last_q : cq_head.last;
   assign src_key   = gen_busy_q ? plan_key_q : after_key;
-  assign src_held  = gen_busy_q ? plan_held_q : after_held;
 
   // A level popped from the stack gets its first particle back from there
   // before it is sent.
+  assign plan_held_all = 32'(plan_held_q);
   assign rop_key    = ~src_key;
   assign rop_parent = src_level > level_l;
-  assign src_held_all = 32'(src_held);
-  assign rop_pop    = ~rop_key & rop_parent & src_held_all[src_level - 5'd1];
+  assign rop_pop    = gen_busy_q ? plan_key_q & (gen_level_q > level_l) & plan_held_all[gen_level_q - 5'd1]
+                    : head.pop;
   assign rop_read   = rop_key | rop_pop;
-  assign rop_done   = ~rop_key & (src_level == src_close);
+  assign rop_done   = gen_busy_q ? plan_key_q & (gen_level_q == gen_close_q) : head.done;
   assign rop_addr   = rop_key ? 6'(KEY_WORD) + 6'(src_level) : 6'(src_level - 5'd1);
   assign rop        = '{valid: 1'b1, kind: rop_key ? OP_KEY : OP_INNER, level: src_level,
                         on_stack: rop_pop, inner: 1'b0, last: src_last & rop_done};
@@ -805,7 +838,9 @@ module slc_moments (
   // push does not wait for it.
   // An internal level that closes onto a parent with no sums yet hands its
   // first particle on, so that is the level saved in that cycle.
-  assign gen_read   = rop_gen & rop_read;
+  // This is rop_gen & rop_read with the late freeze and port terms taken out
+  // of the generator's own conditions.
+  assign gen_read   = ~freeze & ~port_x & rop_read & (gen_busy_q | (gen_new & ~slot_q[2].valid & cascade));
   assign save_level = x_inner ? x_op.level - 5'd1 : in_level_q;
   assign eager_ok   = ~x_keyop & ~key_saved_all[save_level]
                     & (x_inner ? (x_exec & ~x_op.on_stack & x_parent) : (in_valid_q & in_key_ok_q));
@@ -1230,6 +1265,9 @@ module slc_moments (
 
   a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(x_push && key_write) && !(wr_en && rd_en));
+
+  a_gen_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    gen_read == (rop_gen & rop_read));
 
   a_write_data : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     wr_en |-> push_data == x_push);
