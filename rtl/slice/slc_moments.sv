@@ -532,6 +532,10 @@ module slc_moments (
   logic               src_last;
   logic               src_key;
   logic [31:0]        plan_held_all;
+  logic [31:0]        held_up;
+  logic [20:0]        plan_bit;
+  logic [31:0]        plan_up;
+  logic [31:0]        pop_mask;
   logic               rop_key;
   logic               rop_parent;
   logic               rop_pop;
@@ -582,6 +586,10 @@ module slc_moments (
   // only the results. Levels are five bits wide, so every level-indexed flag
   // goes through a 32-entry view. An index past level 20 reads as not held
   // and writes nothing.
+  assign held_up = {plan_held_all[29:0], 2'b00};
+  assign plan_bit = 21'(1) << plan_level_q;
+  assign plan_up  = {9'd0, plan_bit, 2'b00};
+
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       close_t      entry;
@@ -602,9 +610,12 @@ module slc_moments (
       end
       head_view[c].held = held[20:0];
 
-      held = 32'(head_view[c].held);
-      head_view[c].pop  = head_view[c].key & (level > level_l) & held[level - 5'd1];
-      head_view[c].done = head_view[c].key & (level == entry.close);
+      // The cascade's first level is L-1 and its parent L-2. Flags of L-2 are
+      // read from views moved up by two, indexed by L itself, so that no
+      // decrement and no push flag stand ahead of the read.
+      head_view[c].pop  = head_view[c].key & (entry.level > level_l + 5'd1)
+                        & (held_up[entry.level] | (head_view[c].push & plan_up[entry.level]));
+      head_view[c].done = head_view[c].key & (entry.level == entry.close + 5'd1);
     end
   end
 
@@ -632,9 +643,9 @@ module slc_moments (
   assign plan_held_all = 32'(plan_held_q);
   assign rop_key    = ~src_key;
   assign rop_parent = src_level > level_l;
-  assign rop_pop    = gen_busy_q ? plan_key_q & (gen_level_q > level_l) & plan_held_all[gen_level_q - 5'd1]
-                    : head.pop;
+  assign rop_pop    = gen_busy_q ? plan_key_q & (gen_level_q > level_l) & held_up[gen_level_q + 5'd1] : head.pop;
   assign rop_read   = rop_key | rop_pop;
+  assign pop_mask   = gen_busy_q ? 32'(1) << gen_level_q >> 1 : 32'(1) << cq_head.level >> 2;
   assign rop_done   = gen_busy_q ? plan_key_q & (gen_level_q == gen_close_q) : head.done;
   assign rop_addr   = rop_key ? 6'(KEY_WORD) + 6'(src_level) : 6'(src_level - 5'd1);
   assign rop        = '{valid: 1'b1, kind: rop_key ? OP_KEY : OP_INNER, level: src_level,
@@ -681,7 +692,7 @@ module slc_moments (
           next_key = 1'b1;
         end else begin
           if (rop_pop) begin
-            next_held[src_level - 5'd1] = 1'b0;
+            next_held = next_held & ~pop_mask;
           end
           next_key   = next_key & ~rop_pop;
           next_level = src_level - 5'd1;
