@@ -493,6 +493,8 @@ module slc_moments (
   close_t             cq_q [CLOSES];
   logic [1:0]         cq_count_q;
   logic               cq_empty;
+  logic               cq_empty_q;
+  logic [1:0]         cq_count_d;
   logic               cq_push;
   logic               cq_pop;
   close_t             cq_head;
@@ -552,9 +554,11 @@ module slc_moments (
   // An event hands its closes over as it leaves stage D, straight to the
   // generator when nothing waits. Its leaf operation may also run later than
   // the cycle after its last product, because the leaf waits in its bank.
-  assign cq_empty = cq_count_q == '0;
+  // The empty flag selects the head for every decision of the generator, so
+  // it has a flop of its own beside the count.
+  assign cq_empty = cq_empty_q;
   assign cq_head  = cq_empty ? '{level: d_level_q, close: d_close_q, last: d_last_q} : cq_q[0];
-  assign gen_new  = cq_empty ? (d_go & d_closes_q) : 1'b1;
+  assign gen_new  = ~cq_empty | (d_go & d_closes_q);
   assign cq_pop   = ~cq_empty & gen_ready;
   assign cq_push  = d_go & d_closes_q & ~(cq_empty & gen_ready);
 
@@ -572,11 +576,15 @@ module slc_moments (
     end
   end
 
+  assign cq_count_d = cq_count_q + 2'(cq_push) - 2'(cq_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cq_count_q <= '0;
+      cq_empty_q <= 1'b1;
     end else begin
-      cq_count_q <= cq_count_q + 2'(cq_push) - 2'(cq_pop);
+      cq_count_q <= cq_count_d;
+      cq_empty_q <= cq_count_d == '0;
     end
   end
 
@@ -1276,6 +1284,9 @@ module slc_moments (
 
   a_port_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(x_push && key_write) && !(wr_en && rd_en));
+
+  a_queue_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    cq_empty_q == (cq_count_q == '0));
 
   a_gen_read : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     gen_read == (rop_gen & rop_read));
