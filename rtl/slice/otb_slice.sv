@@ -459,13 +459,23 @@ module otb_slice (
   // Scan chains are stitched after synthesis.
   assign scan_out = '0;
 
-  // Assertions wait for the first reset, because a slice's reset can come
-  // from flops that start at random in a netlist simulation of the top.
-  logic reset_seen = 1'b0;
+  // Assertions wait for a first reset held for 16 cycles. In a netlist
+  // simulation of the top, the nine flops from the top's reset port to
+  // rst_n_q start at random, and a lone low bit from them resets this slice
+  // while the ten cycles of pass history behind a_pass_bound still hold
+  // random state. The shortest reset allowed at the port lasts 64 cycles.
+  logic       reset_seen = 1'b0;
+  logic [4:0] reset_held = '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      reset_seen <= 1'b1;
+      if (reset_held != 5'd16) begin
+        reset_held <= reset_held + 5'd1;
+      end else begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_held <= '0;
     end
   end
 

@@ -201,13 +201,23 @@ module slc_chain #(
 
   assign idle = ~out_valid_q & ~spare_valid_q & ~up_done_q & ~|turn_valid_q & (ahead_q == 5'd0);
 
-  // Assertions wait for the first reset, because a slice's reset can come
-  // from flops that start at random in a netlist simulation of the top.
-  logic reset_seen = 1'b0;
+  // Assertions wait for a first reset held for 16 cycles. In a netlist
+  // simulation of the top, the nine flops from the top's reset port to this
+  // rst_n start at random, and a lone low bit from them resets this stage
+  // while the upstream stage still offers records from its random start. The
+  // shortest reset allowed at the port lasts 64 cycles.
+  logic       reset_seen = 1'b0;
+  logic [4:0] reset_held = '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      if (reset_held != 5'd16) begin
+        reset_held <= reset_held + 5'd1;
+      end else begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_held <= '0;
     end
   end
 
