@@ -329,3 +329,13 @@ derate, so they are estimates.
      - not run (route-3: pass)
      - 107,081 and 8 slices
      - `Fourth sign-off <signoff-4.rst>`_
+   * - gatesim-1
+     - top
+     - gate-level simulation of the synthesized and route-4 netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 107,081 and 8 slices
+     - `Top gate-level runs <gatesim-1.rst>`_
