@@ -359,3 +359,13 @@ derate, so they are estimates.
      - n/a
      - n/a
      - `Hand-off views <handoff-1.rst>`_
+   * - gatesim-1
+     - top
+     - gate-level simulation of the synthesized and route-4 netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 107,081 and 8 slices
+     - `Top gate-level runs <gatesim-1.rst>`_
