@@ -8,7 +8,7 @@ PNR_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 export PNR_TOOL_TCL := $(LAYOUT_ROOT)/tools/laypnr.tcl
 # repair on the routed design, after detailed routing
 export POST_DETAIL_ROUTE_TCL := $(LAYOUT_ROOT)/tools/routed_repair.tcl
-export ROUTED_REPAIR_ROUNDS ?= 3
+export ROUTED_REPAIR_ROUNDS ?= 6
 export ROUTED_REPAIR_HOLD_MARGIN ?= 5
 
 endif
