@@ -525,3 +525,33 @@ names that reason. The frozen RTL still misses the flop budget (12,799 flops
 in a slice, 16,178 at the top), so no scan chain can meet 3,000 flops; that
 and the top's cell count are open and listed in the sign-off's pending
 items.
+
+The revision's RTL changes each name their reason: the flop cuts and the
+one-way chain (the chain-length and outline targets), the walk's lead on
+keys (the node port's handover), the first bucket after a core reset (the
+unit test of dispatch), the stack write data selected from flops (the
+slice's setup paths), and the assertions that wait for a held reset (the
+top's gate-level runs).
+
+Closure
+-------
+
+Setup is repaired at every stage of the flow, and the last repair works on
+the routed database. After detailed routing the routed repair
+(``tools/routed_repair.tcl``, the hook after detailed routing) extracts the
+wires, repairs setup, hold and slew in up to six rounds, routes each
+round's changes incrementally, and takes back a round that loses. Two more
+rounds follow: hold under the shift-mode constraints, and slew on the scan
+enable's tree with the enable free of its case analysis. This is the flow's
+ECO stage. It is part of the routing stage, so make runs it again whenever
+its script, the routing stage's settings or anything before them changes.
+
+Setup at SS is limited by the depth of the arithmetic that must finish in
+one cycle: the moments unit's fold and leaf accumulation (a 3:1 select, a
+shift, three carry-save rows and a 57-bit add, and a radix-4 product with
+its accumulate) at the slice, and the node unit's reciprocal steps at the
+top. The SLVT share of 25% decides how much of that depth can run on the
+fastest cells. The slice is synthesized without the one-size full adder and
+the three-high complex gates, which cost 50 to 134 ps a stage at SS; the
+top keeps them, because its node unit would not fit the east end without
+them.
