@@ -161,6 +161,18 @@ set_propagated_clock [all_clocks]
 if { [info exists ::env(CTS_BLOCK_BUFFER)] } {
   source $::env(FLOW_SCRIPTS)/block_clock_balance.tcl
 }
+
+# Where the tree costs most, as at the top's far east end, the repair may
+# first choose thresholds freely. The SLVT cells with most slack then go
+# back to LVT until the share is under its limit, as at placement, and the
+# repair runs again without SLVT. Held to its placement's thresholds, the
+# top's repair left 488 ends failing by up to 34 ps after the tree.
+if { [info exists ::env(CTS_VT_TRIM)] && $::env(CTS_VT_TRIM) } {
+  set_opt_config -keep_sizing_vt 0
+  estimate_parasitics -placement
+  repair_timing_helper
+  source $::env(FLOW_SCRIPTS)/vt_trim.tcl
+}
 source $::env(FLOW_SCRIPTS)/vt_limit.tcl
 estimate_parasitics -placement
 repair_timing_helper

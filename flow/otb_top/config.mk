@@ -136,3 +136,6 @@ export CTS_SRAM_EARLY_LEVELS = 0
 export CTS_BLOCK_BUFFER    = BUFx4_ASAP7_75t_SL
 export CTS_BLOCK_CLOCK_PIN = clk
 export CTS_BLOCK_SKEW      = 10
+# After the tree the repair may choose thresholds freely, and the share is
+# then trimmed back as at placement (flow/cts_post.tcl).
+export CTS_VT_TRIM = 1
