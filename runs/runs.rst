@@ -369,3 +369,63 @@ derate, so they are estimates.
      - n/a
      - 107,081 and 8 slices
      - `Top gate-level runs <gatesim-1.rst>`_
+   * - route-5 (e2, trial)
+     - slice
+     - routed (synthesis without the one-size full adder)
+     - -38.3
+     - -7,663
+     - +9.7
+     - not recorded
+     - 0
+     - not recorded
+     - `Fifth routing <route-5.rst>`_
+   * - route-5 (s7a)
+     - top
+     - global route failed (GRT-0116): the node unit without the full adder spilled out of the east end
+     - n/a
+     - n/a
+     - n/a
+     - 10,458
+     - n/a
+     - 103,693 synthesized
+     - `Fifth routing <route-5.rst>`_
+   * - route-5 (s7b)
+     - slice
+     - routed, GDS
+     - -22.0
+     - -2,224
+     - +9.5
+     - not recorded
+     - 0
+     - not recorded
+     - `Fifth routing <route-5.rst>`_
+   * - route-5 (s7c)
+     - slice
+     - routed, GDS (final run, commit 5b338b0)
+     - -37.6
+     - -2,052
+     - +8.5
+     - not recorded
+     - 0
+     - 99,347
+     - `Fifth routing <route-5.rst>`_
+   * - route-5 (e4, trial)
+     - top
+     - global route stopped (RSZ-0022) after the tree's repair took SLVT to 57.6%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - `Fifth routing <route-5.rst>`_
+   * - route-5 (e5)
+     - top
+     - routed, GDS (final run, commit 438f6e1)
+     - -20.9
+     - -174
+     - +9.9
+     - 2,045 in the congestion report, resolved
+     - 0
+     - 111,346 and 8 slices
+     - `Fifth routing <route-5.rst>`_
