@@ -429,3 +429,23 @@ derate, so they are estimates.
      - 0
      - 111,346 and 8 slices
      - `Fifth routing <route-5.rst>`_
+   * - signoff-5
+     - slice
+     - whole sign-off on route-5 (s7c)
+     - -28.4
+     - -811
+     - +4.1
+     - n/a
+     - pass
+     - 99,347
+     - `Fifth sign-off <signoff-5.rst>`_
+   * - signoff-5
+     - top
+     - sign-off on route-5 (e5), drc in a run of its own
+     - -11.3
+     - -18
+     - +5.0
+     - n/a
+     - not finished
+     - 111,346 and 8 slices
+     - `Fifth sign-off <signoff-5.rst>`_
