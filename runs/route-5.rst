@@ -206,5 +206,8 @@ Other figures
        every mode at SS (+12.4 ps) and FF (+8.5 ps); shift met
      -
 
-Not run on route-5: the netlist simulations of scan and BIST (make netsim).
-What sign-off ran is in the signoff-5 record.
+The netlist simulations (make netsim) pass on the final layouts: the scan
+shift of the slice's 4 chains (2,852 to 2,853 flops, 5,770 cycles) and of the
+top's 32 chains (3,293 to 3,294 flops with 3 or 4 lockup latches each, 6,654
+cycles), and BIST over APB on the routed top (2,620 cycles, 2,716 with the
+APB access). What sign-off ran is in the signoff-5 record.
