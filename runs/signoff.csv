@@ -33,6 +33,6 @@ otb_top,max_delays_ns,14.2856
 otb_top,period_ns,0.7407
 otb_top,power_mw,86.0646
 otb_top,setup_slack_ns,-0.011291
-otb_top,synth_cells,99055
+otb_top,synth_cells,90089
 otb_top,timed_endpoints,107821
 otb_top,wire_length_um,1.13775e+06
