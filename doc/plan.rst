@@ -507,6 +507,10 @@ Each slice's own four chains come to 2,848 or 2,849 flops. The top's chains
 take the top's flops beside them, and at 8 x 11,393 + 14,099 = 105,243 they
 run to about 3,290 flops each; the collar sharing takes 512 flops a slice,
 and the rest of the gap is listed with what limits each unit (run flops-1).
+Later changes added 18 flops a slice (the walk's lead on keys and the
+moments unit's queue flag) and 8 at the top (dispatch after a core reset):
+route-5 has 11,411 and 14,107, 105,395 in all, and chains of 2,852 to 2,853
+flops in a slice and 3,293 to 3,294 at the top.
 
 The measured block is about 2.5 times the estimate. Most of the excess is in
 two units. The moments unit keeps one close a cycle with exact 57-bit second
