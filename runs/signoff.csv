@@ -1,7 +1,7 @@
 name,figure,value
 otb_slice,bench_bist_cycles,2700
-otb_slice,bench_bucket_cycles,7008
-otb_slice,bench_conflict_bucket_cycles,7314
+otb_slice,bench_bucket_cycles,7006
+otb_slice,bench_conflict_bucket_cycles,7317
 otb_slice,bench_out_ppkc,995
 otb_slice,bench_sustained_ppkc,1000
 otb_slice,cell_area_um2,13705.9
@@ -13,8 +13,8 @@ otb_slice,hold_slack_ns,0.004109
 otb_slice,period_ns,0.7407
 otb_slice,power_mw,125.729
 otb_slice,setup_slack_ns,-0.028411
-otb_slice,synth_cells,81856
-otb_slice,timed_endpoints,86472
+otb_slice,synth_cells,81819
+otb_slice,timed_endpoints,75771
 otb_slice,wire_length_um,1.04862e+06
 otb_top,bench_bist_cycles,2700
 otb_top,bench_bucket_cycles,7006
