@@ -16,6 +16,16 @@ class Miss(Exception):
     pass
 
 
+def add_bits(ports, direction, msb, lsb, name):
+    """One entry a bit for a bus declared [msb:lsb], else one for the name."""
+    if msb:
+        low, high = sorted((int(msb), int(lsb)))
+        for index in range(low, high + 1):
+            ports[f"{name}[{index}]"] = direction
+    else:
+        ports[name] = direction
+
+
 def expect(condition, text):
     if not condition:
         raise Miss(text)
@@ -32,12 +42,7 @@ def rtl_ports(rtl_dir, level):
     ports = {}
     declaration = re.compile(r"\b(input|output|inout)\s+(?:logic|wire|reg)?\s*(?:\[(\d+):(\d+)\])?\s*(\w+)")
     for direction, msb, lsb, name in declaration.findall(header.group(0)):
-        if msb:
-            low, high = sorted((int(msb), int(lsb)))
-            for index in range(low, high + 1):
-                ports[f"{name}[{index}]"] = direction
-        else:
-            ports[name] = direction
+        add_bits(ports, direction, msb, lsb, name)
     expect(ports, f"no ports in the header of {level}")
     return ports
 
@@ -195,12 +200,7 @@ def check_verilog(folder, level, ports):
     expect(modules == [level], f"modules {modules}, not {level}")
     found = {}
     for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+?)\s*;", text, flags=re.M):
-        if msb:
-            low, high = sorted((int(msb), int(lsb)))
-            for index in range(low, high + 1):
-                found[f"{name}[{index}]"] = direction
-        else:
-            found[name] = direction
+        add_bits(found, direction, msb, lsb, name)
     compare_ports(found, ports, "netlist ports")
     scan_flops = len(re.findall(r"^\s*SDF\w+\s", text, flags=re.M))
     expect(scan_flops > 0, "no scan flops")
