@@ -135,8 +135,66 @@ utl::info FLW 903 "[llength $::sram_clock_pins] SRAM clock pins joined the flops
 # A joined net also drives an SRAM clock pin and the wire to it, which the
 # tree builder did not size for: its BUFx6f took the 57 flops of such a
 # leaf to 91 ps of slew at TT, over sign-off's 60 ps (498 pins in all).
-# The net's buffer becomes CTS_SRAM_LEAF_BUFFER.
-if { [info exists ::env(CTS_SRAM_LEAF_BUFFER)] } {
+# With CTS_SRAM_LEAF_BUFFER the net's buffer takes that cell. Even a BUFx16f
+# left the far flops of a leaf whose wire runs 86 um to the SRAM's pin at
+# 85 ps (flow's extraction, route-5), since the wire, not the drive, sets
+# the slew there. With CTS_SRAM_OWN_BUFFER the SRAM's pin instead gets a
+# buffer of its own beside it, a sibling of the collar leaf's buffer on the
+# same parent net: the collar's flops and the SRAM still share every
+# buffer but the last, and the leaf keeps its flops alone.
+if { [info exists ::env(CTS_SRAM_OWN_BUFFER)] } {
+  set own_master [[ord::get_db] findMaster $::env(CTS_SRAM_OWN_BUFFER)]
+  if { $own_master eq "NULL" } {
+    utl::error FLW 906 "No cell $::env(CTS_SRAM_OWN_BUFFER) for the SRAMs' own clock buffers."
+  }
+  set added 0
+  foreach entry $::sram_clock_pins {
+    set inst [$block findInst [lindex $entry 0]]
+    set clk_iterm [$inst findITerm clk]
+    set leaf_net [$clk_iterm getNet]
+    set leaf_buffer ""
+    foreach iterm [$leaf_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    if { $leaf_buffer eq "" } {
+      utl::error FLW 907 "No driver on the clock net [$leaf_net getName] of [$inst getName]."
+    }
+    set parent ""
+    foreach iterm [$leaf_buffer getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        set parent [$iterm getNet]
+      }
+    }
+    if { $parent eq "" } {
+      utl::error FLW 908 "The clock buffer [$leaf_buffer getName] has no input net."
+    }
+    set name "sram_clkbuf_$added"
+    set buffer [odb::dbInst_create $block $own_master $name]
+    set net [odb::dbNet_create $block "sram_clknet_$added"]
+    $net setSigType CLOCK
+    foreach mterm [$own_master getMTerms] {
+      if { [$mterm getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [$mterm getIoType] eq "INPUT" } {
+        [$buffer findITerm [$mterm getName]] connect $parent
+      } elseif { [$mterm getIoType] eq "OUTPUT" } {
+        [$buffer findITerm [$mterm getName]] connect $net
+      }
+    }
+    $clk_iterm disconnect
+    $clk_iterm connect $net
+    # beside the SRAM's clock pin; detailed placement below legalizes it
+    set pin_box [$clk_iterm getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 909 "[$inst getName] clock on $name, a sibling of [$leaf_buffer getName] on [$parent getName]"
+    incr added
+  }
+  utl::info FLW 910 "$added SRAM clock pins on buffers of their own."
+} elseif { [info exists ::env(CTS_SRAM_LEAF_BUFFER)] } {
   set leaf_master [[ord::get_db] findMaster $::env(CTS_SRAM_LEAF_BUFFER)]
   set resized 0
   foreach entry $::sram_clock_pins {
