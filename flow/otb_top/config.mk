@@ -101,6 +101,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/vt_limit.tcl
 # SLVT cells at most a quarter of the standard cells (specification), with
 # one point in hand for the cells that later repairs add
 export SLVT_SHARE_LIMIT = 24
+# After routing, the threshold ECO (flow/vt_eco.tcl) lowers the cells of the
+# failing setup paths to SLVT within that limit: rounds, and failing
+# endpoints taken a round.
+export VT_ECO_ROUNDS = 8
+export VT_ECO_PATHS  = 300
 export PIPE_PLACE_TCL = $(FLOW_SCRIPTS)/otb_top/pipe_place.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/otb_top/final_rc.tcl
 
