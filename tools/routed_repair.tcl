@@ -13,6 +13,11 @@ repair_routed_timing -all_gains -rounds $::env(ROUTED_REPAIR_ROUNDS) -hold_margi
   -design_args $design_args -extract_args [list -ext_model_file $rules] \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
 
+# Threshold ECO (flow/vt_eco.tcl) on a full extraction of the routed wires:
+# the repair's last rounds extract selectively.
+extract_parasitics -ext_model_file $rules -exact -for_timing
+source $::env(FLOW_SCRIPTS)/vt_eco.tcl
+
 # Hold in shift mode on the routed design, under the shift constraints, with
 # the functional ones read again after it
 # The port budgets count from the built tree's mean arrival only where the
