@@ -141,13 +141,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tree is built of SLVT buffers: left to choose, the tree builder took
 # RVT ones in one run, and the latency grew from 255 to 430 ps, which the
 # derates turn into 40 ps more of hold at every port.
-# The tree builder aims its leaves at -max_slew at SS. At 75 ps its leaves of
-# 64 flops on a BUFx6f read up to 67 ps at TT once routed, since the routed
-# leaf wires load more than its estimate (route-5: 253 clock pins over the
-# 60 ps limit by sign-off's extraction, 408 by the flow's, on full leaves
-# and on the leaves that SRAM clock pins had joined). Each SRAM clock pin
-# gets a buffer of its own (flow/cts_post.tcl).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 62 -max_skew 25 \
+# The tree builder fills its leaves up to 64 sinks. Leaves of 64 flops on a
+# BUFx6f read up to 67 ps at TT once routed, over the 60 ps limit (route-5:
+# 253 clock pins by sign-off's extraction, 408 by the flow's, on full leaves
+# and on the leaves that SRAM clock pins had joined). Aimed at 62 ps at SS
+# instead, the leaves took BUFx12f cells, and one of them in the channel
+# between two bank columns drew 1.34% of IR drop against 1% (run s8b).
+# Leaves of at most 48 sinks keep both the slew and each leaf buffer's
+# current down (run s8e: 14 clock pins over 60 ps at TT by the flow's
+# extraction, worst 62.0 ps). Each SRAM clock pin gets a buffer of its own
+# (flow/cts_post.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 75 -max_skew 25 -sink_clustering_size 48 \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL
 export SETUP_SLACK_MARGIN = 0
