@@ -559,3 +559,35 @@ fastest cells. The slice is synthesized without the one-size full adder and
 the three-high complex gates, which cost 50 to 134 ps a stage at SS; the
 top keeps them, because its node unit would not fit the east end without
 them.
+
+The routed repair ends with a threshold ECO (``flow/vt_eco.tcl``): on a
+full extraction of the routed wires, the cells of the failing setup paths,
+worst path first, go to SLVT while the share stays under 24% of the
+standard cells. An SLVT cell has the footprint of its LVT and RVT twins, so
+no wire moves. Swapped cells on a path that then fails hold go back. After
+placement every repair keeps each cell's threshold and chooses no new SLVT
+cell, so the routed levels stood at 18 to 22% SLVT with setup still failing
+on their deepest paths; the ECO spends the rest of the share there.
+
+Clock tree
+----------
+
+Each level's tree is built at SS. At the slice, a leaf drives at most 48
+sinks: leaves of 64 flops read up to 67 ps of slew at TT against the 60 ps
+limit once routed, since the routed leaf wires load more than the tree
+builder's estimate, and leaves aimed at a lower slew took larger buffers,
+one of which drew 1.34% of IR drop in a channel between bank columns. Each
+SRAM clock pin gets a buffer of its own beside it, a sibling of
+the buffer of the leaf that clocks the SRAM's collar flops: the SRAM and its
+collar share every buffer but the last, and the leaf's flops do not carry
+the wire to the SRAM's pin.
+
+At the top the port registers must lie within 5% of the period (37.0 ps)
+of their mean arrival at every corner. The tree is balanced at SS only, and
+its branches differ in how much of their delay is wire, which is the same
+at every corner, and how much is cells, which are faster at FF: the branch
+to the east end is long wire between strong buffers, and the branch to the
+input registers beside the clock port at the north centre is whatever the
+tree builder makes of the delay it must add there (chains of small buffers
+in one run, a detour of wire in another). The spread at TT and FF is open;
+the trials at it are recorded in route-6.
