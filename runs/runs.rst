@@ -446,6 +446,6 @@ derate, so they are estimates.
      - -18
      - +5.0
      - n/a
-     - not finished
+     - pass (alone at -j 12, 53 minutes)
      - 111,346 and 8 slices
      - `Fifth sign-off <signoff-5.rst>`_

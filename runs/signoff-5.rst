@@ -24,7 +24,7 @@ write-data change replaced it; its figures are given where they differ.
      - pass
    * - lvs, drc
      - pass (drc on 80 of the die's 400 windows, as sign-off draws them)
-     - lvs pass (7 of 7) in a run of its own; drc not run to completion (below)
+     - lvs pass (7 of 7) in a run of its own; drc pass in a run of its own (below)
    * - power, ir
      - pass
      - pass (86.1 mW on the workload; IR 1.12% VDD, 1.18% VSS)
@@ -65,9 +65,12 @@ Sign-off's lock check reads the locked limits from outside the repository;
 it passes in the project's own checkout, and reads nothing in a copy of the
 checkout elsewhere, where the top's run was made (the same commit).
 
-The top's drc did not run to completion. Its first run read the stale GDS
-and was stopped; on the merged GDS it was started at -j 4 beside the other
-runs (147 of 770 windows in 44 minutes) and again at -j 10 (56 windows in
-17 minutes beside the record runs), and was stopped before landing, since
-the 770 windows needed about three more hours. The top's drc is therefore
-not judged on route-5 (it passed on route-3's top).
+The top's drc did not run to completion in the session of route-5. Its
+first run read the stale GDS and was stopped; on the merged GDS it was
+started at -j 4 beside the other runs (147 of 770 windows in 44 minutes) and
+again at -j 10 (56 windows in 17 minutes beside the record runs), and was
+stopped before landing. In the next session it ran alone at -j 12 on the
+same layout (run e5, GDS of commit 438f6e1) and passed: 3 of 3 items, 770 of
+the die's 3,850 windows as sign-off draws them, in 3,220 s (53 minutes,
+8.3 GB at most). Sign-off's note: 813,924 markers lie in 15 rules that stock
+blocks break too, and are not judged.
