@@ -6,9 +6,10 @@
 # (route-5) while setup still failed on its deepest paths. An SLVT cell has
 # the same footprint as its LVT and RVT twins, so a swap moves no wire.
 #
-# Each round takes the failing setup paths, worst first, and swaps their
-# cells to SLVT while the share stays under SLVT_SHARE_LIMIT percent of the
-# standard cells; clock tree cells keep their threshold. Swapped cells on a
+# Each round takes the failing setup paths (below VT_ECO_SETUP_MARGIN),
+# worst first, and swaps their cells to SLVT while the share stays under
+# SLVT_SHARE_LIMIT percent of the standard cells; clock tree cells keep
+# their threshold. Swapped cells on a
 # path that then fails hold go back. The timer's parasitics must be those of
 # the routed wires when this is sourced.
 
@@ -43,11 +44,11 @@ proc vt_eco_count { } {
 }
 
 # Cells of the failing paths, worst path first, each once
-proc vt_eco_path_cells { path_delay count } {
+proc vt_eco_path_cells { path_delay count { slack_max 0 } } {
   set cells {}
   set seen [dict create]
   foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count $count \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max $slack_max] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if { [get_property $pin is_port] } {
@@ -72,7 +73,7 @@ proc vt_eco { limit rounds paths_per_round } {
   set swapped [dict create]
   for { set round 0 } { $round < $rounds && $budget > 0 } { incr round } {
     set count 0
-    foreach cell [vt_eco_path_cells max $paths_per_round] {
+    foreach cell [vt_eco_path_cells max $paths_per_round $::vt_eco_margin] {
       if { $budget <= 0 } {
         break
       }
@@ -96,11 +97,11 @@ proc vt_eco { limit rounds paths_per_round } {
       break
     }
   }
-  # hold: swapped cells on failing hold paths go back
+  # hold: swapped cells on paths under the hold margin go back
   set restored 0
   for { set round 0 } { $round < 3 } { incr round } {
     set back 0
-    foreach cell [vt_eco_path_cells min 1000] {
+    foreach cell [vt_eco_path_cells min 1000 $::vt_eco_hold_margin] {
       set name [get_full_name $cell]
       if { [dict exists $swapped $name] } {
         replace_cell $cell [lindex [get_lib_cells */[dict get $swapped $name]] 0]
@@ -119,4 +120,15 @@ proc vt_eco { limit rounds paths_per_round } {
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
+# VT_ECO_SETUP_MARGIN (ps, default 0): paths with less setup slack than
+# this count as failing, where the flow's extraction reads long nets faster
+# than sign-off's.
+set ::vt_eco_margin [expr { [info exists ::env(VT_ECO_SETUP_MARGIN)] ? $::env(VT_ECO_SETUP_MARGIN) : 0 }]
+# VT_ECO_HOLD_MARGIN (ps, default 0): swapped cells on paths with less hold
+# slack than this go back. The routed repair's later hold rounds mend hold
+# up to their own margin, and in shift mode they cannot see functional
+# setup: after an ECO that left hold at 1.9 ps, the shift-mode round put 170
+# hold buffers on the top and took functional setup from +5.2 to -66.5 ps
+# (run t8f).
+set ::vt_eco_hold_margin [expr { [info exists ::env(VT_ECO_HOLD_MARGIN)] ? $::env(VT_ECO_HOLD_MARGIN) : 0 }]
 vt_eco $::env(SLVT_SHARE_LIMIT) $::env(VT_ECO_ROUNDS) $::env(VT_ECO_PATHS)

@@ -106,6 +106,12 @@ export SLVT_SHARE_LIMIT = 24
 # endpoints taken a round.
 export VT_ECO_ROUNDS = 8
 export VT_ECO_PATHS  = 300
+# On an extraction like sign-off's, the routed top's one failing path (from
+# the dispatch's overflow register, 340 um west of the dispatch) read
+# -1.7 ps where the flow's read +0.1 ps (run t8e): the ECO aims 5 ps higher.
+export VT_ECO_SETUP_MARGIN = 5
+# and keeps hold above the routed repair's hold margin
+export VT_ECO_HOLD_MARGIN = $(ROUTED_REPAIR_HOLD_MARGIN)
 export PIPE_PLACE_TCL = $(FLOW_SCRIPTS)/otb_top/pipe_place.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/otb_top/final_rc.tcl
 
