@@ -187,14 +187,15 @@ later.
        event, routed netlists
      - 2,620
      - 4,000
-     - ``make bist-sim``, seed 1, the copy of route-4's routed netlists
-       (``doc/slice_budgets.rst``, section Measurement); all 80 flags 0
+     - ``make netsim``, route-6's routed netlists (BIST PASS)
    * - ``bist_netlist_apb_cycles``: the START write to the first read of
        ``done``, routed netlists
      - 2,716
      - 4,000 plus 6 ``pclk`` and 8 ``clk``
-     - ``make bist-sim``, seed 1, the copy of route-4's routed netlists
-       (``doc/slice_budgets.rst``, section Measurement); all 80 flags 0
+     - ``make netsim``, route-6's routed netlists (BIST PASS)
+
+Both netlist counts are the same as on route-4. The route-6 log does not
+list the fail flags, which the route-4 run (seed 1) read as all 0.
 
 Of the core's cycles, 2,560 are March operations, 25 the flush, and the rest
 the synchronizer, the wait for an empty block and the return of the end

@@ -61,9 +61,10 @@ The clock-to-output arcs of the timing models are written without the 5%
 on-chip-variation derate of the constraints, while the setup and hold arcs
 include it. The level above must apply its own cell derate (late 1.05, early
 0.95) to the model instance, as the project's constraints do with
-``set_timing_derate -cell_delay``. Without it, the top's outputs read 35 to
-62 ps too early for setup at the slow corner (21 to 34 ps at the fast one),
-and as much too late for hold (runs/handoff-1.rst).
+``set_timing_derate -cell_delay``. Without it, the top's outputs on
+route-6 read 26 to 74 ps too early for setup at the slow corner (16 to
+38 ps at the fast one), and 25 to 70 ps (15 to 38 ps) too late for hold
+(the run record Handoff-2).
 
 A timing model leaves out exceptions that end or pass inside the block.
 The top's reset inputs (``rst_n``, ``presetn``) are therefore timed as plain

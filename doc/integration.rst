@@ -13,12 +13,12 @@ to M9 over its whole area.
 What is seen at the ports and registers is specified in the interface
 specification, and the structure in the plan. The BIST register map is in
 ``doc/bist_registers.rst``, the scan chains in ``doc/scan_chains.rst`` and
-the slice budgets in ``doc/slice_budgets.rst``. Unless a row says
-otherwise, the layout figures below come from route-4, the routed
-databases of commit 6bde142, and the measured timing from ``make
-slice-ports`` and ``make flat-timing`` run on a copy of those databases
-with the scripts of commit 2ef9338 (``doc/slice_budgets.rst``, section
-Measurement, says how the copy compares with route-4).
+the slice budgets in ``doc/slice_budgets.rst``. The measured timing below
+comes from route-6, the routed layouts of slice run s8e and top run t8g
+built by the layout flow of commit c6bb9f9, through ``make clock-report``,
+``make slice-ports`` and ``make flat-timing``. The outline,
+pin and grid figures were read back from route-4, the routed databases of
+commit 6bde142, and were not read again on route-6.
 
 Outline
 -------
@@ -42,7 +42,8 @@ Outline
      - x below 30.24 um
 
 These values come from ``flow/otb_top/config.mk`` (``DIE_AREA``,
-``CORE_AREA``, ``TOP_SLICE_*``) and were read back from the routed DEF.
+``CORE_AREA``, ``TOP_SLICE_*``) and were read back from route-4's routed
+DEF. Route-6's hand-off check reads the same die and slice sizes.
 
 Pins
 ----
@@ -131,9 +132,9 @@ Below M8, the grid has M7 pairs on a pitch of 8.64 um, M5 and M6 straps on
 pairs are phased so that one of each straddles the centre line of every
 slice, where the slice's own M6 supply straps take their current. The IR
 limit of 3% is split into 2% at the top and 1% inside a slice. Sign-off
-read 1.36% (``VDD``) and 1.25% (``VSS``) at the top and 0.64% and 0.60% in
-the slice (signoff-4, on route-4). Any drop in the chip's grid up to the M9
-straps comes on top of these.
+read 1.36% (``VDD``) and 1.25% (``VSS``) at the top (signoff-4, on route-4)
+and 0.74% and 0.58% in the slice (signoff-6, on route-6). Any drop in the
+chip's grid up to the M9 straps comes on top of these.
 
 Clocks
 ------
@@ -143,15 +144,16 @@ from it to the top's registers and to the clock pin of every slice, and
 each slice has its own tree behind its pin. The tree builder sets each
 slice's pin early by the slice's insertion delay, and after the tree is
 built every slice pin more than 10 ps earlier than the latest gets clock
-buffers in front of it (``CTS_BLOCK_SKEW``). ``make clock-report
-CLOCK_STAGE=6_final`` read the eight slice pins within 20.2 ps of one
-another late at SS, on wires estimated from the placement. ``pclk`` enters
-on the west edge and clocks only the APB register file and the APB side of
-its synchronizers, through a clock mux that selects ``clk`` in scan test.
+buffers in front of it (``CTS_BLOCK_SKEW``). On route-6, ``make
+clock-report CLOCK_STAGE=6_final`` read the eight slice pins within 8.9 ps
+of one another late at SS, on wires estimated from the placement.
+``pclk`` enters on the west edge and clocks only the APB register file and
+the APB side of its synchronizers, through a clock mux that selects ``clk``
+in scan test.
 
 The chip's clock tree sees the block as one sink per clock pin with the
 insertion delays below, from the pin to the register clock pins, measured
-flat on the copy of route-4 with extracted wires (``make slice-ports``,
+flat on route-6 with extracted wires (``make slice-ports``,
 the lines ``INSERTION``). Early values carry the 0.95 derate and late
 values the 1.05 derate of the constraints.
 
@@ -165,38 +167,38 @@ values the 1.05 derate of the constraints.
      - FF early
      - FF late
    * - ``clk``, top registers
-     - 13,893
-     - 505.3 to 546.2 (mean 515.5)
-     - 578.7 to 623.4 (mean 592.3)
-     - 362.1 to 381.2 (mean 370.2)
-     - 412.9 to 434.1 (mean 422.8)
+     - 13,901
+     - 494.1 to 543.2 (mean 507.9)
+     - 570.6 to 614.3 (mean 584.5)
+     - 354.0 to 392.1 (mean 366.4)
+     - 404.1 to 446.2 (mean 419.4)
    * - ``clk``, slice registers
-     - 91,144
-     - 635.6 to 688.8 (mean 658.8)
-     - 721.1 to 786.8 (mean 751.8)
-     - 443.8 to 482.0 (mean 461.4)
-     - 503.7 to 547.5 (mean 524.3)
+     - 91,288
+     - 540.0 to 578.0 (mean 560.4)
+     - 615.3 to 660.4 (mean 640.4)
+     - 373.7 to 416.8 (mean 397.5)
+     - 424.0 to 474.9 (mean 452.5)
    * - ``clk``, SRAM clock pins
      - 80
-     - 642.7 to 694.7
-     - 730.3 to 791.1
-     - 451.7 to 490.7
-     - 511.6 to 557.0
+     - 544.4 to 562.8
+     - 617.7 to 638.8
+     - 379.6 to 405.5
+     - 429.9 to 459.3
    * - ``pclk``, APB registers
      - 206
-     - 291.0 to 324.5 (mean 296.1)
-     - 334.0 to 371.5 (mean 340.9)
-     - 204.7 to 232.9 (mean 211.8)
-     - 233.9 to 265.6 (mean 242.7)
+     - 298.1 to 313.9 (mean 303.6)
+     - 340.4 to 360.8 (mean 348.5)
+     - 204.7 to 226.9 (mean 212.7)
+     - 233.3 to 259.4 (mean 242.8)
 
 The port budgets below count from the mean clock arrival at the top's own
 registers, so the chip must balance its tree to ``clk`` against that mean
-(553.9 ps at SS and 396.5 ps at FF, each the mean of early and late). The
-same clock report puts the 669 registers behind the ports within 9.4 ps of
-one another late at SS and 19.0 ps early at FF. Note that the slices'
-registers arrive about 160 ps after the top's mean at SS and about 90 ps
-after it at FF. ``doc/slice_budgets.rst`` shows what that does to the slice
-ports.
+(546.2 ps at SS and 392.9 ps at FF on route-6, each the mean of early and
+late). The same clock report puts the 669 registers behind the ports
+between 613.1 and 630.5 ps late at SS (17.4 ps apart) and between 385.0 and
+402.7 ps early at FF (17.7 ps apart). Note that the slices' registers
+arrive about 55 ps after the top's mean at SS and about 30 ps after it at
+FF. ``doc/slice_budgets.rst`` shows what that does to the slice ports.
 
 Resets
 ------
@@ -388,8 +390,9 @@ No layer is left free over the block: M1 to M7 carry its signals and M8
 and M9 its grid, so chip-level wires must go around it. The top's LEF view,
 written by ``make pnr-otb_top-abstract`` (``flow/abstract.tcl``,
 ``write_abstract_lef -bloat_occupied_layers``), blocks every layer that the
-block uses over the whole outline. That view has not been built from
-route-4.
+block uses over the whole outline. ``make handoff`` wrote the top's LEF
+from route-6 with the same script, and its check found obstructions on 15
+layers.
 
 Inside the block, the channels between slices (8.64 um) hold no rows and
 carry the chain wires between neighbouring slices unbuffered, and standard
@@ -406,7 +409,7 @@ Hand-off views
 
    * - view
      - file or target
-     - route-4
+     - route-6
    * - layout of the block with the slices merged
      - ``build/pnr/otb_top/results/asap7/otb_top/base/6_final.gds``
        (``make pnr-otb_top-gds``)
@@ -422,16 +425,19 @@ Hand-off views
      - in the repository
    * - slice LEF and Liberty (slow, fast, typical)
      - ``build/pnr/otb_slice/abstract/`` (``make pnr-otb_slice-abstract``)
-     - built
+     - built in ``build/handoff/otb_slice/`` by ``make handoff``
    * - top LEF and Liberty
      - ``make pnr-otb_top-abstract``
-     - not built
+     - built in ``build/handoff/otb_top/`` by ``make handoff``
 
 Status
 ------
 
-The block is not signed off. On route-4 the routed top misses setup at SS
-by 5.7 ps and the slice by 72.3 ps, and flat timing misses by 72.3 ps at SS
-in ``func`` and ``mbist``, inside the slices. Hold is met in every mode at
-both corners (flat, at least +8.7 ps at FF). The scan chains of the top
-exceed 3,000 flops. The README's status table lists every open item.
+The block is not signed off. On route-6 the slice routes with setup met
+at sign-off, +3.1 ps at SS, and hold met by +8.3 ps (signoff-6). Its open
+items are 14 pins over the 0.32 ns slew limit at SS, worst 0.363 ns, which
+are the loads of one long net, and 14 clock pins over the 60 ps slew limit
+at TT, worst 61.1 ps, on one leaf. Flat timing on route-6 passes in every
+mode at SS and FF, with setup +0.2 ps and hold at least +5.7 ps. The top's
+scan chains hold 3,293 to 3,295 flops against 3,000. The top's own sign-off
+figures are in the README. The README's status table lists every open item.

@@ -241,10 +241,10 @@ Every minimum delay is 0 ps. ``func`` and ``mbist`` differ only in
 Measurement
 -----------
 
-``make slice-ports`` (``scripts/slice_ports.tcl``) reads the routed top of
-route-4 (commit 6bde142) in each mode at each corner, twice: once with the
-slice's timing views, as the top's own sign-off sees it, and once flat, with
-every slice copy from its own routed netlist and extracted wires. For every
+``make slice-ports`` (``scripts/slice_ports.tcl``) reads the routed top in
+each mode at each corner, twice: once with the slice's timing views, as the
+top's own sign-off sees it, and once flat, with every slice copy from its
+own routed netlist and extracted wires. For every
 group of slice ports it reports the worst setup and hold slack of the paths
 through the eight slices' pins. Flat, it also holds the part outside each
 slice against that slice's budgets, taking the mean clock arrival of the
@@ -253,18 +253,14 @@ after that mean (late) and not before it (early). An output must not be
 needed before the period less 22 ps and D after that mean, and may change
 8 ps after it (the hold uncertainty). A negative budget slack means that
 the part outside the slice took more than its share. The figures below
-come from the scripts of commit 2ef9338. The measured copy of route-4 had
-been made again by the layout flow from route-4's netlists in the
-measuring checkout. Its top
-(routed netlist, DEF and parasitics) is byte-identical to route-4's, the
-slice's LEF and timing views are too, and ``make flat-timing`` gives
-route-4's six figures to 0.1 ps.
+were measured on route-6, the routed layouts of slice run s8e and top run
+t8g built by the layout flow of commit c6bb9f9.
 
 The slices' registers do not share the top's mean clock arrival. Flat, the
-mean arrival of a slice's registers lies between 740.4 and 767.3 ps late at
-SS (453.6 to 467.9 ps early at FF), against 592.3 ps (370.2 ps) for the
+mean arrival of a slice's registers lies between 633.8 and 646.9 ps late at
+SS (387.7 to 404.4 ps early at FF), against 584.5 ps (366.4 ps) for the
 top's own registers (``doc/integration.rst``, section Clocks). The slices
-are thus about 160 ps late at SS and about 90 ps at FF. The chain between
+are thus about 55 ps late at SS and about 30 ps at FF. The chain between
 slices does not see this, because both of its ends are slices. Paths from
 the top into a slice gain setup margin and lose hold margin, and paths
 from a slice into the top lose setup margin.
@@ -282,110 +278,106 @@ from a slice into the top lose setup margin.
      - budget slack, FF
    * - load (``rst_n``, ``ld_*``, ``up_start``)
      - 370
-     - +121.0
-     - +121.0
-     - +57.2
-     - +24.6
-     - +24.6
-     - -23.0
+     - +59.5
+     - +59.2
+     - -16.3
+     - +44.5
+     - +44.7
+     - +27.8
    * - BIST broadcast
      - 370
-     - +162.9
-     - +162.8
-     - +81.5
-     - +25.5
-     - +25.6
-     - -25.2
+     - +118.0
+     - +117.8
+     - +39.0
+     - +50.0
+     - +50.2
+     - +36.4
    * - status (``ld_free``, ``idle``)
      - 370
-     - +40.3
-     - +41.1
-     - -6.2
-     - +119.0
-     - +119.1
-     - +129.2
+     - +109.3
+     - +110.3
+     - +32.5
+     - +63.8
+     - +63.8
+     - +36.5
    * - fail flags
      - 370
-     - +462.0
-     - +719.8
-     - +680.6
+     - +216.6
+     - +525.0
+     - +495.2
      - no path
      - no path
      - no path
    * - chain data in (``up_*``)
      - 190
-     - -5.7
-     - -5.3
-     - +7.6
-     - +44.2
-     - +44.5
-     - +35.0
+     - +73.0
+     - +73.3
+     - +36.1
+     - +50.4
+     - +50.5
+     - +26.1
    * - chain data out (``dn_*``)
      - 550
-     - -5.7
-     - -5.3
-     - +65.4
-     - +44.2
-     - +44.5
-     - +63.6
+     - +73.0
+     - +73.3
+     - +98.1
+     - +39.5
+     - +39.5
+     - +53.5
    * - chain ready out (``up_*_ready``)
      - 550
-     - +18.0
-     - +19.2
-     - +80.9
-     - +49.7
-     - +49.1
-     - +55.8
+     - +40.0
+     - +40.9
+     - +109.8
+     - +57.5
+     - +57.6
+     - +64.3
    * - chain ready in (``dn_*_ready``)
      - 190
-     - +18.0
-     - +19.2
-     - +16.0
-     - +35.7
-     - +35.4
-     - +3.7
+     - +40.0
+     - +40.9
+     - +20.4
+     - +57.5
+     - +57.6
+     - +42.6
    * - scan in
      - 296.28
-     - +9,619.0
-     - +9,400.7
+     - +9,589.2
+     - +9,325.4
      - not applicable
-     - +42.0
-     - +35.1
-     - +326.6
+     - +73.5
+     - +69.4
+     - +395.8
    * - scan out
      - 296.28
-     - +9,388.9
-     - +9,641.1
-     - +9,522.7
-     - +100.1
-     - +100.5
-     - +123.9
+     - +9,262.0
+     - +9,565.7
+     - +9,367.5
+     - +51.1
+     - +51.0
+     - +40.6
 
 ``mbist`` gave the same figures as ``func`` to 0.1 ps in every group and at
 both corners. The hold slack at SS is larger than at FF in every group.
 
 The worst paths, by group:
 
-* Chain data: the node-sum chain from slice 4 into slice 5
-  (``g_slice_5.u_slice_5/up_node_data[510]``). Its part outside slice 5 is
-  within budget (+7.6 ps), so the miss of 5.3 ps lies in slice 5's own part
-  of the crossing, from the ``up_node_data`` pins to the stage's register.
-* Status: the top's part of the ``ld_free`` and ``idle`` paths takes up to
-  6.2 ps more than its 370 ps, but every such path meets setup, by 41.1 ps
-  at least (``idle`` of slice 0 into the top's idle chain), because the
-  slice's part is short.
+* Chain data: the node valid from slice 3 into slice 4
+  (``g_slice_4.u_slice_4/up_node_valid``) meets setup by 73.3 ps flat, and
+  its part outside slice 4 is within budget (+36.1 ps).
+* Load: the top's part of the load paths takes up to 16.3 ps more than its
+  370 ps, but every such path meets setup, by 59.2 ps at least
+  (``ld_level[0]`` of slice 4), because the slice's part is short.
 * Load and BIST broadcast at FF: the top's distribution stages reach the
-  slice pins up to 23.0 ps (load) and 25.2 ps (broadcast) before the slice
-  registers' mean early clock arrival, which the slice's budget (minimum
-  delay 0) does not allow for. Hold is met flat, by 24.6 ps at least
-  (``ld_data`` of slice 3), because the slice's own input paths hold more
-  than their budget asked.
-* Chain ready in at FF: the part outside the slices leaves 3.7 ps of the
-  hold budget.
+  slice pins at least 27.8 ps (load) and 36.4 ps (broadcast) after the
+  slice registers' mean early clock arrival, so the hold budgets are met.
+  Hold is met flat by 44.7 ps at least (``ld_last`` of slice 3).
+* Chain data in at FF: the part outside the slices leaves 26.1 ps of the
+  hold budget, the least of any group.
 * Fail flags: the path from a slice's ``bist_fail`` to the APB copy is
   bounded by three core periods, without clock latency, and has no hold
   check. With the timing views the slice's internal clock delay counts as
-  data delay, so the views read 258 ps less slack than flat.
+  data delay, so the views read 308 ps less slack than flat.
 * Scan in: in ``func`` the scan paths are bounded only by the 10 ns shift
   period, so the 296.28 ps budget of ``scan_in`` is not applied at the top;
   they arrive at the slices about 5 ns after the clock edge. The slices do
@@ -400,78 +392,75 @@ The worst paths, by group:
      - hold, flat, FF
      - budget slack, FF
    * - load
-     - +9,380.3
-     - +3,687.2
-     - +24.6
-     - -23.0
+     - +9,318.5
+     - +3,613.7
+     - +44.7
+     - +27.8
    * - BIST broadcast
-     - +9,422.1
-     - +3,711.5
-     - +25.6
-     - -25.2
+     - +9,377.1
+     - +3,669.0
+     - +50.2
+     - +36.4
    * - status
-     - +9,300.4
-     - +3,623.8
-     - +119.1
-     - +129.2
+     - +9,369.6
+     - +3,662.5
+     - +63.8
+     - +36.5
    * - fail flags
-     - +8,256.2
-     - +2,587.7
-     - +103.6
-     - +107.3
+     - +8,165.3
+     - +2,506.2
+     - +49.9
+     - +34.7
    * - chain data in
-     - +9,254.0
-     - +3,817.6
-     - +44.5
-     - +35.0
+     - +9,332.6
+     - +3,846.1
+     - +50.5
+     - +26.1
    * - chain data out
-     - +9,254.0
-     - +3,515.4
-     - +44.5
-     - +63.6
+     - +9,332.6
+     - +3,548.1
+     - +39.5
+     - +53.5
    * - chain ready out
-     - +9,278.5
-     - +3,530.9
-     - +49.1
-     - +55.8
+     - +9,300.2
+     - +3,559.8
+     - +57.6
+     - +64.3
    * - chain ready in
-     - +9,278.5
-     - +3,826.0
-     - +35.4
-     - +3.7
+     - +9,300.2
+     - +3,830.4
+     - +57.6
+     - +42.6
    * - scan in
-     - +4,446.8
-     - -1,227.9
-     - +4,975.3
-     - +4,956.2
+     - +4,225.5
+     - -1,394.9
+     - +5,067.3
+     - +5,025.5
    * - scan out
-     - +4,427.3
-     - -1,245.5
-     - +100.5
-     - +123.9
+     - +4,474.1
+     - -1,279.2
+     - +51.0
+     - +40.6
 
-The timing views gave the same shift figures within 7 ps. The scan chains
+The timing views gave the same shift figures within 5 ps. The scan chains
 enter and leave the slices through lockup latches of the top, which are
 open while the clock is low. A path into a slice's ``scan_in`` therefore
-starts at the falling edge, 5 ns into the period (from
-``scan_lockup_31_0`` into ``scan_in[3]`` of slice 7, for example), and a
-path from ``scan_out`` must reach its latch by that edge (``scan_out[3]``
-of slice 2 into ``scan_lockup_11_1``). The 4,000 ps budget of the slice's
-scan ports thus cannot hold at the top, but the paths meet setup by more
-than 4.4 ns. The other groups are timed in shift as in ``func``, with the
-10 ns period.
+starts at the falling edge, 5 ns into the period (on route-4,
+from ``scan_lockup_31_0`` into ``scan_in[3]`` of slice 7, for example), and
+a path from ``scan_out`` must reach its latch by that edge (on route-4,
+``scan_out[3]`` of slice 2 into ``scan_lockup_11_1``). The 4,000 ps budget
+of the slice's scan ports thus cannot hold at the top, but on route-6 the
+paths meet setup by more than 4.2 ns. The other groups are timed in shift
+as in ``func``, with the 10 ns period.
 
 Open points
 -----------
 
-* The slices' registers arrive about 160 ps after the top's at SS, so the
-  budgets' common reference does not hold. The top's part of the north
-  inputs misses its hold budget by up to 25.2 ps at FF, and its part of
-  the ``idle`` and ``ld_free`` paths exceeds its setup budget by 6.2 ps at
-  SS. Both meet timing flat, so nothing fails, but the budgets alone would
-  not have guaranteed them.
-* The chain crossing from slice 4 to slice 5 misses setup by 5.3 ps flat,
-  inside slice 5.
+* The slices' registers arrive about 55 ps after the top's at SS, so the
+  budgets' common reference does not hold. The top's part of the load
+  inputs exceeds its setup budget by 16.3 ps at SS. These paths meet
+  timing flat, so nothing fails, but the budgets alone would not have
+  guaranteed them.
 * The scan port budgets (296.28 ps in ``func``, 4,000 ps in ``shift``) do
   not describe how the top drives ``scan_in``. They could be replaced by
   a bound on the shift period.
