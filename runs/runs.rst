@@ -449,3 +449,123 @@ derate, so they are estimates.
      - pass (alone at -j 12, 53 minutes)
      - 111,346 and 8 slices
      - `Fifth sign-off <signoff-5.rst>`_
+   * - route-6 (s8a)
+     - slice
+     - routed (SRAM clock pins on own buffers, leaves aimed at 62 ps)
+     - -23.9
+     - -324
+     - +7.4
+     - not recorded
+     - 0
+     - not recorded
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (s8b)
+     - slice
+     - routed, GDS (s8a with the threshold ECO)
+     - -12.6
+     - -76
+     - +5.6
+     - not recorded
+     - 0
+     - not recorded
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (t8b)
+     - top
+     - routed on s8b, no port clock balance
+     - +0.5
+     - 0
+     - +7.8
+     - not recorded
+     - 0
+     - not recorded
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (t8c, trial)
+     - top
+     - routed, port clock balance on single leaves
+     - -92.9
+     - -913
+     - +7.9
+     - not recorded
+     - 0
+     - not recorded
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (t8d, trial)
+     - top
+     - routed, port clock balance on branches
+     - -7.8
+     - -72
+     - +8.8
+     - not recorded
+     - 0
+     - not recorded
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (s8c, trial)
+     - slice
+     - routed, tree built on layers' resistance x 1.25
+     - -22.9 (ECO)
+     - not recorded
+     - +5.8
+     - not recorded
+     - 0
+     - not recorded
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (s8d, trial)
+     - slice
+     - routed, M5 straps at 2.7 um
+     - -171.3 (ECO)
+     - not recorded
+     - +0.1
+     - not recorded
+     - 0
+     - not recorded
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (s8e)
+     - slice
+     - routed, GDS (final run, leaves of 48 sinks, flow of commit c6bb9f9)
+     - +0.2
+     - 0
+     - +8.6
+     - not recorded
+     - 0
+     - 97,707
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (t8e)
+     - top
+     - routed on s8e
+     - +0.1
+     - 0
+     - +9.7
+     - not recorded
+     - 0
+     - not recorded
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (t8f)
+     - top
+     - routed, ECO with a 5 ps setup margin
+     - -27.1
+     - -663
+     - +8.3
+     - not recorded
+     - 0
+     - not recorded
+     - `Sixth routing <route-6.rst>`_
+   * - route-6 (t8g)
+     - top
+     - routed, GDS (final run, ECO with setup and hold margins, flow of commit c6bb9f9)
+     - +5.2
+     - 0
+     - +8.3
+     - not recorded
+     - 0
+     - 113,186 and 8 slices
+     - `Sixth routing <route-6.rst>`_
+   * - signoff-6
+     - slice
+     - whole sign-off on route-6 (s8e); lvs and drc again on the merged GDS
+     - +3.1
+     - 0
+     - +8.3
+     - n/a
+     - pass (on the merged GDS)
+     - 97,707
+     - `Sixth sign-off <signoff-6.rst>`_
