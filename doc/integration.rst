@@ -132,7 +132,7 @@ Below M8, the grid has M7 pairs on a pitch of 8.64 um, M5 and M6 straps on
 pairs are phased so that one of each straddles the centre line of every
 slice, where the slice's own M6 supply straps take their current. The IR
 limit of 3% is split into 2% at the top and 1% inside a slice. Sign-off
-read 1.36% (``VDD``) and 1.25% (``VSS``) at the top (signoff-4, on route-4)
+read 1.41% (``VDD``) and 1.34% (``VSS``) at the top (signoff-6, on route-6)
 and 0.74% and 0.58% in the slice (signoff-6, on route-6). Any drop in the
 chip's grid up to the M9 straps comes on top of these.
 

@@ -419,7 +419,8 @@ its M9 pairs at 49.68 um are phased to straddle every slice's centre line,
 and M8 is 2.0 um wide (the layer's widest) at 8.0 um. The M9 straps are the
 supply pins and stand for the bump array over the whole area. On the route-3
 top that grid read 7.4 mV on VDD and 9.0 mV on VSS in an own trial, and
-sign-off read 1.36% on VDD and 1.25% on VSS on the routed top of route-4.
+sign-off read 1.36% on VDD and 1.25% on VSS on the routed top of route-4,
+and 1.41% and 1.34% on route-6 (signoff-6).
 
 Size
 ----
