@@ -162,8 +162,9 @@ flow, and the spread stays open under its pending row.
 The final top (t8g) is built on s8e without such a step. Its tree happened
 to put the centre's and the east end's port registers close at every
 corner: on the second extraction they lie within 22.4, 18.9 and 20.1 ps of
-their mean at SS, TT and FF. The spread therefore depends on the run, and
-the cause above is not removed.
+their mean at SS, TT and FF (sign-off: 23.7, 20.3 and 20.8 ps, signoff-6).
+The spread therefore depends on the run, and the cause above is not
+removed.
 
 Top setup and the threshold ECO
 -------------------------------
@@ -180,7 +181,7 @@ node unit's product sum got three of them, and functional setup fell to
 -66.5 ps, of which the repair's last round got back to -26.3 ps. With swaps
 that leave hold under the repair's margin taken back (t8g), the ECO ended at
 +5.2 ps with hold at 8.3 ps, and the routed top reads +5.2 ps on the flow's
-extraction and +5.3 ps on the second.
+extraction, +5.3 ps on the second and +2.2 ps at sign-off (signoff-6).
 
 .. list-table:: Top runs on s8e (routed)
    :header-rows: 1

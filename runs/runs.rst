@@ -569,3 +569,23 @@ derate, so they are estimates.
      - pass (on the merged GDS)
      - 97,707
      - `Sixth sign-off <signoff-6.rst>`_
+   * - signoff-6
+     - top
+     - layout and timing checks on route-6 (t8g) with --only, drc in a run of its own
+     - +2.2
+     - 0
+     - -4.1 (shift, FF)
+     - n/a
+     - pass (alone at -j 8, 72 minutes)
+     - 113,186 and 8 slices
+     - `Sixth sign-off <signoff-6.rst>`_
+   * - handoff-2
+     - both
+     - hand-off views of route-6 and their timing models
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Handoff-2 <handoff-2.rst>`_
