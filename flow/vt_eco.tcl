@@ -65,7 +65,7 @@ proc vt_eco_path_cells { path_delay count { slack_max 0 } } {
   return $cells
 }
 
-proc vt_eco { limit rounds paths_per_round } {
+proc vt_eco { limit rounds paths_per_round setup_margin hold_margin } {
   lassign [vt_eco_count] total slvt
   set budget [expr { int($total * $limit / 100.0) - $slvt }]
   utl::info FLW 970 [format "Threshold ECO: %d SLVT of %d standard cells (%.1f%%), room for %d; setup %.1f ps." \
@@ -73,7 +73,7 @@ proc vt_eco { limit rounds paths_per_round } {
   set swapped [dict create]
   for { set round 0 } { $round < $rounds && $budget > 0 } { incr round } {
     set count 0
-    foreach cell [vt_eco_path_cells max $paths_per_round $::vt_eco_margin] {
+    foreach cell [vt_eco_path_cells max $paths_per_round $setup_margin] {
       if { $budget <= 0 } {
         break
       }
@@ -90,9 +90,8 @@ proc vt_eco { limit rounds paths_per_round } {
       incr budget -1
       incr count
     }
-    utl::info FLW 971 [format "Threshold ECO, round %d: %d cells to SLVT; setup %.1f ps, %d failing ends." \
-      $round $count [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-      [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]]
+    utl::info FLW 971 [format "Threshold ECO, round %d: %d cells to SLVT; setup %.1f ps." \
+      $round $count [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     if { $count == 0 } {
       break
     }
@@ -101,7 +100,7 @@ proc vt_eco { limit rounds paths_per_round } {
   set restored 0
   for { set round 0 } { $round < 3 } { incr round } {
     set back 0
-    foreach cell [vt_eco_path_cells min 1000 $::vt_eco_hold_margin] {
+    foreach cell [vt_eco_path_cells min 1000 $hold_margin] {
       set name [get_full_name $cell]
       if { [dict exists $swapped $name] } {
         replace_cell $cell [lindex [get_lib_cells */[dict get $swapped $name]] 0]
@@ -123,12 +122,12 @@ proc vt_eco { limit rounds paths_per_round } {
 # VT_ECO_SETUP_MARGIN (ps, default 0): paths with less setup slack than
 # this count as failing, where the flow's extraction reads long nets faster
 # than sign-off's.
-set ::vt_eco_margin [expr { [info exists ::env(VT_ECO_SETUP_MARGIN)] ? $::env(VT_ECO_SETUP_MARGIN) : 0 }]
 # VT_ECO_HOLD_MARGIN (ps, default 0): swapped cells on paths with less hold
 # slack than this go back. The routed repair's later hold rounds mend hold
 # up to their own margin, and in shift mode they cannot see functional
 # setup: after an ECO that left hold at 1.9 ps, the shift-mode round put 170
 # hold buffers on the top and took functional setup from +5.2 to -66.5 ps
 # (run t8f).
-set ::vt_eco_hold_margin [expr { [info exists ::env(VT_ECO_HOLD_MARGIN)] ? $::env(VT_ECO_HOLD_MARGIN) : 0 }]
-vt_eco $::env(SLVT_SHARE_LIMIT) $::env(VT_ECO_ROUNDS) $::env(VT_ECO_PATHS)
+vt_eco $::env(SLVT_SHARE_LIMIT) $::env(VT_ECO_ROUNDS) $::env(VT_ECO_PATHS) \
+  [expr { [info exists ::env(VT_ECO_SETUP_MARGIN)] ? $::env(VT_ECO_SETUP_MARGIN) : 0 }] \
+  [expr { [info exists ::env(VT_ECO_HOLD_MARGIN)] ? $::env(VT_ECO_HOLD_MARGIN) : 0 }]

@@ -119,6 +119,15 @@ export SLVT_SHARE_LIMIT = 24
 # endpoints taken a round.
 export VT_ECO_ROUNDS = 8
 export VT_ECO_PATHS  = 300
+# Slew ECO after the routed repair (flow/routed_eco.tcl): clock leaves whose
+# typical-corner slew is estimated over 58 ps (sign-off's limit 60) are
+# split; nets of at least 8 loads, over 100 um of wire and a slow-corner
+# load slew over 224 ps (0.7 of the 320 ps limit) get a buffer at their
+# loads.
+export ROUTED_ECO_CLOCK_SLEW  = 58
+export ROUTED_ECO_NET_LOADS   = 8
+export ROUTED_ECO_NET_LENGTH  = 100
+export ROUTED_ECO_NET_SLEW    = 224
 
 # placement
 export PLACE_DENSITY  = 0.70

@@ -106,6 +106,20 @@ export SLVT_SHARE_LIMIT = 24
 # endpoints taken a round.
 export VT_ECO_ROUNDS = 8
 export VT_ECO_PATHS  = 300
+# Slew ECO after the routed repair (flow/routed_eco.tcl): clock leaves whose
+# typical-corner slew is estimated over 58 ps (sign-off's limit 60) are
+# split; nets of at least 8 loads, over 100 um of wire and a slow-corner
+# load slew over 224 ps (0.7 of the 320 ps limit) get a buffer at their
+# loads.
+export ROUTED_ECO_CLOCK_SLEW  = 58
+export ROUTED_ECO_NET_LOADS   = 8
+export ROUTED_ECO_NET_LENGTH  = 100
+export ROUTED_ECO_NET_SLEW    = 224
+# The shift-mode hold round lowers the inputs' minimum delay by 20 ps: the
+# flow's reference register for port budgets is chosen over both corners,
+# sign-off's at the fast corner alone (route-6: an APB input's hold in
+# shift read +11.2 ps in the flow and -4.1 ps at sign-off).
+export SHIFT_INPUT_HOLD_MARGIN = 20
 # On an extraction like sign-off's, the routed top's one failing path (from
 # the dispatch's overflow register, 340 um west of the dispatch) read
 # -1.7 ps where the flow's read +0.1 ps (run t8e): the ECO aims 5 ps higher.
