@@ -18,6 +18,26 @@ repair_routed_timing -all_gains -rounds $::env(ROUTED_REPAIR_ROUNDS) -hold_margi
 extract_parasitics -ext_model_file $rules -exact -for_timing
 source $::env(FLOW_SCRIPTS)/vt_eco.tcl
 
+# Slew ECO (flow/routed_eco.tcl): its edits are placed and routed by
+# follow_edits, whose session the first call opens before the edits and
+# global_route -end_incremental closes. A split clock leaf clocks its flops
+# a few ps earlier, so hold is repaired once more where the edits took it
+# under the margin (route-6's slice: +8.6 to -2.4 ps, on scan inputs of the
+# split leaf's flops).
+if { [info exists ::env(ROUTED_ECO_CLOCK_SLEW)] } {
+  follow_edits
+  source $::env(FLOW_SCRIPTS)/routed_eco.tcl
+  set eco [follow_edits -detailed -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt] \
+             -extract_args [list -ext_model_file $rules -exact]]
+  global_route -end_incremental
+  utl::info FLW 987 "Slew ECO routed: $eco"
+  if { [dict get $eco violations] > 0 || [dict get $eco hold] < $::env(ROUTED_REPAIR_HOLD_MARGIN) } {
+    repair_routed_timing -rounds 1 -skip_design -hold_margin $::env(ROUTED_REPAIR_HOLD_MARGIN) \
+      -extract_args [list -ext_model_file $rules] \
+      -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
+  }
+}
+
 # Hold in shift mode on the routed design, under the shift constraints, with
 # the functional ones read again after it
 # The port budgets count from the built tree's mean arrival only where the
@@ -26,6 +46,15 @@ if { [info exists ::env(FLOW_SHIFT_SDC_FILE)] && $::env(FLOW_SHIFT_SDC_FILE) ne 
   set ::clock_tree_built 1
   source $::env(FLOW_SHIFT_SDC_FILE)
   set_propagated_clock [all_clocks]
+  # The inputs' hold budget counts from a reference register that this
+  # session, with both corners loaded, chooses nearest the mean arrival over
+  # both; sign-off, one corner at a time, chooses the one nearest the fast
+  # corner's mean. On the top of route-6 that took an APB input's hold in
+  # shift from +11.2 ps here to -4.1 ps at sign-off, so the inputs' minimum
+  # delay is lowered by SHIFT_INPUT_HOLD_MARGIN ps for this round.
+  if { [info exists ::env(SHIFT_INPUT_HOLD_MARGIN)] } {
+    set_input_delay {*}[port_clock scan_clk] -min [expr { -$::env(SHIFT_INPUT_HOLD_MARGIN) }] [all_inputs -no_clocks]
+  }
   repair_routed_timing -rounds 1 -skip_design -hold_margin $::env(ROUTED_REPAIR_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
