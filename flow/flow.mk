@@ -59,9 +59,9 @@ STAGE_VARS_3_5_place_dp = DPL_[A-Z0-9_]+ POST_DETAIL_PLACE_TCL SLVT_SHARE_LIMIT 
 STAGE_VARS_4_1_cts = CTS_[A-Z0-9_]+ PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING SETUP_SLACK_MARGIN \
   HOLD_SLACK_MARGIN
 STAGE_VARS_5_1_grt = GLOBAL_ROUTE_[A-Z0-9_]+ FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL \
-  ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR
+  ROUTING_LAYER_ADJUSTMENT SKIP_INCREMENTAL_REPAIR PORT_BALANCE_[A-Z0-9_]+
 STAGE_VARS_5_2_route = DETAILED_ROUTE_[A-Z0-9_]+ PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL VT_ECO_[A-Z0-9_]+ \
-  ROUTED_ECO_[A-Z0-9_]+ SHIFT_INPUT_HOLD_MARGIN
+  ROUTED_ECO_[A-Z0-9_]+ SHIFT_INPUT_HOLD_[A-Z0-9_]+
 STAGE_VARS_6_finish = FILL_CELLS PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL ADDITIONAL_GDS
 
 STAGE_FILES_2_1_floorplan = flow/floorplan.tcl flow/scan_swap.tcl
@@ -75,7 +75,7 @@ STAGE_FILES_3_3_place_gp =
 STAGE_FILES_3_4_place_resized =
 STAGE_FILES_3_5_place_dp = flow/place_repair.tcl flow/scan_stitch.tcl flow/vt_limit.tcl flow/vt_trim.tcl $(patsubst $(LAYOUT_ROOT)/%,%,$(PNR_TOOL_TCL))
 STAGE_FILES_4_1_cts = flow/cts_pre.tcl flow/cts_post.tcl flow/block_clock_balance.tcl flow/shift_hold.tcl
-STAGE_FILES_5_1_grt = $(wildcard flow/$(1)/fastroute.tcl)
+STAGE_FILES_5_1_grt = $(wildcard flow/$(1)/fastroute.tcl) $(wildcard flow/$(1)/port_balance.tcl)
 STAGE_FILES_5_2_route = flow/vt_limit.tcl flow/vt_eco.tcl flow/routed_eco.tcl $(patsubst $(LAYOUT_ROOT)/%,%,$(POST_DETAIL_ROUTE_TCL))
 STAGE_FILES_6_finish = $(wildcard flow/$(1)/final_*.tcl)
 

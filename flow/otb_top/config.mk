@@ -98,6 +98,12 @@ export PORT_BUFFER_REACH = 60.0
 export DONT_BUFFER_PORTS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/vt_limit.tcl
+# After global routing the port registers' clock arrivals are evened out on
+# the global routes (flow/otb_top/port_balance.tcl): at most 20 ps after
+# their mean at SS, in up to eight rounds.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/otb_top/port_balance.tcl
+export PORT_BALANCE_TARGET = 20
+export PORT_BALANCE_ROUNDS = 8
 # SLVT cells at most a quarter of the standard cells (specification), with
 # one point in hand for the cells that later repairs add
 export SLVT_SHARE_LIMIT = 24
@@ -115,11 +121,14 @@ export ROUTED_ECO_CLOCK_SLEW  = 58
 export ROUTED_ECO_NET_LOADS   = 8
 export ROUTED_ECO_NET_LENGTH  = 100
 export ROUTED_ECO_NET_SLEW    = 224
-# The shift-mode hold round lowers the inputs' minimum delay by 20 ps: the
-# flow's reference register for port budgets is chosen over both corners,
-# sign-off's at the fast corner alone (route-6: an APB input's hold in
-# shift read +11.2 ps in the flow and -4.1 ps at sign-off).
+# The shift-mode hold round lowers the APB inputs' minimum delay by 20 ps:
+# the flow's reference register for port budgets is chosen over both
+# corners, sign-off's at the fast corner alone (route-6: an APB input's hold
+# in shift read +11.2 ps in the flow and -4.1 ps at sign-off). In functional
+# mode these inputs have the APB clock's 5 ns budget, so hold buffers there
+# cost no setup.
 export SHIFT_INPUT_HOLD_MARGIN = 20
+export SHIFT_INPUT_HOLD_PORTS  = apb_*
 # On an extraction like sign-off's, the routed top's one failing path (from
 # the dispatch's overflow register, 340 um west of the dispatch) read
 # -1.7 ps where the flow's read +0.1 ps (run t8e): the ECO aims 5 ps higher.
