@@ -50,10 +50,14 @@ if { [info exists ::env(FLOW_SHIFT_SDC_FILE)] && $::env(FLOW_SHIFT_SDC_FILE) ne 
   # session, with both corners loaded, chooses nearest the mean arrival over
   # both; sign-off, one corner at a time, chooses the one nearest the fast
   # corner's mean. On the top of route-6 that took an APB input's hold in
-  # shift from +11.2 ps here to -4.1 ps at sign-off, so the inputs' minimum
-  # delay is lowered by SHIFT_INPUT_HOLD_MARGIN ps for this round.
+  # shift from +11.2 ps here to -4.1 ps at sign-off, so the minimum delay of
+  # the inputs in SHIFT_INPUT_HOLD_PORTS is lowered by SHIFT_INPUT_HOLD_MARGIN
+  # ps for this round. The round cannot see functional setup: given to every
+  # input, the margin put hold buffers on the chain inputs, whose functional
+  # budget is 300 ps, and took setup to -202 ps (run t9a).
   if { [info exists ::env(SHIFT_INPUT_HOLD_MARGIN)] } {
-    set_input_delay {*}[port_clock scan_clk] -min [expr { -$::env(SHIFT_INPUT_HOLD_MARGIN) }] [all_inputs -no_clocks]
+    set_input_delay {*}[port_clock scan_clk] -min [expr { -$::env(SHIFT_INPUT_HOLD_MARGIN) }] \
+      [get_ports -filter "direction == input" $::env(SHIFT_INPUT_HOLD_PORTS)]
   }
   repair_routed_timing -rounds 1 -skip_design -hold_margin $::env(ROUTED_REPAIR_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $rules] \
