@@ -187,14 +187,14 @@ later.
        event, routed netlists
      - 2,620
      - 4,000
-     - ``make netsim``, route-6's routed netlists (BIST PASS)
+     - ``make netsim``, route-7's routed netlists (BIST PASS)
    * - ``bist_netlist_apb_cycles``: the START write to the first read of
        ``done``, routed netlists
      - 2,716
      - 4,000 plus 6 ``pclk`` and 8 ``clk``
-     - ``make netsim``, route-6's routed netlists (BIST PASS)
+     - ``make netsim``, route-7's routed netlists (BIST PASS)
 
-Both netlist counts are the same as on route-4. The route-6 log does not
+Both netlist counts are the same as on route-4 and route-6. The route-7 log does not
 list the fail flags, which the route-4 run (seed 1) read as all 0.
 
 Of the core's cycles, 2,560 are March operations, 25 the flush, and the rest

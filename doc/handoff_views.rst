@@ -62,9 +62,10 @@ on-chip-variation derate of the constraints, while the setup and hold arcs
 include it. The level above must apply its own cell derate (late 1.05, early
 0.95) to the model instance, as the project's constraints do with
 ``set_timing_derate -cell_delay``. Without it, the top's outputs on
-route-6 read 26 to 74 ps too early for setup at the slow corner (16 to
-38 ps at the fast one), and 25 to 70 ps (15 to 38 ps) too late for hold
-(the run record Handoff-2).
+route-7 read 24 to 68 ps too early for setup at the slow corner (15 to
+38 ps at the fast one), and 23 to 66 ps (15 to 37 ps) too late for hold
+(the run record Handoff-3); with it, every plain port is within 2.1 ps of
+the routed top.
 
 A timing model leaves out exceptions that end or pass inside the block.
 The top's reset inputs (``rst_n``, ``presetn``) are therefore timed as plain

@@ -570,6 +570,28 @@ placement every repair keeps each cell's threshold and chooses no new SLVT
 cell, so the routed levels stood at 18 to 22% SLVT with setup still failing
 on their deepest paths; the ECO spends the rest of the share there.
 
+A slew ECO follows (``flow/routed_eco.tcl``), with its edits placed and
+routed incrementally. Sign-off's timer reads the load slew of a net whose
+loads sit together at the far end of a long wire well above the router's
+timer (route-6: 14 pins of one repair buffer's net at 363 ps against 320,
+where the flow read 256 ps), and it bounds the clock pins' slew at TT,
+where the tree is built and repaired at SS. So a net of at least 8 loads,
+over 100 um of wire and over 224 ps of load slew at SS gets a buffer at the
+centre of its loads, and a clock leaf whose slew at TT, estimated from its
+slews at SS and FF, is over 58 ps is split in two halves with a buffer
+each. One hold round follows where the edits took hold under the routed
+repair's margin.
+
+In the shift-mode hold round the APB inputs' minimum delay is lowered by
+20 ps. The port budgets count from a reference register nearest the mean
+clock arrival, which the flow chooses with both corners loaded and
+sign-off at each corner alone; on route-6 that put an APB input's hold in
+shift at +11.2 ps in the flow and -4.1 ps at sign-off. Only the APB inputs
+get the margin: they have the APB clock's 5 ns budget in functional mode,
+where the hold round cannot see setup, and the same margin on every input
+put hold buffers on the chain inputs and took functional setup to -202 ps
+(run t9a).
+
 Clock tree
 ----------
 
@@ -590,5 +612,11 @@ at every corner, and how much is cells, which are faster at FF: the branch
 to the east end is long wire between strong buffers, and the branch to the
 input registers beside the clock port at the north centre is whatever the
 tree builder makes of the delay it must add there (chains of small buffers
-in one run, a detour of wire in another). The spread at TT and FF is open;
-the trials at it are recorded in route-6.
+in one run, a detour of wire in another). The trials at that spread are recorded in route-6. Since route-7 the
+arrivals are evened out after global routing (``flow/otb_top/port_balance.tcl``),
+where the global routes show a branch's wire as the routed top has it: on
+run t9a the placement estimate had the dispatch's 168 port registers within
+18 ps of the mean at SS, and the global routes and the routed top had them
+35 to 66 ps and 26 to 54 ps late. The step takes out stages of delay that
+the tree builder added above a late group alone, or gives a buffer there
+one size more, until no port register is over 20 ps late at SS.

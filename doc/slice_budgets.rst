@@ -254,7 +254,13 @@ needed before the period less 22 ps and D after that mean, and may change
 8 ps after it (the hold uncertainty). A negative budget slack means that
 the part outside the slice took more than its share. The figures below
 were measured on route-6, the routed layouts of slice run s8e and top run
-t8g built by the layout flow of commit c6bb9f9.
+t8g built by the layout flow of commit c6bb9f9, and were not measured again
+on route-7 (slice run s9a, top run t9c), where the slices' registers arrive
+about 161 ps after the top's at SS in place of about 55 ps
+(``doc/integration.rst``, section Clocks). On route-7 ``make slice-ports``
+ran and every group met setup and hold with the timing views and flat; the
+least budget slack there is -13.6 ps at SS, on the status outputs
+(``ld_free`` of slice 4), whose setup is met by 19.7 ps flat.
 
 The slices' registers do not share the top's mean clock arrival. Flat, the
 mean arrival of a slice's registers lies between 633.8 and 646.9 ps late at
