@@ -23,16 +23,16 @@ otb_top,bench_handover_node_idle,1
 otb_top,bench_handover_part_idle,2
 otb_top,bench_out_ppkc,995
 otb_top,bench_sustained_ppkc,1000
-otb_top,cell_area_um2,16154.9
+otb_top,cell_area_um2,15681.2
 otb_top,core_area_um2,378631
 otb_top,die_area_um2,380750
 otb_top,excepted_endpoints,29066
 otb_top,exceptions,18
-otb_top,hold_slack_ns,0.005027
-otb_top,max_delays_ns,14.2856
+otb_top,hold_slack_ns,0.004605
+otb_top,max_delays_ns,14.2981
 otb_top,period_ns,0.7407
-otb_top,power_mw,86.0646
-otb_top,setup_slack_ns,-0.011291
+otb_top,power_mw,84.2345
+otb_top,setup_slack_ns,0.005382
 otb_top,synth_cells,90089
 otb_top,timed_endpoints,107821
-otb_top,wire_length_um,1.13775e+06
+otb_top,wire_length_um,1.11727e+06
