@@ -14,11 +14,12 @@ What is seen at the ports and registers is specified in the interface
 specification, and the structure in the plan. The BIST register map is in
 ``doc/bist_registers.rst``, the scan chains in ``doc/scan_chains.rst`` and
 the slice budgets in ``doc/slice_budgets.rst``. The measured timing below
-comes from route-6, the routed layouts of slice run s8e and top run t8g
-built by the layout flow of commit c6bb9f9, through ``make clock-report``,
-``make slice-ports`` and ``make flat-timing``. The outline,
-pin and grid figures were read back from route-4, the routed databases of
-commit 6bde142, and were not read again on route-6.
+comes from route-7, the routed layouts of slice run s9a and top run t9c
+built by the layout flow of commit cd0a7fb, through ``make clock-report``,
+``make slice-ports`` and ``make flat-timing``, and from sign-off's runs on
+them (signoff-7). The outline, pin and grid figures were read back from
+route-4, the routed databases of commit 6bde142, and were not read again
+on route-6 or route-7, whose floorplan and pins are those of route-4.
 
 Outline
 -------
@@ -132,8 +133,8 @@ Below M8, the grid has M7 pairs on a pitch of 8.64 um, M5 and M6 straps on
 pairs are phased so that one of each straddles the centre line of every
 slice, where the slice's own M6 supply straps take their current. The IR
 limit of 3% is split into 2% at the top and 1% inside a slice. Sign-off
-read 1.41% (``VDD``) and 1.34% (``VSS``) at the top (signoff-6, on route-6)
-and 0.74% and 0.58% in the slice (signoff-6, on route-6). Any drop in the
+read 1.06% (``VDD``) and 1.15% (``VSS``) at the top (signoff-7, on route-7)
+and 0.74% and 0.58% in the slice (signoff-7, on route-7). Any drop in the
 chip's grid up to the M9 straps comes on top of these.
 
 Clocks
@@ -144,8 +145,8 @@ from it to the top's registers and to the clock pin of every slice, and
 each slice has its own tree behind its pin. The tree builder sets each
 slice's pin early by the slice's insertion delay, and after the tree is
 built every slice pin more than 10 ps earlier than the latest gets clock
-buffers in front of it (``CTS_BLOCK_SKEW``). On route-6, ``make
-clock-report CLOCK_STAGE=6_final`` read the eight slice pins within 8.9 ps
+buffers in front of it (``CTS_BLOCK_SKEW``). On route-7, ``make
+clock-report CLOCK_STAGE=6_final`` read the eight slice pins within 16.1 ps
 of one another late at SS, on wires estimated from the placement.
 ``pclk`` enters on the west edge and clocks only the APB register file and
 the APB side of its synchronizers, through a clock mux that selects ``clk``
@@ -153,7 +154,7 @@ in scan test.
 
 The chip's clock tree sees the block as one sink per clock pin with the
 insertion delays below, from the pin to the register clock pins, measured
-flat on route-6 with extracted wires (``make slice-ports``,
+flat on route-7 with extracted wires (``make slice-ports``,
 the lines ``INSERTION``). Early values carry the 0.95 derate and late
 values the 1.05 derate of the constraints.
 
@@ -168,37 +169,42 @@ values the 1.05 derate of the constraints.
      - FF late
    * - ``clk``, top registers
      - 13,901
-     - 494.1 to 543.2 (mean 507.9)
-     - 570.6 to 614.3 (mean 584.5)
-     - 354.0 to 392.1 (mean 366.4)
-     - 404.1 to 446.2 (mean 419.4)
+     - 504.1 to 552.6 (mean 527.5)
+     - 570.3 to 631.0 (mean 607.1)
+     - 352.5 to 385.7 (mean 371.5)
+     - 397.4 to 439.4 (mean 425.3)
    * - ``clk``, slice registers
      - 91,288
-     - 540.0 to 578.0 (mean 560.4)
-     - 615.3 to 660.4 (mean 640.4)
-     - 373.7 to 416.8 (mean 397.5)
-     - 424.0 to 474.9 (mean 452.5)
+     - 640.7 to 700.2 (mean 674.4)
+     - 729.2 to 796.9 (mean 768.1)
+     - 438.3 to 490.7 (mean 466.2)
+     - 496.8 to 557.3 (mean 529.0)
    * - ``clk``, SRAM clock pins
      - 80
-     - 544.4 to 562.8
-     - 617.7 to 638.8
-     - 379.6 to 405.5
-     - 429.9 to 459.3
+     - 645.1 to 686.6
+     - 731.7 to 777.3
+     - 444.2 to 479.5
+     - 502.8 to 541.7
    * - ``pclk``, APB registers
      - 206
-     - 298.1 to 313.9 (mean 303.6)
-     - 340.4 to 360.8 (mean 348.5)
-     - 204.7 to 226.9 (mean 212.7)
-     - 233.3 to 259.4 (mean 242.8)
+     - 274.5 to 317.4 (mean 284.0)
+     - 313.4 to 362.3 (mean 326.5)
+     - 189.8 to 231.2 (mean 201.3)
+     - 216.5 to 262.9 (mean 230.2)
 
 The port budgets below count from the mean clock arrival at the top's own
 registers, so the chip must balance its tree to ``clk`` against that mean
-(546.2 ps at SS and 392.9 ps at FF on route-6, each the mean of early and
-late). The same clock report puts the 669 registers behind the ports
-between 613.1 and 630.5 ps late at SS (17.4 ps apart) and between 385.0 and
-402.7 ps early at FF (17.7 ps apart). Note that the slices' registers
-arrive about 55 ps after the top's mean at SS and about 30 ps after it at
-FF. ``doc/slice_budgets.rst`` shows what that does to the slice ports.
+(567.3 ps at SS and 398.4 ps at FF on route-7, each the mean of early and
+late). Sign-off's clocks check holds the registers behind the ports within
+37.0 ps of their mean at every corner; on route-7 they lie within
+24.2, 18.1 and 20.6 ps at SS, TT and FF (signoff-7). Note that the slices' registers arrive about
+161 ps after the top's mean at SS and about 100 ps after it at FF on
+route-7 (about 55 and 30 ps on route-6): the clock report puts the slice
+pins 478 to 494 ps late at SS on route-7 against 351 to 360 ps on route-6,
+on wires estimated from the placement. Flat timing and
+sign-off meet every path between the levels all the same;
+``doc/slice_budgets.rst`` shows, for route-6, what the lateness does to the
+slice ports, and its figures were not measured again on route-7.
 
 Resets
 ------
@@ -391,7 +397,7 @@ and M9 its grid, so chip-level wires must go around it. The top's LEF view,
 written by ``make pnr-otb_top-abstract`` (``flow/abstract.tcl``,
 ``write_abstract_lef -bloat_occupied_layers``), blocks every layer that the
 block uses over the whole outline. ``make handoff`` wrote the top's LEF
-from route-6 with the same script, and its check found obstructions on 15
+from route-7 with the same script, and its check found obstructions on 15
 layers.
 
 Inside the block, the channels between slices (8.64 um) hold no rows and
@@ -409,7 +415,7 @@ Hand-off views
 
    * - view
      - file or target
-     - route-6
+     - route-7
    * - layout of the block with the slices merged
      - ``build/pnr/otb_top/results/asap7/otb_top/base/6_final.gds``
        (``make pnr-otb_top-gds``)
@@ -433,11 +439,9 @@ Hand-off views
 Status
 ------
 
-The block is not signed off. On route-6 the slice routes with setup met
-at sign-off, +3.1 ps at SS, and hold met by +8.3 ps (signoff-6). Its open
-items are 14 pins over the 0.32 ns slew limit at SS, worst 0.363 ns, which
-are the loads of one long net, and 14 clock pins over the 60 ps slew limit
-at TT, worst 61.1 ps, on one leaf. Flat timing on route-6 passes in every
-mode at SS and FF, with setup +0.2 ps and hold at least +5.7 ps. The top's
-scan chains hold 3,293 to 3,295 flops against 3,000. The top's own sign-off
-figures are in the README. The README's status table lists every open item.
+The slice is signed off: sign-off's whole run on route-7 ends in SIGNOFF
+PASS (signoff-7), with setup +3.1 ps at SS and hold +7.1 ps at FF. Flat
+timing on route-7 passes in every mode at SS and FF, with setup +0.2 ps and
+hold at least +5.2 ps. The top is not signed off: its scan chains hold
+3,293 to 3,295 flops against 3,000. The top's own sign-off figures are in
+the README. The README's status table lists every open item.

@@ -169,11 +169,13 @@ the group at 66 ps.
      - +17.6 / +8.5 ps
 
 Sign-off on t9c (signoff-7): setup +5.4 ps at SS, hold +4.6 ps in shift
-at FF and +8.5 ps in functional mode at FF, every electrical item met.
+at FF and +8.5 ps in functional mode at FF, every electrical item met, and
+the port registers within 24.2, 18.1 and 20.6 ps of their mean at SS, TT
+and FF.
 
 Sizes
 -----
 
 Slice s9a: 97,712 placed cells, 23.1% SLVT, 1.03 m of wire. Top t9c:
-107,579 standard cells before the threshold ECO, 18.3% SLVT after it. The
-top's scan chains hold 3,293 to 3,295 flops, as on route-6.
+107,691 placed cells (sign-off), 18.3% SLVT after the threshold ECO, 1.12 m
+of wire. The top's scan chains hold 3,293 to 3,295 flops, as on route-6.

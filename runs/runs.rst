@@ -589,3 +589,73 @@ derate, so they are estimates.
      - n/a
      - n/a
      - `Handoff-2 <handoff-2.rst>`_
+   * - route-7 (s9a)
+     - slice
+     - routed, GDS (final run, slew ECO, flow of commit cd0a7fb)
+     - +0.2
+     - 0
+     - +5.2
+     - not recorded
+     - 0
+     - 97,712
+     - `Seventh routing <route-7.rst>`_
+   * - route-7 (t9a)
+     - top
+     - routed on s9a, input hold margin in shift on every input
+     - -202.3 (second extraction)
+     - -19,735 (second extraction)
+     - +8.8 (FF, second extraction)
+     - not recorded
+     - 0
+     - not recorded
+     - `Seventh routing <route-7.rst>`_
+   * - route-7 (t9b, trial)
+     - top
+     - clock tree with skew limits (-useful_skew 10 -may_skew 10): the same tree as t9a
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - `Seventh routing <route-7.rst>`_
+   * - route-7 (t9c)
+     - top
+     - routed, GDS (final run, port balance after global routing, APB input hold margin, flow of commit cd0a7fb)
+     - +1.2
+     - 0
+     - +8.8
+     - not recorded
+     - 0
+     - 107,691 and 8 slices
+     - `Seventh routing <route-7.rst>`_
+   * - signoff-7
+     - slice
+     - whole sign-off on route-7 (s9a), SIGNOFF PASS
+     - +3.1
+     - 0
+     - +7.1
+     - n/a
+     - pass
+     - 97,712
+     - `Seventh sign-off <signoff-7.rst>`_
+   * - signoff-7
+     - top
+     - whole sign-off on route-7 (t9c); every check but levels passed
+     - +5.4
+     - 0
+     - +4.6 (shift, FF)
+     - n/a
+     - pass (770 windows, in the whole run)
+     - 107,691 and 8 slices
+     - `Seventh sign-off <signoff-7.rst>`_
+   * - handoff-3
+     - both
+     - hand-off views of route-7 and their timing models
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Handoff-3 <handoff-3.rst>`_
