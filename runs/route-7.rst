@@ -97,9 +97,9 @@ lost 36 ps to its routed wires against the placement estimate, while the
 east branch gained 12 ps. The global routes show it already (35 to 66 ps
 late, run t9a's global-route database).
 
-A tree-builder setting was tried first (t9b): a limit of 10 ps on skew
-spent on purpose (``-useful_skew 10 -may_skew 10``) built the same tree,
-to the picosecond, and was taken out.
+A tree-builder setting was tried first (t9b): a limit of 10 ps on the skew
+that the tree builder may spend on purpose built the same tree, to the
+picosecond, and was taken out.
 
 The step now in the flow (``flow/otb_top/port_balance.tcl``, after global
 routing) finds the clock buffers above every late port register with no

@@ -611,7 +611,7 @@ derate, so they are estimates.
      - `Seventh routing <route-7.rst>`_
    * - route-7 (t9b, trial)
      - top
-     - clock tree with skew limits (-useful_skew 10 -may_skew 10): the same tree as t9a
+     - clock tree with a 10 ps limit on skew spent on purpose: the same tree as t9a
      - not routed
      - n/a
      - n/a
