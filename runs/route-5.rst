@@ -26,8 +26,8 @@ endpoints came to layout short.
 
 Three attempts were made at this miss. Route-4 holds the first (the prefix
 adders of run i8: 30 ps better placed, 47 ps worse routed). The second let
-the tree builder spend skew on the failing paths (``-useful_skew 50``,
-``-max_skew 60``): it found no skew that paid (CTS-0911) and built the
+the tree builder spend up to 50 ps of skew on the failing paths, within a
+skew limit of 60 ps: it reported no skew that paid and built the
 same tree, and the run ended identical to route-4's. The third changed the
 cells that synthesis may use. ``FAx1`` comes in one weak size, so its rows
 were slow however the layout sized the rest, and without it synthesis builds
