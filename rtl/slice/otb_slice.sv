@@ -448,12 +448,14 @@ module otb_slice (
   // status outputs
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      idle      <= 1'b0;
-      bist_fail <= '0;
+      idle <= 1'b0;
     end else begin
-      idle      <= load_idle && sort_idle && emit_idle;
-      bist_fail <= {emit_fail, b_fail, a_fail};
+      idle <= load_idle && sort_idle && emit_idle;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_fail <= {emit_fail, b_fail, a_fail};
   end
 
   // Scan chains are stitched after synthesis.

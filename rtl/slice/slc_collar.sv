@@ -112,12 +112,13 @@ module slc_collar #(
   end
 
   // compare and sticky flag
+  // The flag takes no reset. Every run clears it at its start, and a core
+  // reset just after a run must not clear a result that the APB side is
+  // about to copy.
   assign mismatch = expect_bit[2] ? ~&rdata : |rdata;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fail <= 1'b0;
-    end else if (bist_clear) begin
+    if (bist_clear) begin
       fail <= 1'b0;
     end else if (check[2] && mismatch) begin
       fail <= 1'b1;

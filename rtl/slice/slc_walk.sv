@@ -4,10 +4,11 @@
 // buffer where they wait until the key eight places on has given the
 // particle's leaf level. Eight steps without a record finish the last leaves.
 // While the chain stage is full at a bucket's start, the walk runs ahead on
-// keys alone and sends those records later.
+// keys alone and sends those records later. A read that will step waits for
+// room in the event queue, so no record is refused for lack of it.
 module slc_walk #(
   parameter int KEYS  = 4,
-  parameter int INFOS = 4,
+  parameter int INFOS = 16,
   parameter int LEAD  = 16
 ) (
   input  logic         clk,
@@ -45,6 +46,8 @@ module slc_walk #(
   localparam int KW = $clog2(KEYS + 1);
   localparam int PW = $clog2(KEYS);
   localparam int IW = $clog2(INFOS + 1);
+  localparam int IP = $clog2(INFOS);
+  localparam int CW = IW + 1;
 
   typedef struct packed {
     logic [15:0] mass;
@@ -78,6 +81,8 @@ module slc_walk #(
   logic [PW-1:0]     key_rd_q;
   logic [KW-1:0]     key_count_q;
   info_t             info_q [INFOS];
+  logic [IP-1:0]     info_wr_q;
+  logic [IP-1:0]     info_rd_q;
   logic [IW-1:0]     info_count_q;
   logic [4:0]        near_q [7];
   logic [4:0]        pair_q [7];
@@ -103,6 +108,14 @@ module slc_walk #(
   logic              consume;
   logic [10:0]       issue_idx;
   logic              issue;
+  logic [2:0]        in_flight;
+  logic              credit;
+  logic              part_issue;
+  logic              next_issue;
+  logic              tr_ready;
+  logic              tr_urgent;
+  logic              part_yield;
+  logic              next_yield;
   logic              tr_clash;
   logic              tr_drop;
   logic              tr_issue;
@@ -180,6 +193,11 @@ module slc_walk #(
   // A record that arrives in its turn but cannot be taken is read again at
   // once, and the reads behind it carry on, so while the chain is blocked
   // the same four records come round every four cycles.
+  // A read of a record not yet stepped is issued only while the event queue
+  // has room for it and for every read in flight, so a record in its turn
+  // always finds room and the stream slows by exactly the cycles that the
+  // moments unit holds the queue full. Records behind the lead step nothing
+  // and need no room.
   // The read data is registered here, a cycle after the B capture flops,
   // because the banks lie a channel away. Whether the record is in its turn
   // is decided a cycle ahead of it.
@@ -190,7 +208,13 @@ module slc_walk #(
   assign accept     = part_valid & part_ready;
   assign reject     = match & ~accept & ~lead_d;
   assign issue_idx  = reject ? part_q : rd_idx_q;
-  assign issue      = active_q & (issue_idx < srt_count);
+  assign in_flight  = 3'(pipe_valid_q[0]) + 3'(pipe_valid_q[1]) + 3'(pipe_valid_q[2]) + 3'(pipe_valid_q[3]);
+  assign credit     = CW'(info_count_q) + CW'(in_flight) < CW'(INFOS);
+  assign part_issue = (part_q < srt_count) & (credit | lag);
+  assign next_issue = (rd_idx_q < srt_count) & (credit | (rd_idx_q < step_q));
+  assign part_yield = tr_urgent & (tr_idx_q[1:0] == part_q[1:0]);
+  assign next_yield = tr_urgent & (tr_idx_q[1:0] == rd_idx_q[1:0]);
+  assign issue      = active_q & (reject ? part_issue & ~part_yield : next_issue & ~next_yield);
   assign wk_rd_en   = issue;
   assign wk_rd_idx  = issue_idx[9:0];
   assign part_data  = rd_data_q;
@@ -263,11 +287,14 @@ module slc_walk #(
     end
   end
 
+  // A refused record that is not read again at once is read next.
   always_ff @(posedge clk) begin
     if (start) begin
       rd_idx_q <= '0;
     end else if (issue) begin
       rd_idx_q <= issue_idx + 11'd1;
+    end else if (reject) begin
+      rd_idx_q <= part_q;
     end
   end
 
@@ -328,15 +355,22 @@ module slc_walk #(
 
   // second read of key and mass
   // Record e is read again once step e+5 is taken, so it lands as the event
-  // of particle e can first leave. It gives way to the first read, which may
-  // take the next record or, while a record is in its turn, that record
-  // again. Neither is in its bank while the walk takes a record a cycle. A
-  // key that lands in a full buffer is read again, and the reads behind it
-  // are dropped, as on the sort's read side.
+  // of particle e can first leave. It gives way to a first read that may
+  // issue in its bank, of the next record or, while a record is in its turn,
+  // of that record again, except after the lead (a gap in the lead's reads
+  // would end it) while the key buffer runs dry or events wait in the
+  // queue. Otherwise the two reads can stay in step on one bank, each
+  // giving up one cycle in four, and the moments unit is starved for keys.
+  // A key that lands in a full buffer is read again, and the reads behind
+  // it are dropped, as on the sort's read side.
   assign tr_drop   = tr_pipe_q[2] & (key_count_q == KW'(KEYS));
   assign tr_land   = tr_pipe_q[2] & ~tr_drop;
-  assign tr_clash  = (tr_idx_q[1:0] == rd_idx_q[1:0] && rd_idx_q < srt_count) || (match_q && tr_idx_q[1:0] == part_q[1:0]);
-  assign tr_issue  = active_q & ~tr_drop & (step_q >= tr_idx_q + 11'd5) & (tr_idx_q < srt_count) & ~tr_clash;
+  assign tr_clash  = (active_q && next_issue && tr_idx_q[1:0] == rd_idx_q[1:0]) || (match_q && tr_idx_q[1:0] == part_q[1:0]);
+  assign tr_ready  = active_q & ~tr_drop & (step_q >= tr_idx_q + 11'd5) & (tr_idx_q < srt_count);
+  assign tr_urgent = tr_ready & (step_q >= 11'(LEAD))
+                   & ((KW'(key_count_q) + KW'(tr_pipe_q[0]) + KW'(tr_pipe_q[1]) + KW'(tr_pipe_q[2]) < KW'(2))
+                    | (info_count_q >= IW'(4)));
+  assign tr_issue  = tr_ready & (tr_urgent | ~tr_clash);
   assign wk_tr_en  = tr_issue;
   assign wk_tr_idx = tr_idx_q[9:0];
 
@@ -459,25 +493,25 @@ module slc_walk #(
     end
   end
 
-  // event queue, oldest in slot 0
+  // event queue
   always_ff @(posedge clk) begin
-    for (int k = 0; k < INFOS; k++) begin
-      if (consume) begin
-        if (info_push && IW'(k + 1) == info_count_q) begin
-          info_q[k] <= info_new;
-        end else if (k + 1 < INFOS) begin
-          info_q[k] <= info_q[k + 1];
-        end
-      end else if (info_push && IW'(k) == info_count_q) begin
-        info_q[k] <= info_new;
-      end
+    if (info_push) begin
+      info_q[info_wr_q] <= info_new;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      info_wr_q    <= '0;
+      info_rd_q    <= '0;
       info_count_q <= '0;
     end else begin
+      if (info_push) begin
+        info_wr_q <= (info_wr_q == IP'(INFOS - 1)) ? '0 : info_wr_q + IP'(1);
+      end
+      if (consume) begin
+        info_rd_q <= (info_rd_q == IP'(INFOS - 1)) ? '0 : info_rd_q + IP'(1);
+      end
       info_count_q <= info_count_q + IW'(info_push) - IW'(consume);
     end
   end
@@ -486,8 +520,8 @@ module slc_walk #(
   assign ev_valid     = info_count_q != '0 && key_count_q != '0;
   assign ev_key       = key_q[key_rd_q].key;
   assign ev_mass      = key_q[key_rd_q].mass;
-  assign ev_level     = info_q[0].level;
-  assign ev_close     = info_q[0].close;
+  assign ev_level     = info_q[info_rd_q].level;
+  assign ev_close     = info_q[info_rd_q].close;
   assign ev_last      = out_idx_q == final_q;
   assign bucket_level = srt_level;
 
@@ -525,6 +559,12 @@ module slc_walk #(
 
   a_lead_match : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     lead_q |-> match_q && lag);
+
+  a_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    match_q && !lag |-> room);
+
+  a_info_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    info_count_q <= IW'(INFOS));
 
   a_behind : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     active_q |-> part_q + 11'(behind_q) == (in_records ? step_q : srt_count) && behind_q <= 5'(LEAD));

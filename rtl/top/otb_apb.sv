@@ -81,30 +81,33 @@ module otb_apb #(
   // The core reset port is watched directly, so BIST state clears within a
   // few pclk whatever the clock ratio. A transfer started before the core's
   // reset pipeline has finished simply waits for the core's acknowledge.
+  // The views of core state take no APB reset: they follow the core through
+  // it, so the first transfer after an APB reset already sees the core as it
+  // is, and the handshakes pick up from the core's side.
   cell_sync u_sync_core_rst (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_up)
   );
 
   cell_sync u_sync_level_ack (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (level_ack),
     .q     (level_ack_sync)
   );
 
   cell_sync u_sync_bist_end (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (bist_end),
     .q     (bist_end_sync)
   );
 
   cell_sync u_sync_error_req (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (error_req),
     .q     (error_req_sync)
   );
@@ -112,14 +115,14 @@ module otb_apb #(
   for (genvar i = 0; i < 16; i++) begin : g_gray
     cell_sync u_sync_in (
       .clk   (pclk),
-      .rst_n (rst_n),
+      .rst_n (1'b1),
       .d     (buckets_in_gray[i]),
       .q     (in_gray_sync[i])
     );
 
     cell_sync u_sync_out (
       .clk   (pclk),
-      .rst_n (rst_n),
+      .rst_n (1'b1),
       .d     (buckets_out_gray[i]),
       .q     (out_gray_sync[i])
     );
