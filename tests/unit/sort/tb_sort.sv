@@ -303,8 +303,13 @@ module tb_sort;
     end
   endtask
 
+  // A run starts with a clear, as the controller's does, since the flags
+  // take no reset.
   task automatic run_bist();
     bist_en = 1'b1;
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
     @(negedge clk);
     for (int a = 0; a < 256; a++) march_op(a, 1'b1, 1'b0);
     for (int a = 0; a < 256; a++) march_op(a, 1'b0, 1'b0);
@@ -315,6 +320,10 @@ module tb_sort;
     u_dut.g_bank[1].u_collar_b.g_bank.u_mem.u_macro.mem[200][127] = 1'b0;
     for (int a = 0; a < 256; a++) march_op(a, 1'b0, 1'b1);
     bist_check(10'b00_0010_0100, "two faults");
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    bist_check(10'b00_0010_0100, "kept through a reset");
     bist_clear = 1'b1;
     @(negedge clk);
     bist_clear = 1'b0;
