@@ -356,10 +356,13 @@ Resets during a run
        running
      - ``busy`` and the request fall at the third ``pclk`` edge after
        ``rst_n`` falls, once the APB side's synchronizer has passed it on
-       (the specification allows 6 cycles); ``done`` and the fail
-       registers stay 0
-     - the controller, the broadcast stages and every collar's flag are
-       reset through the core reset pipeline
+       (the specification allows 6 cycles), and ``done`` and the fail
+       registers stay 0. A run whose end event reaches the APB side before
+       the reset does ends as usual instead, with ``done`` set and the
+       collars' flags, faults included, in the fail registers.
+     - the controller and the broadcast stages are reset through the core
+       reset pipeline. The collars keep their flags, and the next run
+       clears them at its start.
    * - core reset alone after a finished run
      - ``done`` and the fail registers keep the result
      - as above
@@ -380,9 +383,7 @@ The macros' contents are not kept across a run: the March leaves them
 holding the 0 background. The block is empty whenever a run starts, and
 every bucket writes its buffers before it reads them, so no state is lost.
 
-The third row is not stated in the interface specification. The APB side
-watches ``rst_n`` through a two-stage ``pclk`` synchronizer, so a START in
-the window from two ``pclk`` cycles after ``rst_n`` falls to two cycles
-after it rises has no effect beyond clearing the previous result. Software
-that starts BIST right after releasing the core reset should wait at least
-3 ``pclk`` cycles, or check that ``busy`` reads 1 after the START.
+The window of the third row is given in the interface specification,
+section BIST. Software that starts BIST right after releasing the core reset
+should wait at least 4 ``pclk`` cycles, or check that ``busy`` reads 1 after
+the START.

@@ -7,7 +7,8 @@ one record for every octree node of the bucket to the south ports. This
 document gives everything that is seen at the ports and registers, and is the
 reference for the testbench and the reference model. The slice ports at the
 end are internal to the block but fixed, because the slice is hardened once
-and placed eight times.
+and placed SLICES times. SLICES is a parameter of the top, from 4 to 8, and
+the block is built with eight.
 
 Clocks and resets
 -----------------
@@ -32,9 +33,16 @@ Clocks and resets
      - APB reset, active low
 
 Every flop resets synchronously. Each reset enters its own domain through a
-two-stage synchronizer and is then distributed by a register pipeline, so a
-reset takes effect a few cycles after the port falls and ends a few cycles
-after it rises.
+two-stage synchronizer and is then distributed by a register pipeline.
+``apb_pready`` is low from the fourth ``pclk`` edge after ``presetn`` falls
+until the fourth after it rises. ``in_ready`` and both south valids are low
+from the tenth ``clk`` edge after ``rst_n`` falls, and records accepted
+before then are lost with the reset.
+
+An edge count from a change of ``rst_n`` or ``presetn`` starts at the first
+edge that samples the new level. Bounds given in ``pclk`` and ``clk`` cycles
+allow one more cycle at each synchronizer on the way, for a change that
+arrives close to an edge.
 
 The minimum assertion lengths are:
 
@@ -59,15 +67,16 @@ asserted and released in any order and at any time, together or alone.
 While a domain is in reset, no port of that domain accepts a transfer:
 ``in_ready`` is low during a core reset and for the cycles of the reset
 pipeline after it, ``out_node_valid`` and ``out_part_valid`` are low, and
-``apb_pready`` is low during an APB reset. ``in_ready`` may rise in the first
-cycle after the core reset has left the pipeline, and a record offered then
-is accepted.
+``apb_pready`` is low during an APB reset. ``in_ready`` is high from the
+tenth ``clk`` edge after ``rst_n`` rises unless another condition under
+Particle input holds it low, and a record offered at that edge is accepted.
 
 A core reset alone clears every bucket in the block. Records in flight are
 lost, and a partly sent bucket is not finished. Its APB-side effects are
 described under BIST and ``BUCKET_LEVEL`` below. An APB reset alone returns
 every APB register to its reset value and leaves the buckets in the core
-untouched.
+untouched. ``BUCKETS_IN`` and ``BUCKETS_OUT`` are kept in the core, so an APB
+reset does not clear them.
 
 Particle input (north)
 ----------------------
@@ -130,9 +139,9 @@ source takes. ``in_last`` on the first record gives a bucket of one record.
 ``in_ready`` is low when no slice can take a new bucket at its first record,
 when the order FIFO (16 buckets) is full, during a core reset, while a BIST
 request is pending or running (from the next bucket boundary on, so that the
-bucket being loaded always completes), and for the cycles that a slice needs
-between buckets. Within a bucket ``in_ready`` stays high, because a slice
-takes its bucket at one record a cycle.
+bucket being loaded always completes), and for one cycle after a bucket of
+one record. It is high otherwise. Within a bucket ``in_ready`` stays high,
+because a slice takes its bucket at one record a cycle.
 
 Morton key and sort order
 -------------------------
@@ -372,12 +381,13 @@ offered, unchanged, until it is taken.
 
 With both sinks always ready and the source always valid, the block accepts
 at least 995 records per 1,000 cycles over any 24 consecutive full buckets of
-uniformly random positions, and each bucket's last record leaves within 8,192
-cycles of its last record being accepted. Over the same buckets the particle
-port sends at least 995 records per 1,000 cycles, counted from the first
-particle of the first bucket to the last particle of the last. The particle
-port carries one record a cycle with no margin, so this rate needs the
-handover between buckets described below.
+uniformly random positions, and each bucket's last particle and its last
+node leave within 8,192 cycles of its last record being accepted. Over the
+same buckets the particle port sends at least 995 records per 1,000 cycles,
+counted from the first particle of the first bucket to the last particle of
+the last. The particle port carries one record a cycle with no margin, so
+this rate needs the handover between buckets described below. Both rates are
+for eight slices, and with fewer slices they scale in proportion to SLICES.
 
 Slice choice and handover
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,15 +395,17 @@ Slice choice and handover
 Each bucket goes to the highest-numbered idle slice below the slice that took
 the bucket before it. When no slice below that one is idle, the bucket goes
 to the highest-numbered idle slice, so the order wraps from slice 0 to slice
-7. The first bucket after a core reset goes to slice 7. A slice is idle once
-the sort of its bucket has read the whole load buffer, and in any case once
-every bucket given to it has left both south ports. When every slice is idle,
-buckets go to slices 7 down to 0 in turn and then to slice 7 again.
+SLICES-1 (7). The first bucket after a core reset goes to slice SLICES-1 (7).
+A slice is idle once the sort of its bucket has read the whole load buffer,
+and in any case once every bucket given to it has left both south ports.
+When every slice is idle, buckets go to slices SLICES-1 (7) down to 0 in turn
+and then to slice SLICES-1 again.
 
-The merge chain flows from slice 0 to slice 7, so the next bucket's slice
-normally lies upstream of the slice that is sending. Its first records then
-wait in the chain stages between the two slices when its turn comes. Only at
-the wrap does the turn pass downstream, from slice 0 to slice 7.
+The merge chain flows from slice 0 to slice SLICES-1 (7), so the next
+bucket's slice normally lies upstream of the slice that is sending. Its first
+records then wait in the chain stages between the two slices when its turn
+comes. Only at the wrap does the turn pass downstream, from slice 0 to slice
+SLICES-1 (7).
 
 With both sinks always ready, the handover between two buckets on a south
 port is bounded whenever the new bucket already waits in its slice. Idle
@@ -405,9 +417,10 @@ record of the next on the same port.
 
    * - handover
      - idle cycles, at most
-   * - to the next lower-numbered slice (7 to 6, and so on to 1 to 0)
+   * - to the next lower-numbered slice (SLICES-1 to SLICES-2, and so on to
+       1 to 0)
      - 1
-   * - at the wrap from slice 0 to slice 7
+   * - at the wrap from slice 0 to slice SLICES-1 (7)
      - 3
 
 The wrap costs more because its turn opens downstream, where the next slice's
@@ -422,12 +435,13 @@ leaves room for bank conflicts. The bucket also waits on the node port when
 its first node is a leaf that holds only its first particle, because that
 leaf closes before the walk needs its turn.
 
-For example, after a core reset a bucket of 1,024 records goes to slice 7 and
-seven buckets of 40 records follow it to slices 6 to 0. The short buckets
-have finished their sort long before the first bucket leaves, so none of the
-seven handovers leaves a south port idle for more than one cycle. A ninth
-bucket of 40 records, sent once slice 7 is idle again, goes to slice 7, and
-its handover from slice 0 may leave a port idle for three cycles.
+For example, in a block of eight slices, a bucket of 1,024 records after a
+core reset goes to slice 7 and seven buckets of 40 records follow it to
+slices 6 to 0. The short buckets have finished their sort long before the
+first bucket leaves, so none of the seven handovers leaves the particle port
+idle for more than one cycle. A ninth bucket of 40 records, sent once slice 7
+is idle again, goes to slice 7, and its handover from slice 0 may leave the
+particle port idle for three cycles.
 
 APB slave (west)
 ----------------
@@ -528,6 +542,7 @@ Register map:
      - RO
      - 0
      - bits 15:0, buckets whose last particle and last node have both left
+       since the core reset
 
 Reads of other offsets return 0 with ``apb_pslverr`` high, and writes to them
 or to read-only registers are ignored with ``apb_pslverr`` high. A write of a
@@ -538,8 +553,16 @@ Macro m of slice s is fail bit 10s + m. Within a slice, macros 0 to 3 are
 sort banks A0 to A3, 4 to 7 are B0 to B3, and 8 and 9 are the low and high
 halves of the moment stack. Flags of slices that are not built read 0.
 
-The counters are sampled across the clock boundary in Gray code. A read
-returns a value that the counter held at most 4 ``pclk`` cycles earlier.
+A bucket is counted within 2 ``clk`` cycles after its last record is accepted
+(``BUCKETS_IN``), or within 4 ``clk`` cycles after the later of its last
+particle and its last node has left (``BUCKETS_OUT``). The counters are
+sampled across the clock boundary in Gray code, and a read returns a value
+that the counter held at most 4 ``pclk`` cycles earlier.
+
+Bit 0 of ``ERROR`` reads 1 within 6 ``pclk`` plus 2 ``clk`` cycles after the
+1,024th record of an overlong bucket is accepted. An overlong bucket whose
+1,024th record is accepted in that time before either reset, or during an
+APB reset, may go unreported.
 
 BUCKET_LEVEL
 ~~~~~~~~~~~~
@@ -547,40 +570,55 @@ BUCKET_LEVEL
 The register lives in the APB domain, and dispatch uses a core-domain copy
 that a request and acknowledge handshake loads. Dispatch reads the copy only
 when a bucket starts, so a bucket never mixes two levels. After a write, the
-copy follows within 4 ``pclk`` plus 8 ``clk`` cycles. A bucket that starts in
-that window may use either the old or the new value; every later bucket uses
-the new one. A write made while an earlier one is still in transfer is sent
-when that transfer ends, so the copy always ends equal to the register.
+copy follows within 4 ``pclk`` plus 8 ``clk`` cycles, or within 8 ``pclk``
+plus 12 ``clk`` cycles when an earlier transfer is still in flight. A bucket
+that starts in that window may use either the old or the new value; every
+later bucket uses the new one. A write made while an earlier one is still in
+transfer is sent when that transfer ends, so the copy always ends equal to
+the register.
 
 Whenever either domain leaves reset, the current register value is sent
 again, so after an APB reset alone the copy returns to 0, and after a core
-reset alone it returns to the register's value. Buckets that start before
-that transfer ends use level 0.
+reset alone it returns to the register's value. The copy holds that value
+within 8 ``pclk`` plus 20 ``clk`` cycles after the later of the two releases.
+Buckets that start from the time either reset takes effect until then use
+level 0, or, after a core reset, the value of a write whose transfer was
+still in flight when the reset came.
 
 BIST
 ~~~~
 
 Writing 1 to START when ``busy`` is 0 sets ``busy``, clears ``done``, clears
 the fail flags and sends a request to the core. A START while ``busy`` is 1 is
-ignored. The core accepts the request at the next bucket boundary: it stops
-accepting buckets, waits until every slice, the order FIFO and the merge are
-empty, runs March C- on all macros in parallel, and then returns an end
-event. At that event the 80 flags are copied into the fail registers, ``done``
-is set and ``busy`` is cleared. ``in_ready`` rises again after the run.
+ignored. The core accepts the request at the next bucket boundary. From
+1 ``pclk`` plus 9 ``clk`` cycles after the START is written, no new bucket is
+accepted until the run has ended. The core waits until every slice, the
+order FIFO and the merge are empty, runs March C- on all macros in parallel,
+and then returns an end event. At that event the 80 flags are copied into
+the fail registers, ``done`` is set and ``busy`` is cleared. ``in_ready``
+rises again after the run.
 
 A read of ``BIST_STATUS`` in the first cycles after START already returns
 ``busy`` = 1 and ``done`` = 0. Reads of the fail registers return 0 until
 ``done`` is set.
 
 With the block empty, a run takes at most 4,000 ``clk`` cycles from the
-request reaching the core to the end event, and 2,600 of them are the March
-elements.
+request reaching the core to the end event, and 2,560 of them are March
+operations. With buckets in the block, the run ends within 4,000 ``clk``
+cycles after the last of them has left both south ports.
 
 A core reset alone during a run (or while the request waits) ends it: ``busy``
-returns to 0 within 6 ``pclk`` cycles of ``rst_n`` falling, ``done`` stays 0,
-and the flags stay 0. An APB reset alone returns ``done``, ``busy`` and the
-flags to 0, and the core abandons a pending or running test within 8 ``clk``
-cycles of seeing it, so that ``in_ready`` rises again.
+returns to 0 within 6 ``pclk`` cycles of ``rst_n`` falling, and ``done`` and
+the flags stay 0. A reset that comes as the run ends may instead let it end
+as usual, with ``done`` set and the run's flags. An APB reset alone returns
+``done``, ``busy`` and the flags to 0, and the core abandons a pending or
+running test within 8 ``clk`` cycles of seeing it, so that ``in_ready``
+rises again.
+
+The APB side sees the core reset through its own two-stage synchronizer. A
+START written from the third ``pclk`` edge after ``rst_n`` falls to the
+second after it rises clears ``done`` and the fail flags and has no other
+effect.
 
 March C- with a 0 background on 256 addresses: ⇕(w0) ⇑(r0, w1) ⇑(r1, w0)
 ⇓(r0, w1) ⇓(r1, w0) ⇕(r0). A 64-word macro takes part only for addresses
@@ -727,7 +765,7 @@ select, and every output comes from a flop. All are in the core clock domain.
      - 10
      - out
      - north
-     - sticky fail flag of each macro
+     - sticky fail flag of each macro, cleared only by ``bist_clear``
    * - ``test_mode``, ``scan_en``
      - 1, 1
      - in
@@ -741,8 +779,8 @@ select, and every output comes from a flop. All are in the core clock domain.
 
 Every slice is placed in the same orientation, and each chain runs from a
 slice's ``dn_*`` ports to the ``up_*`` ports of its east neighbour. The
-``up_*`` inputs of slice 0 are tied to 0, and the ``dn_*`` ports of slice 7
-feed the merge at the east end.
+``up_*`` inputs of slice 0 are tied to 0, and the ``dn_*`` ports of slice
+SLICES-1 (7) feed the merge at the east end.
 
 Node-sum record on the chain (659 bits, signed fields in two's complement):
 
@@ -774,9 +812,9 @@ Merge order on the chain
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chain is a pipeline with one stage in each slice, flowing west to east
-from slice 0 to slice 7 and on into the merge. A stage forwards upstream
-records, or on its turn injects its own bucket. Buckets pass every stage in
-dispatch order, and the rule needs no global information:
+from slice 0 to slice SLICES-1 (7) and on into the merge. A stage forwards
+upstream records, or on its turn injects its own bucket. Buckets pass every
+stage in dispatch order, and the rule needs no global information:
 
 - The stage counts the upstream buckets it still has to forward. ``up_start``
   adds one, and each upstream record with ``last`` that it forwards takes one
