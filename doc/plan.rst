@@ -160,6 +160,17 @@ Each closed cell leaves at once as a 659-bit node-sum record into a FIFO of
 two records, which the node chain drains. The walk waits only when that FIFO
 or the particle chain input is full.
 
+Each step leaves its leaf and close levels in a 16-entry event queue, which
+the moments unit drains at one event a cycle at best. A read of a record not
+yet stepped is issued only while the queue has room for it and for every
+read in flight, so a record in its turn always finds room. The particle
+stream then slows by exactly the cycles that the moments unit has fallen
+behind, where a refused record would cost the four cycles of the read loop.
+The second read of key and mass normally gives way to the first read in a
+shared bank, but takes the bank while the key buffer runs dry or events wait
+in the queue, because the two reads can otherwise settle on one bank at
+three cycles in four. This costs about 130 flops a slice.
+
 A slice whose bucket waits for its turn fills its particle chain stage with
 two records, but the first particle's leaf is known only once key 8 has been
 compared. So the walk does not stop there. While the particle stage is full

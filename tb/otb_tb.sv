@@ -75,7 +75,13 @@ module otb_tb;
   // while scan_en and test_mode stay low.
   a_functional_mode: assert property (@(posedge clk) !scan_en && !test_mode);
 
+  // With OTB_SLICES defined, the bench and the block take that many slices.
+  // Without it the block keeps its default parameters, as sign-off requires.
+`ifdef OTB_SLICES
+  otb_top #(.SLICES(`OTB_SLICES)) dut (
+`else
   otb_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .pclk(pclk),
@@ -259,7 +265,11 @@ module otb_tb;
   // the slice only when the next slice down (slice 7 after slice 0) is empty,
   // that is, every bucket given to it has left both ports. From the first
   // bucket it cannot place, it names none until the next core reset.
+`ifdef OTB_SLICES
+  localparam int SLICES = `OTB_SLICES;
+`else
   localparam int SLICES = 8;
+`endif
 
   bucket_c slice_holder[SLICES];
   int last_slice = 0;
@@ -292,6 +302,7 @@ module otb_tb;
   localparam int LABEL_WORKLOAD = 1;
   localparam int LABEL_CONFLICT = 2;
   localparam int LABEL_EXAMPLE = 3;
+  localparam int LABEL_RATE = 4;
 
   // Level in force for a bucket start: the settled value plus any value whose
   // transfer window covers the start
@@ -1113,14 +1124,20 @@ module otb_tb;
     close_level_event(apb_event, $realtime + 12 * PCLK_NS + 16 * period_ns, 0);
   endtask
 
-  // An APB reset of minimum length, then an access in its first cycle
-  task automatic apb_reset_pulse();
-    logic [31:0] data;
-    bit error;
+  // An APB reset of minimum length. An access started next is set up in the
+  // first pclk cycle after presetn rises.
+  task automatic apb_reset_alone();
     assert_apb_reset();
     while ($realtime < apb_reset_fall + 16 * PCLK_NS)
       @(posedge pclk);
     release_apb_reset();
+  endtask
+
+  // An APB reset of minimum length, then an access in its first cycle
+  task automatic apb_reset_pulse();
+    logic [31:0] data;
+    bit error;
+    apb_reset_alone();
     apb_read(REG_ID, data, error);
     if (data !== ID_VALUE || error !== 1'b0)
       fail($sformatf("first access after an APB reset read ID %h, pslverr %b", data, error));
@@ -2030,6 +2047,270 @@ module otb_tb;
       end
   endtask
 
+  // Particle rate over every window of RATE_WINDOW consecutive full buckets,
+  // from the first particle of the window's first bucket to the last particle
+  // of its last bucket. The limit is compared exactly, and the figure is
+  // printed in tenths rounded down, so a figure of 995.0 always passes.
+  localparam int RATE_WINDOW = 24;
+  localparam int RATE_LIMIT = 995;
+
+  task automatic test_rate();
+    int level;
+    int buckets;
+    finished_t by_number[$];
+    longint worst_records;
+    longint worst_cycles;
+    int worst_first;
+    level = 14;
+    buckets = 30;
+    void'($value$plusargs("level=%d", level));
+    void'($value$plusargs("buckets=%d", buckets));
+    if (buckets < RATE_WINDOW) begin
+      fail($sformatf("+buckets=%0d is shorter than the %0d-bucket window", buckets, RATE_WINDOW));
+      return;
+    end
+    set_level(level);
+    bucket_label = LABEL_RATE;
+    for (int b = 0; b < buckets; b++)
+      send_uniform(BUCKET_MAX, level);
+    start_polling();
+    wait_drained();
+    stop_polling();
+
+    if (finished.size() != buckets) begin
+      fail($sformatf("%0d buckets finished, expected %0d", finished.size(), buckets));
+      return;
+    end
+    for (int b = 0; b < buckets; b++)
+      foreach (finished[i])
+        if (finished[i].number == b)
+          by_number.push_back(finished[i]);
+    if (by_number.size() != buckets) begin
+      fail("finished buckets are not numbered 0 upwards");
+      return;
+    end
+
+    worst_first = -1;
+    worst_records = 0;
+    worst_cycles = 1;
+    for (int first = 0; first + RATE_WINDOW <= buckets; first++) begin
+      longint records;
+      longint cycles;
+      records = 0;
+      for (int b = first; b < first + RATE_WINDOW; b++)
+        records += longint'(by_number[b].size);
+      cycles = by_number[first + RATE_WINDOW - 1].part_done - by_number[first].part_first_out + 1;
+      $display("rate window of buckets %0d to %0d: %0d particles in %0d cycles, %0d.%0d per 1000", first,
+               first + RATE_WINDOW - 1, records, cycles, records * 1000 / cycles, records * 10000 / cycles % 10);
+      if (worst_first < 0 || records * worst_cycles < worst_records * cycles) begin
+        worst_first = first;
+        worst_records = records;
+        worst_cycles = cycles;
+      end
+    end
+    $display("FIGURE rate_worst_ppkc %0d.%0d", worst_records * 1000 / worst_cycles,
+             worst_records * 10000 / worst_cycles % 10);
+    if (worst_records * 1000 < longint'(RATE_LIMIT) * worst_cycles)
+      fail($sformatf("particle rate %0d.%0d per 1000 cycles over buckets %0d to %0d at level %0d (limit %0d.0)",
+                     worst_records * 1000 / worst_cycles, worst_records * 10000 / worst_cycles % 10, worst_first,
+                     worst_first + RATE_WINDOW - 1, level, RATE_LIMIT));
+  endtask
+
+  // BIST steps
+  localparam int BIST_POLL_CYCLES = 20000;
+
+  task automatic bist_poll_idle(input string what, output logic [31:0] status);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    status = 32'h2;
+    while (status[1] !== 1'b0) begin
+      bist_status(status, 1);
+      if (cycle - begin_cycle > longint'(BIST_POLL_CYCLES)) begin
+        fail($sformatf("%s: BIST_STATUS still %b after %0d cycles", what, status[2:0], BIST_POLL_CYCLES));
+        break;
+      end
+    end
+  endtask
+
+  task automatic bist_flags(output logic [95:0] flags);
+    logic [31:0] data[3];
+    bit error[3];
+    apb_read(REG_FAIL0, data[0], error[0]);
+    apb_read(REG_FAIL1, data[1], error[1], 1);
+    apb_read(REG_FAIL2, data[2], error[2], 1);
+    flags = {data[2], data[1], data[0]};
+    if (error[0] || error[1] || error[2])
+      fail("BIST_FAIL read gave pslverr");
+  endtask
+
+  task automatic bist_start(input string what, output realtime start);
+    bit error;
+    apb_write(REG_BIST_CTRL, 32'd1, error);
+    start = apb_done_time;
+    if (error)
+      fail($sformatf("%s: START gave pslverr", what));
+  endtask
+
+  function automatic string flag_text(input logic [95:0] flags);
+    return $sformatf("BIST_FAIL0 %h, BIST_FAIL1 %h, BIST_FAIL2 %h", flags[31:0], flags[63:32], flags[95:64]);
+  endfunction
+
+  // APB views of the core after an APB reset alone, with the core out of
+  // reset and holding the counts of earlier buckets
+  task automatic test_apb_reset();
+    realtime start;
+    logic [31:0] status;
+    logic [95:0] flags;
+    logic [31:0] data;
+    bit error;
+    set_level(5);
+    for (int b = 0; b < 9; b++)
+      send_uniform(rand_between(100, 400), 5);
+    wait_drained();
+    wait_cycles(200);
+
+    // START as the first transfer
+    apb_reset_alone();
+    bist_start("START after an APB reset", start);
+    bist_status(status, 1);
+    if (status !== 32'h2)
+      fail($sformatf("START as the first transfer after an APB reset: BIST_STATUS reads %h next, expected 0x2 (busy)",
+                     status));
+    bist_poll_idle("START after an APB reset", status);
+    bist_flags(flags);
+    $display("START on the first cycle after an APB reset: BIST_STATUS %h after %0d cycles, %s", status,
+             longint'(($realtime - start) / period_ns), flag_text(flags));
+    if (status !== 32'h1 || flags !== '0)
+      fail($sformatf("START as the first transfer after an APB reset: BIST_STATUS %h and %s at the end, expected 0x1 and no flags",
+                     status, flag_text(flags)));
+
+    // counters as the first transfer, each in turn
+    for (int out_first = 0; out_first < 2; out_first++) begin
+      apb_reset_alone();
+      for (int i = 0; i < 2; i++) begin
+        bit outgoing;
+        int expected;
+        string name;
+        string order;
+        outgoing = (i == 0) ? (out_first == 1) : (out_first == 0);
+        expected = outgoing ? buckets_out_count : buckets_in_count;
+        if (outgoing)
+          name = "BUCKETS_OUT";
+        else
+          name = "BUCKETS_IN";
+        if (i == 0)
+          order = "first";
+        else
+          order = "second";
+        apb_read(outgoing ? REG_BUCKETS_OUT : REG_BUCKETS_IN, data, error, i == 1);
+        if (data !== 32'(expected) || error !== 1'b0)
+          fail($sformatf("%s read as the %s transfer after an APB reset gave %0d with pslverr %b, expected %0d",
+                         name, order, data, error, expected));
+      end
+    end
+
+    // traffic goes on and the counts follow
+    set_level(5);
+    for (int b = 0; b < 3; b++)
+      send_uniform(rand_between(100, 400), 5);
+  endtask
+
+  // One faulty macro and a core reset near the end of a BIST run. The reset
+  // either ends the run (BIST_STATUS 0x0, no flags) or comes after it (0x5
+  // with the faulty macro's flag alone). Any other reading fails.
+  task automatic test_bist_reset_end();
+    int fail_macro;
+    int sweep_from;
+    int sweep_to;
+    int sweep_step;
+    int resets;
+    logic [95:0] expected;
+    logic [95:0] flags;
+    logic [31:0] status;
+    realtime start;
+    int ended;
+    int finished_runs;
+    int first_finished;
+    int last_ended;
+    fail_macro = -1;
+    sweep_from = 2580;
+    sweep_to = 2670;
+    sweep_step = 1;
+    void'($value$plusargs("bist_fail_macro=%d", fail_macro));
+    void'($value$plusargs("reset_from=%d", sweep_from));
+    void'($value$plusargs("reset_to=%d", sweep_to));
+    void'($value$plusargs("reset_step=%d", sweep_step));
+    if (fail_macro < 0 || fail_macro >= 10 * SLICES || sweep_step < 1) begin
+      fail("bist_reset_end needs +bist_fail_macro=N naming the macro that +sram_stuck makes faulty");
+      return;
+    end
+    expected = 96'd1 << fail_macro;
+    // each reset of the sweep takes about 3,500 cycles
+    resets = (sweep_to - sweep_from) / sweep_step + 1;
+    if (!$test$plusargs("max_cycles="))
+      max_cycles = 20000 + 6000 * longint'(resets);
+
+    // a whole run finds the faulty macro
+    bist_start("BIST without a reset", start);
+    bist_poll_idle("BIST without a reset", status);
+    bist_flags(flags);
+    $display("BIST without a reset: BIST_STATUS %h, %s, done %0d cycles after START", status, flag_text(flags),
+             longint'(($realtime - start) / period_ns));
+    if (status !== 32'h5 || flags !== expected)
+      fail($sformatf("BIST without a reset: BIST_STATUS %h and %s, expected 0x5 and macro %0d alone", status,
+                     flag_text(flags), fail_macro));
+
+    // a core reset after the run keeps its result
+    fork
+      core_reset_pulse("core reset after a finished run", 0);
+      begin
+        #(2 * PCLK_NS);
+        bist_status(status);
+        bist_flags(flags);
+        if (status !== 32'h5 || flags !== expected)
+          fail($sformatf("during a core reset after a finished run: BIST_STATUS %h and %s, expected 0x5 and macro %0d alone",
+                         status, flag_text(flags), fail_macro));
+      end
+    join
+    bist_status(status);
+    bist_flags(flags);
+    if (status !== 32'h5 || flags !== expected)
+      fail($sformatf("after a core reset after a finished run: BIST_STATUS %h and %s, expected 0x5 and macro %0d alone",
+                     status, flag_text(flags), fail_macro));
+
+    // the sweep
+    ended = 0;
+    finished_runs = 0;
+    first_finished = -1;
+    last_ended = -1;
+    for (int delay = sweep_from; delay <= sweep_to; delay += sweep_step) begin
+      string what;
+      what = $sformatf("core reset %0d cycles after START", delay);
+      wait_drained();
+      wait_cycles(200);
+      bist_start(what, start);
+      #(start + delay * period_ns - $realtime);
+      core_reset_pulse(what, 0);
+      bist_poll_idle(what, status);
+      bist_flags(flags);
+      $display("%s: BIST_STATUS %h, %s", what, status, flag_text(flags));
+      if (status === 32'h5 && flags === expected) begin
+        finished_runs++;
+        if (first_finished < 0)
+          first_finished = delay;
+      end else if (status === 32'h0 && flags === '0) begin
+        ended++;
+        last_ended = delay;
+      end else
+        fail($sformatf("%s: BIST_STATUS %h and %s, expected 0x0 with no flags or 0x5 with macro %0d alone", what,
+                       status, flag_text(flags), fail_macro));
+    end
+    $display("core reset sweep from %0d to %0d cycles after START: %0d runs ended (last at %0d), %0d finished (first at %0d)",
+             sweep_from, sweep_to, ended, last_ended, finished_runs, first_finished);
+    if (ended == 0 || finished_runs == 0)
+      fail("the sweep does not reach across the end of the BIST run");
+  endtask
+
   // Run
 
   initial begin
@@ -2081,6 +2362,9 @@ module otb_tb;
       "edges": test_edges();
       "random_ready": test_random_ready();
       "handover": test_handover();
+      "rate": test_rate();
+      "apb_reset": test_apb_reset();
+      "bist_reset_end": test_bist_reset_end();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
