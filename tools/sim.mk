@@ -27,6 +27,85 @@ handover-node:
 	@grep -h "idle cycles\|FIGURE handover\|BENCH" $(SIM_DIR)/handover.log | tail -12
 	@grep -q "^BENCH PASS" $(SIM_DIR)/handover.log && ! grep -q "BENCH FAIL" $(SIM_DIR)/handover.log
 
+# bench_run(log, options): one run of otb_tb on the RTL. The log appears only
+# once the run has ended, and its last line gives the run time and the
+# simulator's exit status.
+BENCH_CELLS = $(addprefix -v $(K_STDCELL)/asap7sc7p5t_,INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v \
+  SEQ_RVT_TT_220101.v)
+
+define bench_run
+	@mkdir -p $(dir $(1))
+	@echo "otb_tb $(2)"
+	@start=$$(date +%s); \
+	poppy sim $(BENCH_CELLS) $(2) $(BENCH_SOURCES) --top otb_tb > $(1).new 2>&1; \
+	status=$$?; \
+	echo "run time $$(( $$(date +%s) - start )) s, exit status $$status" >> $(1).new; \
+	mv $(1).new $(1)
+endef
+
+# The rate run at every level and seed, RATE_JOBS runs at a time. Each run
+# writes its own log and the summary judges them all, so one failing run
+# does not stop the others.
+RATE_SEEDS ?= 8
+RATE_LEVELS ?= 0 3 7 10 14 17
+RATE_JOBS ?= 4
+RATE_DIR = $(SIM_DIR)/rate
+RATE_LOGS = $(foreach level,$(RATE_LEVELS),$(foreach seed,$(shell seq 1 $(RATE_SEEDS)),\
+  $(RATE_DIR)/level$(level)_seed$(seed).log))
+
+.PHONY: rate-sweep
+rate-sweep:
+	rm -rf $(RATE_DIR)
+	-$(MAKE) --no-print-directory -j $(RATE_JOBS) $(RATE_LOGS)
+	python3 scripts/rate_summary.py --levels "$(RATE_LEVELS)" --seeds $(RATE_SEEDS) $(RATE_DIR)
+
+# level<L>_seed<S>.log
+rate_level = $(word 1,$(subst _seed, ,$(1)))
+rate_seed = $(word 2,$(subst _seed, ,$(1)))
+
+$(RATE_DIR)/level%.log:
+	$(call bench_run,$@,--seed $(call rate_seed,$*) +seed=$(call rate_seed,$*) +test=rate \
+	  +level=$(call rate_level,$*) +period_ns=0.7407)
+
+# The runs that show the three known defects of the RTL: APB views after an
+# APB reset and a core reset at the end of a BIST run, each at 8 and 4
+# slices, and the rate run at a failing level and seed. A run passes only
+# with exit status 0 and BENCH PASS as the bench's last line.
+RATE_FAIL_LEVEL ?= 14
+RATE_FAIL_SEED ?= 1
+DEFECT_DIR = $(SIM_DIR)/defect
+DEFECT_RUNS = apb_reset_8 apb_reset_4 bist_reset_end_8 bist_reset_end_4 rate
+BIST_STUCK = '+sram_stuck=u_slice_1.g_bank[1].u_collar_a' +sram_stuck_bit=48 +bist_fail_macro=11
+DEFECT_SEED = --seed $(SIM_SEED) +seed=$(SIM_SEED) +period_ns=0.7407
+defect_options_apb_reset_8 = $(DEFECT_SEED) +test=apb_reset
+defect_options_apb_reset_4 = +define+OTB_SLICES=4 $(DEFECT_SEED) +test=apb_reset
+defect_options_bist_reset_end_8 = $(DEFECT_SEED) +test=bist_reset_end $(BIST_STUCK)
+defect_options_bist_reset_end_4 = +define+OTB_SLICES=4 $(DEFECT_SEED) +test=bist_reset_end $(BIST_STUCK)
+defect_options_rate = --seed $(RATE_FAIL_SEED) +seed=$(RATE_FAIL_SEED) +period_ns=0.7407 +test=rate \
+  +level=$(RATE_FAIL_LEVEL)
+
+.PHONY: defect-tests
+defect-tests:
+	rm -rf $(DEFECT_DIR)
+	-$(MAKE) --no-print-directory -j $(RATE_JOBS) $(DEFECT_RUNS:%=$(DEFECT_DIR)/%.log)
+	@status=0; \
+	for run in $(DEFECT_RUNS); do \
+	  log=$(DEFECT_DIR)/$$run.log; \
+	  if [ ! -f $$log ]; then echo "$$run: no log"; status=1; continue; fi; \
+	  if [ "$$(tail -1 $$log | sed 's/.*, //')" = "exit status 0" ] \
+	    && [ "$$(tail -2 $$log | head -1)" = "BENCH PASS" ]; then \
+	    echo "$$run: pass, $$(tail -1 $$log)"; \
+	  else \
+	    echo "$$run: FAIL, $$(tail -1 $$log), log in $$log"; \
+	    grep -m 3 '^ERROR at' $$log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+$(DEFECT_DIR)/%.log:
+	$(call bench_run,$@,$(defect_options_$*))
+
 # Routed netlists with the kit's cell models
 # The kit ships behavioural models for its RVT cells only. The netlists also
 # use the LVT (_L) and SLVT (_SL) cells, which behave alike, so each model
