@@ -67,7 +67,12 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages
+# The slice is built at high effort: at the default one its clock was
+# estimated 121 ps short (FLOW-042), and its moments unit took a ripple
+# carry chain of 25 majority gates; at high effort the estimate is 63 ps
+# short with 1,500 fewer cells.
+set effort [expr { $top eq "otb_slice" ? "high" : "medium" }]
+synthesize -effort $effort -stages $out/stages
 
 # reports
 report_results > $out/results.txt
