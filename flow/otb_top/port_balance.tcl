@@ -12,16 +12,18 @@
 # routing.
 #
 # Each round takes the registers more than PORT_BALANCE_TARGET ps later
-# than the mean at the slow corner and finds the clock buffers above all of
-# them whose subtrees hold no other port register and no block's clock pin.
-# The slowest of these changes: a buffer that drives one other buffer alone
+# than the mean at the slow corner and groups them under the highest clock
+# buffers whose subtrees hold no block's clock pin and no port register
+# near the mean or earlier. In each group the slowest buffer above all of
+# its late registers changes: a buffer that drives one other buffer alone
 # is a stage of delay that the tree added and is taken out; any other gets
 # one size more (BUFx4, BUFx6f, BUFx8, BUFx12f, BUFx16f, BUFx24, each of the
 # tree's threshold). The nets that changed are routed again before the next
-# round. It stops when no register
-# is over, when nothing can change, when a round took the latest register
-# more than 2 ps further from the mean (a resized buffer then goes back), or
-# after PORT_BALANCE_ROUNDS rounds.
+# round. It stops when no register is over, when nothing can change, when a
+# round took the latest register more than 2 ps further from the mean (the
+# resized buffers then go back), or after PORT_BALANCE_ROUNDS rounds. Late
+# registers were one group on route-7's top; on route-8's they lay under
+# several branches, and no one buffer stood above them all.
 
 proc pb_port_registers { } {
   set inputs {}
@@ -81,11 +83,13 @@ proc pb_input_net { inst } {
 proc pb_tree { names } {
   set block [ord::get_db_block]
   set below [dict create]
+  set chains [dict create]
   foreach name [dict keys $names] {
     set clock_pin [[$block findInst $name] findITerm CLK]
     if { $clock_pin eq "NULL" } {
       continue
     }
+    set chain {}
     set net [$clock_pin getNet]
     while { $net ne "NULL" } {
       set driver [pb_driver $net]
@@ -93,8 +97,10 @@ proc pb_tree { names } {
         break
       }
       dict lappend below [$driver getName] $name
+      lappend chain [$driver getName]
       set net [pb_input_net $driver]
     }
+    dict set chains $name $chain
   }
   set above_blocks [dict create]
   foreach inst [$block getInsts] {
@@ -116,7 +122,7 @@ proc pb_tree { names } {
       }
     }
   }
-  return [list $below $above_blocks]
+  return [list $below $above_blocks $chains]
 }
 
 proc pb_output_net { inst } {
@@ -153,6 +159,42 @@ proc pb_spread { arrivals } {
   return [list $mean $late]
 }
 
+# A buffer may change when no block's clock pin and no port register within
+# half the target of the mean, or earlier, lies below it.
+proc pb_qualifies { buffer below above_blocks arrivals mean } {
+  if { [dict exists $above_blocks $buffer] } {
+    return 0
+  }
+  foreach name [dict get $below $buffer] {
+    if { [dict get $arrivals $name] - $mean < $::pb_target / 2.0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The change for one group: the slowest stage among its candidates. A buffer
+# that drives one other buffer alone is a stage of delay that the tree added
+# and is taken out; any other gets one size more.
+proc pb_choose { block candidates } {
+  foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+    set inst [$block findInst [lindex $candidate 0]]
+    set out [pb_output_net $inst]
+    set removable 0
+    if { $out ne "NULL" && [$out getITermCount] == 2 && [$out getBTermCount] == 0 } {
+      foreach iterm [$out getITerms] {
+        if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set removable 1
+        }
+      }
+    }
+    if { $removable || [lindex $candidate 1] ne "" } {
+      return [concat $candidate $removable]
+    }
+  }
+  return ""
+}
+
 proc port_balance { rounds } {
   set block [ord::get_db_block]
   set names [pb_port_registers]
@@ -166,106 +208,106 @@ proc port_balance { rounds } {
     if { [llength $late] == 0 } {
       return
     }
-    lassign [pb_tree $names] below above_blocks
-    # buffers above every late register, with no other port register and
-    # no block's clock pin below them
-    set candidates {}
-    dict for {buffer regs} $below {
-      if { [dict exists $above_blocks $buffer] || [llength $regs] < [llength $late] } {
-        continue
+    lassign [pb_tree $names] below above_blocks chains
+
+    # Along a late register's chain the buffers that may change run from its
+    # leaf up to the highest of them, which names the register's group. A
+    # group's candidates are the buffers from the lowest one above all of
+    # its late registers up to that one.
+    set groups [dict create]
+    foreach name $late {
+      set top ""
+      foreach buffer [dict get $chains $name] {
+        if { ![pb_qualifies $buffer $below $above_blocks $arrivals $mean] } {
+          break
+        }
+        set top $buffer
       }
-      set inside 1
-      foreach name $late {
-        if { [lsearch -exact $regs $name] < 0 } {
-          set inside 0
+      if { $top ne "" } {
+        dict lappend groups $top $name
+      }
+    }
+    set changes {}
+    dict for {top regs} $groups {
+      set candidates {}
+      foreach buffer [dict get $chains [lindex $regs 0]] {
+        set covered 1
+        foreach name $regs {
+          if { [lsearch -exact [dict get $below $buffer] $name] < 0 } {
+            set covered 0
+            break
+          }
+        }
+        if { $covered } {
+          set next [pb_next_size [[[$block findInst $buffer] getMaster] getName]]
+          lappend candidates [list $buffer $next [expr { [get_property [get_pins "$buffer/Y"] arrival_max_rise]
+            - [get_property [get_pins "$buffer/A"] arrival_max_rise] }] [llength $regs]]
+        }
+        if { $buffer eq $top } {
           break
         }
       }
-      if { !$inside } {
-        continue
+      set chosen [pb_choose $block $candidates]
+      if { $chosen ne "" } {
+        lappend changes $chosen
       }
-      set others 0
-      foreach name $regs {
-        if { [dict get $arrivals $name] - $mean < $::pb_target / 2.0 } {
-          incr others
-        }
-      }
-      if { $others > 0 } {
-        continue
-      }
-      set next [pb_next_size [[[$block findInst $buffer] getMaster] getName]]
-      lappend candidates [list $buffer $next [expr { [get_property [get_pins "$buffer/Y"] arrival_max_rise]
-        - [get_property [get_pins "$buffer/A"] arrival_max_rise] }]]
     }
-    if { [llength $candidates] == 0 } {
-      utl::warn FLW 992 "Port balance: no clock buffer above the late port registers alone can change."
+    if { [llength $changes] == 0 } {
+      utl::warn FLW 992 "Port balance: no clock buffer above late port registers alone can change."
       return
     }
+
     set worst_before [tcl::mathfunc::max {*}$devs]
-    # The slowest stage goes first: a buffer that drives one other buffer
-    # alone is a stage of delay that the tree added and is taken out; any
-    # other gets one size more.
-    set chosen ""
-    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
-      set inst [$block findInst [lindex $candidate 0]]
-      set out [pb_output_net $inst]
-      set removable 0
-      if { $out ne "NULL" && [$out getITermCount] == 2 && [$out getBTermCount] == 0 } {
+    set undo {}
+    global_route -start_incremental
+    foreach change $changes {
+      lassign $change buffer next delay count removable
+      set inst [$block findInst $buffer]
+      if { $removable } {
+        set in [pb_input_net $inst]
+        set out [pb_output_net $inst]
         foreach iterm [$out getITerms] {
-          if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-            set removable 1
+          if { [$iterm isInputSignal] } {
+            $iterm disconnect
+            $iterm connect $in
           }
         }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        set action "removed"
+      } else {
+        set old [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        lappend undo [list $buffer $old]
+        set action "$old -> $next"
       }
-      if { $removable || [lindex $candidate 1] ne "" } {
-        set chosen [concat $candidate $removable]
-        break
-      }
+      utl::info FLW 994 [format "Port balance: %s above %d late registers (%.1f ps a stage) %s." \
+        $buffer $count $delay $action]
     }
-    if { $chosen eq "" } {
-      utl::warn FLW 995 "Port balance: the buffers above the late port registers are at their largest size."
-      return
-    }
-    lassign $chosen buffer next delay removable
-    set inst [$block findInst $buffer]
-    global_route -start_incremental
-    if { $removable } {
-      set in [pb_input_net $inst]
-      set out [pb_output_net $inst]
-      foreach iterm [$out getITerms] {
-        if { [$iterm isInputSignal] } {
-          $iterm disconnect
-          $iterm connect $in
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out
-      set action "removed"
-      set undo ""
-    } else {
-      set old [[$inst getMaster] getName]
-      $inst swapMaster [[ord::get_db] findMaster $next]
+    if { [llength $undo] > 0 } {
       detailed_placement
-      set action "$old -> $next"
-      set undo $old
     }
     global_route -end_incremental
     estimate_parasitics -global_routing
+
     set after [pb_arrivals $names]
     set mean_after [expr { [tcl::mathop::+ {*}[dict values $after]] / double([dict size $after]) }]
-    set group_devs [lmap name $late { expr { [dict get $after $name] - $mean_after } }]
-    set worst_after [tcl::mathfunc::max {*}$group_devs]
-    set group_mean [expr { [tcl::mathop::+ {*}$group_devs] / double([llength $group_devs]) }]
-    utl::info FLW 994 [format "Port balance: %s (%.1f ps a stage) %s; the group's latest now %.1f ps over the mean (%.1f before)." \
-      $buffer $delay $action $worst_after $worst_before]
-    if { $worst_after > $worst_before + 2.0 || $group_mean < -$::pb_target } {
-      if { $undo ne "" } {
+    set late_devs [lmap name $late { expr { [dict get $after $name] - $mean_after } }]
+    set worst_after [tcl::mathfunc::max {*}$late_devs]
+    set late_mean [expr { [tcl::mathop::+ {*}$late_devs] / double([llength $late_devs]) }]
+    utl::info FLW 996 [format "Port balance, round %d: %d changes; the latest of the late registers now %.1f ps over the mean (%.1f before)." \
+      $round [llength $changes] $worst_after $worst_before]
+    if { $worst_after > $worst_before + 2.0 || $late_mean < -$::pb_target } {
+      if { [llength $undo] > 0 } {
         global_route -start_incremental
-        $inst swapMaster [[ord::get_db] findMaster $undo]
+        foreach item $undo {
+          lassign $item buffer old
+          [$block findInst $buffer] swapMaster [[ord::get_db] findMaster $old]
+        }
         detailed_placement
         global_route -end_incremental
         estimate_parasitics -global_routing
-        utl::info FLW 993 "Port balance: $buffer back to $undo, which did not help."
+        utl::info FLW 993 "Port balance: [llength $undo] resized buffers back to their sizes, which did not help."
       }
       return
     }
