@@ -659,3 +659,85 @@ derate, so they are estimates.
      - n/a
      - n/a
      - `Handoff-3 <handoff-3.rst>`_
+   * - bench-3
+     - top (RTL)
+     - the rate, APB-reset and BIST-reset runs on adbe9bb and f5a1bd6, and
+       the rate sweep of 48 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Third testbench runs <bench-3.rst>`_
+   * - route-8 (s10a)
+     - slice
+     - routed, route-7's flow on the RTL of f5a1bd6
+     - -46.8
+     - -1,944
+     - +5.5
+     - 0
+     - 0
+     - 82,080 synthesized
+     - `Eighth routing <route-8.rst>`_
+   * - route-8 (t10a)
+     - top
+     - routed on s10a's views
+     - +5.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - not recorded
+     - `Eighth routing <route-8.rst>`_
+   * - route-8 (s10b)
+     - slice
+     - routed, synthesis at high effort
+     - -14.1
+     - -108
+     - +7.4
+     - 0
+     - 0
+     - 80,604 synthesized
+     - `Eighth routing <route-8.rst>`_
+   * - route-8 (s10c, trial)
+     - slice
+     - s10b with placement draw 2
+     - -6.7
+     - -73
+     - +5.8
+     - 70 (global routes after the slew ECO)
+     - 0
+     - not recorded
+     - `Eighth routing <route-8.rst>`_
+   * - route-8 (s10d)
+     - slice
+     - routed, GDS (final run, placement draw 3, flow of commit 73466c3)
+     - +0.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 95,764
+     - `Eighth routing <route-8.rst>`_
+   * - route-8 (t10b)
+     - top
+     - routed on s10d's views; port balance changed nothing
+     - +4.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - not recorded
+     - `Eighth routing <route-8.rst>`_
+   * - route-8 (t10c)
+     - top
+     - routed, GDS (final run, port balance by groups, flow of commit
+       73466c3)
+     - +2.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 106,354 and 8 slices
+     - `Eighth routing <route-8.rst>`_
