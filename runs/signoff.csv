@@ -1,21 +1,21 @@
 name,figure,value
 otb_slice,bench_bist_cycles,2700
-otb_slice,bench_bucket_cycles,7006
+otb_slice,bench_bucket_cycles,6967
 otb_slice,bench_conflict_bucket_cycles,7317
-otb_slice,bench_out_ppkc,995
+otb_slice,bench_out_ppkc,997
 otb_slice,bench_sustained_ppkc,1000
-otb_slice,cell_area_um2,13572.7
+otb_slice,cell_area_um2,13616
 otb_slice,core_area_um2,37047.8
 otb_slice,die_area_um2,37464.8
 otb_slice,excepted_endpoints,0
 otb_slice,exceptions,5
-otb_slice,hold_slack_ns,0.007126
+otb_slice,hold_slack_ns,0.007659
 otb_slice,period_ns,0.7407
-otb_slice,power_mw,125.255
-otb_slice,setup_slack_ns,0.003102
-otb_slice,synth_cells,81819
-otb_slice,timed_endpoints,75771
-otb_slice,wire_length_um,1.03307e+06
+otb_slice,power_mw,126.277
+otb_slice,setup_slack_ns,0.003644
+otb_slice,synth_cells,80594
+otb_slice,timed_endpoints,76551
+otb_slice,wire_length_um,1.056e+06
 otb_top,bench_bist_cycles,2700
 otb_top,bench_bucket_cycles,7006
 otb_top,bench_conflict_bucket_cycles,7317
