@@ -741,3 +741,24 @@ derate, so they are estimates.
      - 0
      - 106,354 and 8 slices
      - `Eighth routing <route-8.rst>`_
+   * - signoff-8
+     - slice
+     - whole sign-off on route-8 (s10d), SIGNOFF PASS
+     - +3.6
+     - 0
+     - +7.7
+     - n/a
+     - pass
+     - 95,764
+     - `Eighth sign-off <signoff-8.rst>`_
+   * - signoff-8
+     - top
+     - whole run stopped out of memory; slack and electrical passed with
+       --only, clocks and IR not finished
+     - +1.0
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - not run
+     - 106,354 and 8 slices
+     - `Eighth sign-off <signoff-8.rst>`_
