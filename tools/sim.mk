@@ -67,7 +67,7 @@ $(RATE_DIR)/level%.log:
 	$(call bench_run,$@,--seed $(call rate_seed,$*) +seed=$(call rate_seed,$*) +test=rate \
 	  +level=$(call rate_level,$*) +period_ns=0.7407)
 
-# The runs that show the three known defects of the RTL: APB views after an
+# The three defect runs, which failed on the RTL of adbe9bb: APB views after an
 # APB reset and a core reset at the end of a BIST run, each at 8 and 4
 # slices, and the rate run at a failing level and seed. A run passes only
 # with exit status 0 and BENCH PASS as the bench's last line.
