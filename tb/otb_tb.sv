@@ -1543,6 +1543,15 @@ module otb_tb;
       fail("BIST_STATUS read gave pslverr");
   endtask
 
+  // START; returns the write's completion time
+  task automatic bist_start(input string what, output realtime start);
+    bit error;
+    apb_write(REG_BIST_CTRL, 32'd1, error);
+    start = apb_done_time;
+    if (error)
+      fail($sformatf("%s: START gave pslverr", what));
+  endtask
+
   task automatic expect_flags_zero(input string what);
     expect_read(REG_FAIL0, 0, 0, what);
     expect_read(REG_FAIL1, 0, 0, what);
@@ -1556,11 +1565,8 @@ module otb_tb;
     logic [31:0] status;
     bit error;
     longint start_cycle;
-    apb_write(REG_BIST_CTRL, 32'd1, error);
-    start = apb_done_time;
+    bist_start(what, start);
     start_cycle = cycle;
-    if (error)
-      fail($sformatf("%s: START gave pslverr", what));
     for (int i = 0; i < 3; i++) begin
       bist_status(status, 1);
       if (status[1:0] !== 2'b10)
@@ -2054,6 +2060,11 @@ module otb_tb;
   localparam int RATE_WINDOW = 24;
   localparam int RATE_LIMIT = 995;
 
+  // records per 1,000 cycles in tenths, rounded down
+  function automatic string ppkc_text(input longint records, input longint cycles);
+    return $sformatf("%0d.%0d", records * 1000 / cycles, records * 10000 / cycles % 10);
+  endfunction
+
   task automatic test_rate();
     int level;
     int buckets;
@@ -2100,20 +2111,19 @@ module otb_tb;
       for (int b = first; b < first + RATE_WINDOW; b++)
         records += longint'(by_number[b].size);
       cycles = by_number[first + RATE_WINDOW - 1].part_done - by_number[first].part_first_out + 1;
-      $display("rate window of buckets %0d to %0d: %0d particles in %0d cycles, %0d.%0d per 1000", first,
-               first + RATE_WINDOW - 1, records, cycles, records * 1000 / cycles, records * 10000 / cycles % 10);
+      $display("rate window of buckets %0d to %0d: %0d particles in %0d cycles, %s per 1000", first,
+               first + RATE_WINDOW - 1, records, cycles, ppkc_text(records, cycles));
       if (worst_first < 0 || records * worst_cycles < worst_records * cycles) begin
         worst_first = first;
         worst_records = records;
         worst_cycles = cycles;
       end
     end
-    $display("FIGURE rate_worst_ppkc %0d.%0d", worst_records * 1000 / worst_cycles,
-             worst_records * 10000 / worst_cycles % 10);
+    $display("FIGURE rate_worst_ppkc %s", ppkc_text(worst_records, worst_cycles));
     if (worst_records * 1000 < longint'(RATE_LIMIT) * worst_cycles)
-      fail($sformatf("particle rate %0d.%0d per 1000 cycles over buckets %0d to %0d at level %0d (limit %0d.0)",
-                     worst_records * 1000 / worst_cycles, worst_records * 10000 / worst_cycles % 10, worst_first,
-                     worst_first + RATE_WINDOW - 1, level, RATE_LIMIT));
+      fail($sformatf("particle rate %s per 1000 cycles over buckets %0d to %0d at level %0d (limit %0d.0)",
+                     ppkc_text(worst_records, worst_cycles), worst_first, worst_first + RATE_WINDOW - 1, level,
+                     RATE_LIMIT));
   endtask
 
   // BIST steps
@@ -2141,14 +2151,6 @@ module otb_tb;
     flags = {data[2], data[1], data[0]};
     if (error[0] || error[1] || error[2])
       fail("BIST_FAIL read gave pslverr");
-  endtask
-
-  task automatic bist_start(input string what, output realtime start);
-    bit error;
-    apb_write(REG_BIST_CTRL, 32'd1, error);
-    start = apb_done_time;
-    if (error)
-      fail($sformatf("%s: START gave pslverr", what));
   endtask
 
   function automatic string flag_text(input logic [95:0] flags);
