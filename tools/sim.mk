@@ -1,15 +1,16 @@
 # Simulator rules: the four-state reset check
 K_STDCELL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_DIR ?= build/sim
+# the kit cells that the RTL instantiates
+BENCH_CELLS = $(addprefix -v $(K_STDCELL)/asap7sc7p5t_,INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v \
+  SEQ_RVT_TT_220101.v)
 XCHECK_SOURCES = $(sort $(wildcard rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv)) models/fakeram_256x128.sv \
   models/fakeram7_64x256.sv tb/otb_xcheck_tb.sv
 
 .PHONY: xcheck
 xcheck:
 	@mkdir -p $(SIM_DIR)
-	poppy sim -v $(K_STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(K_STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v \
-	  -v $(K_STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(XCHECK_SOURCES) --top otb_xcheck_tb --seed 1 > $(SIM_DIR)/xcheck.log 2>&1 || { tail -20 $(SIM_DIR)/xcheck.log; exit 1; }
+	poppy sim $(BENCH_CELLS) $(XCHECK_SOURCES) --top otb_xcheck_tb --seed 1 > $(SIM_DIR)/xcheck.log 2>&1 || { tail -20 $(SIM_DIR)/xcheck.log; exit 1; }
 	@tail -3 $(SIM_DIR)/xcheck.log
 
 # The bench's handover run with both south ports held to their bounds, in
@@ -20,9 +21,7 @@ BENCH_SOURCES = $(sort $(wildcard rtl/lib/*.sv rtl/slice/*.sv rtl/top/*.sv)) mod
 .PHONY: handover-node
 handover-node:
 	@mkdir -p $(SIM_DIR)
-	poppy sim -v $(K_STDCELL)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(K_STDCELL)/asap7sc7p5t_AO_RVT_TT_201020.v \
-	  -v $(K_STDCELL)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	  $(BENCH_SOURCES) --top otb_tb --seed 1 +test=handover +period_ns=0.7407 \
+	poppy sim $(BENCH_CELLS) $(BENCH_SOURCES) --top otb_tb --seed 1 +test=handover +period_ns=0.7407 \
 	  > $(SIM_DIR)/handover.log 2>&1 || true
 	@grep -h "idle cycles\|FIGURE handover\|BENCH" $(SIM_DIR)/handover.log | tail -12
 	@grep -q "^BENCH PASS" $(SIM_DIR)/handover.log && ! grep -q "BENCH FAIL" $(SIM_DIR)/handover.log
@@ -30,9 +29,6 @@ handover-node:
 # bench_run(log, options): one run of otb_tb on the RTL. The log appears only
 # once the run has ended, and its last line gives the run time and the
 # simulator's exit status.
-BENCH_CELLS = $(addprefix -v $(K_STDCELL)/asap7sc7p5t_,INVBUF_RVT_TT_201020.v AO_RVT_TT_201020.v \
-  SEQ_RVT_TT_220101.v)
-
 define bench_run
 	@mkdir -p $(dir $(1))
 	@echo "otb_tb $(2)"
