@@ -40,77 +40,13 @@ foreach slice $slices {
 }
 puts [format "CLOCK slice pins spread %.1f ps" [expr { [tcl::mathfunc::max {*}$late_pins] - [tcl::mathfunc::min {*}$late_pins] }]]
 
-# port registers
-# Registers that a functional port reaches, or that drive one, through
-# buffers and inverters alone
-proc single_output { inst } {
-  set inputs 0
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      incr inputs
-    } elseif { [$iterm isOutputSignal] } {
-      set output [$iterm getNet]
-    }
-  }
-  return [expr { $inputs == 1 ? $output : "" }]
-}
-
-set port_regs [dict create]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set name [$bterm getName]
-  if { [$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|pclk|rst_n|presetn|scan_|test_mode|apb_)} $name] } {
-    continue
-  }
-  set net [$bterm getNet]
-  if { [$bterm getIoType] eq "INPUT" } {
-    set front [list $net]
-    for { set depth 0 } { $depth < 8 && [llength $front] > 0 } { incr depth } {
-      set next {}
-      foreach net $front {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock] } {
-            continue
-          }
-          if { [[$inst getMaster] isSequential] } {
-            dict set port_regs [$inst getName] 1
-          } elseif { [set out [single_output $inst]] ne "" } {
-            lappend next $out
-          }
-        }
-      }
-      set front $next
-    }
-  } else {
-    for { set depth 0 } { $depth < 8 && $net ne "NULL" } { incr depth } {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set driver [$iterm getInst]
-        }
-      }
-      if { $driver eq "" || [[$driver getMaster] isBlock] } {
-        break
-      }
-      if { [[$driver getMaster] isSequential] } {
-        dict set port_regs [$driver getName] 1
-        break
-      }
-      if { [single_output $driver] eq "" } {
-        break
-      }
-      set net [[lindex [lmap iterm [$driver getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0] getNet]
-    }
-  }
-}
+# port registers (flow/port_registers.tcl), the set that sign-off's clocks
+# check and the top's port balance hold near their mean
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
+set port_regs [port_registers]
 set late_times {}
 set early_times {}
-foreach name [dict keys $port_regs] {
-  set clk [get_pins -quiet "[string map {\\ {}} $name]/CLK"]
-  if { [llength $clk] != 1 } {
-    continue
-  }
+dict for {name clk} $port_regs {
   lappend late_times [arrival $clk max]
   lappend early_times [arrival $clk min]
 }
@@ -118,11 +54,16 @@ if { [llength $late_times] == 0 } {
   puts "CLOCK FAIL no port register"
   exit 1
 }
+set names [dict keys $port_regs]
 foreach side {late early} {
   set times [set ${side}_times]
   set mean [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
-  puts [format "CLOCK port registers %d, %s arrival %.1f to %.1f ps, mean %.1f ps" \
-    [llength $times] $side [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+  set first [lsearch -exact -real $times [tcl::mathfunc::min {*}$times]]
+  set last [lsearch -exact -real $times [tcl::mathfunc::max {*}$times]]
+  puts [format "CLOCK port registers %d, %s arrival %.1f to %.1f ps, mean %.1f ps (earliest %s %+.1f ps, latest %s %+.1f ps)" \
+    [llength $times] $side [lindex $times $first] [lindex $times $last] $mean \
+    [lindex $names $first] [expr { [lindex $times $first] - $mean }] \
+    [lindex $names $last] [expr { [lindex $times $last] - $mean }]]
 }
 
 # chain crossings

@@ -136,7 +136,14 @@ export VT_ECO_SETUP_MARGIN = 5
 # and keeps hold above the routed repair's hold margin
 export VT_ECO_HOLD_MARGIN = $(ROUTED_REPAIR_HOLD_MARGIN)
 export PIPE_PLACE_TCL = $(FLOW_SCRIPTS)/otb_top/pipe_place.tcl
-export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/otb_top/final_rc.tcl
+# Before the final report: the supply mesh's layer resistance
+# (flow/otb_top/final_rc.tcl), then the port ECO on the routed top
+# (flow/otb_top/port_early.tcl): a port register more than 20 ps before
+# the mean at SS moves to the leaf of the nearest port register within
+# 20 ps of it, if that register lies within 10 um.
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/tools/final_otb_top.tcl
+export PORT_ECO_EARLY = 20
+export PORT_ECO_REACH = 10
 
 # placement
 export PLACE_DENSITY  = 0.70
