@@ -77,8 +77,9 @@ STAGE_FILES_3_5_place_dp = flow/place_repair.tcl flow/scan_stitch.tcl flow/vt_li
 STAGE_FILES_4_1_cts = flow/cts_pre.tcl flow/cts_post.tcl flow/block_clock_balance.tcl flow/shift_hold.tcl
 STAGE_FILES_5_1_grt = $(wildcard flow/$(1)/fastroute.tcl) $(wildcard flow/$(1)/port_balance.tcl)
 STAGE_FILES_5_2_route = flow/vt_limit.tcl flow/vt_eco.tcl flow/routed_eco.tcl $(patsubst $(LAYOUT_ROOT)/%,%,$(POST_DETAIL_ROUTE_TCL))
-STAGE_FILES_6_finish = $(wildcard flow/$(1)/final_*.tcl) $(wildcard tools/final_$(1).tcl) \
-  $(if $(wildcard flow/$(1)/port_early.tcl),flow/port_registers.tcl flow/$(1)/port_early.tcl)
+# (stripped, so that a level with none of these files reads as having none)
+STAGE_FILES_6_finish = $(strip $(wildcard flow/$(1)/final_*.tcl) $(wildcard tools/final_$(1).tcl) \
+  $(if $(wildcard flow/$(1)/port_early.tcl),flow/port_registers.tcl flow/$(1)/port_early.tcl))
 
 PNR_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
   3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
