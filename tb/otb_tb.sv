@@ -271,6 +271,19 @@ module otb_tb;
   localparam int SLICES = 8;
 `endif
 
+  // Rate limits (interface specification, Ordering and flow control): 995
+  // records per 1,000 cycles for eight slices, in proportion to SLICES with
+  // fewer. rate_short compares exactly; rate_limit_text prints the limit.
+  localparam int RATE_PPKC_8 = 995;
+
+  function automatic bit rate_short(input longint records, input longint cycles);
+    return records * 1000 * 8 < longint'(RATE_PPKC_8) * SLICES * cycles;
+  endfunction
+
+  function automatic string rate_limit_text();
+    return $sformatf("%0d.%0d", RATE_PPKC_8 * SLICES / 8, RATE_PPKC_8 * SLICES * 10 / 8 % 10);
+  endfunction
+
   bucket_c slice_holder[SLICES];
   int last_slice = 0;
   bit slices_known = 1'b1;
@@ -1310,10 +1323,10 @@ module otb_tb;
     if (bucket_cycles > 8192)
       fail($sformatf("a bucket took %0d cycles from its last record in to its last record out (limit 8192)",
                      bucket_cycles));
-    if (sustained < 995)
-      fail($sformatf("sustained input rate %0d records per 1000 cycles (limit 995)", sustained));
-    if (out_rate < 995)
-      fail($sformatf("particle output rate %0d records per 1000 cycles (limit 995)", out_rate));
+    if (rate_short(records, last_in - first_in + 1))
+      fail($sformatf("sustained input rate %0d records per 1000 cycles (limit %s)", sustained, rate_limit_text()));
+    if (rate_short(records, last_out - first_out + 1))
+      fail($sformatf("particle output rate %0d records per 1000 cycles (limit %s)", out_rate, rate_limit_text()));
   endtask
 
   // Every lane pair of the first sort pass aims at one bank: 64 digits in 32
@@ -1794,15 +1807,28 @@ module otb_tb;
     part_mode = SINK_STALL;
     node_mode = SINK_STALL;
     watch_pause = 1;
+    // The block fills its buffers and then takes no more: the count must
+    // stay the same over 1,000 cycles within 8,192 cycles of the first
+    // send. With fewer slices the buffers fill later, since each slice
+    // holds several buckets in turn.
     for (int b = 0; b < 40; b++)
       send_uniform(1, 4);
-    wait_cycles(500);
-    accepted = 40 - source.size();
-    wait_cycles(1000);
-    $display("one-record buckets accepted against stalled sinks: %0d", accepted);
-    if (accepted == 0 || accepted == 40 || 40 - source.size() != accepted)
-      fail($sformatf("%0d one-record buckets accepted with both sinks stalled, %0d a thousand cycles later",
-                     accepted, 40 - source.size()));
+    begin
+      longint stall_from;
+      int earlier;
+      stall_from = cycle;
+      wait_cycles(500);
+      do begin
+        earlier = 40 - source.size();
+        wait_cycles(1000);
+        accepted = 40 - source.size();
+      end while (accepted != earlier && cycle - stall_from < 8192);
+      $display("one-record buckets accepted against stalled sinks: %0d, unchanged from cycle %0d after the first send",
+               accepted, cycle - stall_from - 1000);
+      if (accepted == 0 || accepted == 40 || accepted != earlier)
+        fail($sformatf("%0d one-record buckets accepted with both sinks stalled, %0d a thousand cycles before (cycle %0d after the first send)",
+                       accepted, earlier, cycle - stall_from));
+    end
     part_mode = SINK_READY;
     node_mode = SINK_READY;
     watch_pause = 0;
@@ -2056,9 +2082,8 @@ module otb_tb;
   // Particle rate over every window of RATE_WINDOW consecutive full buckets,
   // from the first particle of the window's first bucket to the last particle
   // of its last bucket. The limit is compared exactly, and the figure is
-  // printed in tenths rounded down, so a figure of 995.0 always passes.
+  // printed in tenths rounded down, so a figure at the limit always passes.
   localparam int RATE_WINDOW = 24;
-  localparam int RATE_LIMIT = 995;
 
   // records per 1,000 cycles in tenths, rounded down
   function automatic string ppkc_text(input longint records, input longint cycles);
@@ -2120,10 +2145,10 @@ module otb_tb;
       end
     end
     $display("FIGURE rate_worst_ppkc %s", ppkc_text(worst_records, worst_cycles));
-    if (worst_records * 1000 < longint'(RATE_LIMIT) * worst_cycles)
-      fail($sformatf("particle rate %s per 1000 cycles over buckets %0d to %0d at level %0d (limit %0d.0)",
+    if (rate_short(worst_records, worst_cycles))
+      fail($sformatf("particle rate %s per 1000 cycles over buckets %0d to %0d at level %0d (limit %s)",
                      ppkc_text(worst_records, worst_cycles), worst_first, worst_first + RATE_WINDOW - 1, level,
-                     RATE_LIMIT));
+                     rate_limit_text()));
   endtask
 
   // BIST steps
