@@ -63,10 +63,28 @@ $(RATE_DIR)/level%.log:
 	$(call bench_run,$@,--seed $(call rate_seed,$*) +seed=$(call rate_seed,$*) +test=rate \
 	  +level=$(call rate_level,$*) +period_ns=0.7407)
 
+# judge_runs(dir, runs): a run passes only with exit status 0 and BENCH PASS
+# as the bench's last line; any other run, or a missing log, fails the target
+define judge_runs
+	@status=0; \
+	for run in $(2); do \
+	  log=$(1)/$$run.log; \
+	  if [ ! -f $$log ]; then echo "$$run: no log"; status=1; continue; fi; \
+	  if [ "$$(tail -1 $$log | sed 's/.*, //')" = "exit status 0" ] \
+	    && [ "$$(tail -2 $$log | head -1)" = "BENCH PASS" ]; then \
+	    echo "$$run: pass, $$(tail -1 $$log)"; \
+	  else \
+	    echo "$$run: FAIL, $$(tail -1 $$log), log in $$log"; \
+	    grep -m 3 '^ERROR at' $$log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+endef
+
 # The three defect runs, which failed on the RTL of adbe9bb: APB views after an
 # APB reset and a core reset at the end of a BIST run, each at 8 and 4
-# slices, and the rate run at a failing level and seed. A run passes only
-# with exit status 0 and BENCH PASS as the bench's last line.
+# slices, and the rate run at a failing level and seed.
 RATE_FAIL_LEVEL ?= 14
 RATE_FAIL_SEED ?= 1
 DEFECT_DIR = $(SIM_DIR)/defect
@@ -84,23 +102,26 @@ defect_options_rate = --seed $(RATE_FAIL_SEED) +seed=$(RATE_FAIL_SEED) +period_n
 defect-tests:
 	rm -rf $(DEFECT_DIR)
 	-$(MAKE) --no-print-directory -j $(RATE_JOBS) $(DEFECT_RUNS:%=$(DEFECT_DIR)/%.log)
-	@status=0; \
-	for run in $(DEFECT_RUNS); do \
-	  log=$(DEFECT_DIR)/$$run.log; \
-	  if [ ! -f $$log ]; then echo "$$run: no log"; status=1; continue; fi; \
-	  if [ "$$(tail -1 $$log | sed 's/.*, //')" = "exit status 0" ] \
-	    && [ "$$(tail -2 $$log | head -1)" = "BENCH PASS" ]; then \
-	    echo "$$run: pass, $$(tail -1 $$log)"; \
-	  else \
-	    echo "$$run: FAIL, $$(tail -1 $$log), log in $$log"; \
-	    grep -m 3 '^ERROR at' $$log; \
-	    status=1; \
-	  fi; \
-	done; \
-	exit $$status
+	$(call judge_runs,$(DEFECT_DIR),$(DEFECT_RUNS))
 
 $(DEFECT_DIR)/%.log:
 	$(call bench_run,$@,$(defect_options_$*))
+
+# The bench's runs that sign-off makes (design.json), at 4 slices: sign-off
+# builds the block with its default parameters only, and its bench may not
+# override them, so this target stands in for its bench check of the
+# 4-slice build.
+BENCH4_DIR = $(SIM_DIR)/bench4
+BENCH4_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-4
+bench-4:
+	rm -rf $(BENCH4_DIR)
+	-$(MAKE) --no-print-directory -j $(RATE_JOBS) $(BENCH4_RUNS:%=$(BENCH4_DIR)/%.log)
+	$(call judge_runs,$(BENCH4_DIR),$(BENCH4_RUNS))
+
+$(BENCH4_DIR)/%.log:
+	$(call bench_run,$@,+define+OTB_SLICES=4 --seed $(SIM_SEED) +seed=$(SIM_SEED) +test=$* +period_ns=0.7407)
 
 # Routed netlists with the kit's cell models
 # The kit ships behavioural models for its RVT cells only. The netlists also
