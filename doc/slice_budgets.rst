@@ -253,20 +253,15 @@ after that mean (late) and not before it (early). An output must not be
 needed before the period less 22 ps and D after that mean, and may change
 8 ps after it (the hold uncertainty). A negative budget slack means that
 the part outside the slice took more than its share. The figures below
-were measured on route-6, the routed layouts of slice run s8e and top run
-t8g built by the layout flow of commit c6bb9f9, and were not measured again
-on route-7 (slice run s9a, top run t9c), where the slices' registers arrive
-about 161 ps after the top's at SS in place of about 55 ps
-(``doc/integration.rst``, section Clocks). On route-7 ``make slice-ports``
-ran and every group met setup and hold with the timing views and flat; the
-least budget slack there is -13.6 ps at SS, on the status outputs
-(``ld_free`` of slice 4), whose setup is met by 19.7 ps flat.
+were measured on route-9, the routed layouts of slice run s10d and top run
+t11a built by the layout flow of commit 1f1b710 (the run record Handoff-4
+holds the lines they come from).
 
 The slices' registers do not share the top's mean clock arrival. Flat, the
-mean arrival of a slice's registers lies between 633.8 and 646.9 ps late at
-SS (387.7 to 404.4 ps early at FF), against 584.5 ps (366.4 ps) for the
+mean arrival of a slice's registers lies between 752.4 and 775.1 ps late at
+SS (460.0 to 485.8 ps early at FF), against 622.6 ps (383.5 ps) for the
 top's own registers (``doc/integration.rst``, section Clocks). The slices
-are thus about 55 ps late at SS and about 30 ps at FF. The chain between
+are thus about 140 ps late at SS and about 90 ps at FF. The chain between
 slices does not see this, because both of its ends are slices. Paths from
 the top into a slice gain setup margin and lose hold margin, and paths
 from a slice into the top lose setup margin.
@@ -284,106 +279,114 @@ from a slice into the top lose setup margin.
      - budget slack, FF
    * - load (``rst_n``, ``ld_*``, ``up_start``)
      - 370
-     - +59.5
-     - +59.2
-     - -16.3
-     - +44.5
-     - +44.7
-     - +27.8
+     - +160.4
+     - +160.5
+     - +81.5
+     - +25.0
+     - +25.0
+     - -23.5
    * - BIST broadcast
      - 370
-     - +118.0
-     - +117.8
-     - +39.0
-     - +50.0
-     - +50.2
-     - +36.4
+     - +158.4
+     - +158.3
+     - +82.9
+     - +25.5
+     - +25.5
+     - -2.9
    * - status (``ld_free``, ``idle``)
      - 370
-     - +109.3
-     - +110.3
-     - +32.5
-     - +63.8
-     - +63.8
-     - +36.5
+     - +30.5
+     - +31.1
+     - +5.8
+     - +191.6
+     - +191.7
+     - +163.3
    * - fail flags
      - 370
-     - +216.6
-     - +525.0
-     - +495.2
+     - +393.0
+     - +641.9
+     - +638.0
      - no path
      - no path
      - no path
    * - chain data in (``up_*``)
      - 190
-     - +73.0
-     - +73.3
-     - +36.1
-     - +50.4
-     - +50.5
-     - +26.1
+     - +45.8
+     - +46.4
+     - +35.6
+     - +16.6
+     - +16.7
+     - +30.4
    * - chain data out (``dn_*``)
      - 550
-     - +73.0
-     - +73.3
-     - +98.1
-     - +39.5
-     - +39.5
-     - +53.5
+     - +45.8
+     - +46.4
+     - +83.2
+     - +16.6
+     - +16.7
+     - +42.8
    * - chain ready out (``up_*_ready``)
      - 550
-     - +40.0
-     - +40.9
-     - +109.8
-     - +57.5
-     - +57.6
-     - +64.3
+     - +122.8
+     - +124.0
+     - +159.1
+     - +24.0
+     - +23.7
+     - +51.2
    * - chain ready in (``dn_*_ready``)
      - 190
-     - +40.0
-     - +40.9
-     - +20.4
-     - +57.5
-     - +57.6
-     - +42.6
+     - +122.8
+     - +124.0
+     - +60.3
+     - +24.0
+     - +23.7
+     - -0.8
    * - scan in
      - 296.28
-     - +9,589.2
-     - +9,325.4
+     - +9,546.0
+     - +9,318.7
      - not applicable
-     - +73.5
-     - +69.4
-     - +395.8
+     - +46.1
+     - +44.6
+     - +313.8
    * - scan out
      - 296.28
-     - +9,262.0
-     - +9,565.7
-     - +9,367.5
-     - +51.1
-     - +51.0
-     - +40.6
+     - +9,485.0
+     - +9,726.3
+     - +9,660.6
+     - +120.5
+     - +120.5
+     - +135.6
 
 ``mbist`` gave the same figures as ``func`` to 0.1 ps in every group and at
-both corners. The hold slack at SS is larger than at FF in every group.
+both corners, but for the BIST broadcast's setup at SS (+184.8 ps with the
+views and flat, where ``bist_en`` is held at 1). The hold slack at SS is
+larger than at FF in every group.
 
 The worst paths, by group:
 
-* Chain data: the node valid from slice 3 into slice 4
-  (``g_slice_4.u_slice_4/up_node_valid``) meets setup by 73.3 ps flat, and
-  its part outside slice 4 is within budget (+36.1 ps).
-* Load: the top's part of the load paths takes up to 16.3 ps more than its
-  370 ps, but every such path meets setup, by 59.2 ps at least
-  (``ld_level[0]`` of slice 4), because the slice's part is short.
-* Load and BIST broadcast at FF: the top's distribution stages reach the
-  slice pins at least 27.8 ps (load) and 36.4 ps (broadcast) after the
-  slice registers' mean early clock arrival, so the hold budgets are met.
-  Hold is met flat by 44.7 ps at least (``ld_last`` of slice 3).
-* Chain data in at FF: the part outside the slices leaves 26.1 ps of the
-  hold budget, the least of any group.
+* Chain data: the particle data into slice 2
+  (``u_slice_2/up_part_data[32]``) meets setup by 46.4 ps flat, and its
+  part outside slice 2 is within budget (+35.6 ps). At FF the chain data
+  meets hold by 16.7 ps flat (``g_slice_5.u_slice_5/up_part_data[121]``),
+  the least of any group, within budget by 30.4 ps.
+* Load: the top's part of the load paths is within its 370 ps at SS
+  (+81.5 ps), and every load path meets setup by 160.5 ps at least
+  (``ld_data[21]`` of slice 5).
+* Load, BIST broadcast and the chain's ready in at FF: the top's
+  distribution stages reach the slice pins up to 23.5 ps (load,
+  ``ld_data[45]`` of slice 2), 2.9 ps (broadcast, ``bist_addr[1]`` of
+  slice 1) and 0.8 ps (``dn_node_ready`` of slice 1) before the slice
+  registers' mean early clock arrival, so these hold budgets are not met.
+  Hold is met flat all the same, by 25.0, 25.5 and 23.7 ps at least, since
+  the slice's own part of each path adds delay before its register.
+* Status: the top's part of the status outputs leaves 5.8 ps of the setup
+  budget at SS (``idle`` of slice 0), the least of any group; setup is met
+  by 31.1 ps flat.
 * Fail flags: the path from a slice's ``bist_fail`` to the APB copy is
   bounded by three core periods, without clock latency, and has no hold
   check. With the timing views the slice's internal clock delay counts as
-  data delay, so the views read 308 ps less slack than flat.
+  data delay, so the views read 249 ps less slack than flat.
 * Scan in: in ``func`` the scan paths are bounded only by the 10 ns shift
   period, so the 296.28 ps budget of ``scan_in`` is not applied at the top;
   they arrive at the slices about 5 ns after the clock edge. The slices do
@@ -398,55 +401,55 @@ The worst paths, by group:
      - hold, flat, FF
      - budget slack, FF
    * - load
-     - +9,318.5
-     - +3,613.7
-     - +44.7
-     - +27.8
+     - +9,419.8
+     - +3,711.5
+     - +25.0
+     - -23.5
    * - BIST broadcast
-     - +9,377.1
-     - +3,669.0
-     - +50.2
-     - +36.4
+     - +9,417.6
+     - +3,712.9
+     - +25.5
+     - -2.9
    * - status
-     - +9,369.6
-     - +3,662.5
-     - +63.8
-     - +36.5
+     - +9,290.4
+     - +3,635.8
+     - +191.7
+     - +163.3
    * - fail flags
-     - +8,165.3
-     - +2,506.2
-     - +49.9
-     - +34.7
+     - +8,217.2
+     - +2,584.0
+     - +64.0
+     - +52.1
    * - chain data in
-     - +9,332.6
-     - +3,846.1
-     - +50.5
-     - +26.1
+     - +9,305.7
+     - +3,845.6
+     - +16.7
+     - +30.4
    * - chain data out
-     - +9,332.6
-     - +3,548.1
-     - +39.5
-     - +53.5
+     - +9,305.7
+     - +3,533.2
+     - +16.7
+     - +42.8
    * - chain ready out
-     - +9,300.2
-     - +3,559.8
-     - +57.6
-     - +64.3
+     - +9,383.3
+     - +3,609.1
+     - +23.7
+     - +51.2
    * - chain ready in
-     - +9,300.2
-     - +3,830.4
-     - +57.6
-     - +42.6
+     - +9,383.3
+     - +3,870.3
+     - +23.7
+     - -0.8
    * - scan in
-     - +4,225.5
-     - -1,394.9
-     - +5,067.3
-     - +5,025.5
+     - +4,354.0
+     - -1,262.6
+     - +4,975.2
+     - +4,943.4
    * - scan out
-     - +4,474.1
-     - -1,279.2
-     - +51.0
-     - +40.6
+     - +4,489.4
+     - -1,131.9
+     - +120.5
+     - +135.6
 
 The timing views gave the same shift figures within 5 ps. The scan chains
 enter and leave the slices through lockup latches of the top, which are
@@ -455,18 +458,19 @@ starts at the falling edge, 5 ns into the period (on route-4,
 from ``scan_lockup_31_0`` into ``scan_in[3]`` of slice 7, for example), and
 a path from ``scan_out`` must reach its latch by that edge (on route-4,
 ``scan_out[3]`` of slice 2 into ``scan_lockup_11_1``). The 4,000 ps budget
-of the slice's scan ports thus cannot hold at the top, but on route-6 the
-paths meet setup by more than 4.2 ns. The other groups are timed in shift
+of the slice's scan ports thus cannot hold at the top, but on route-9 the
+paths meet setup by more than 4.35 ns. The other groups are timed in shift
 as in ``func``, with the 10 ns period.
 
 Open points
 -----------
 
-* The slices' registers arrive about 55 ps after the top's at SS, so the
-  budgets' common reference does not hold. The top's part of the load
-  inputs exceeds its setup budget by 16.3 ps at SS. These paths meet
-  timing flat, so nothing fails, but the budgets alone would not have
-  guaranteed them.
+* The slices' registers arrive about 140 ps after the top's at SS (90 ps
+  at FF), so the budgets' common reference does not hold. At FF the top's
+  part of the load inputs, the BIST broadcast and the chain's ready in
+  reaches the slice pins up to 23.5 ps before the hold budget allows.
+  These paths meet timing flat, so nothing fails, but the budgets alone
+  would not have guaranteed them.
 * The scan port budgets (296.28 ps in ``func``, 4,000 ps in ``shift``) do
   not describe how the top drives ``scan_in``. They could be replaced by
   a bound on the shift period.
