@@ -43,7 +43,7 @@ PLACED_DEF_otb_slice = $(CURDIR)/build/pnr/otb_slice/results/asap7/otb_slice/bas
 PLACED_DEF_otb_top = $(CURDIR)/build/pnr/otb_top/results/asap7/otb_top/base/3_place.def
 
 .PHONY: ci ci-function ci-layout
-ci: ci-function xcheck ci-layout
+ci: ci-function xcheck defect-tests bench-4 ci-layout
 
 ci-function:
 	signoff lock
