@@ -630,4 +630,12 @@ run t9a the placement estimate had the dispatch's 168 port registers within
 18 ps of the mean at SS, and the global routes and the routed top had them
 35 to 66 ps and 26 to 54 ps late. The step takes out stages of delay that
 the tree builder added above a late group alone, or gives a buffer there
-one size more, until no port register is over 20 ps late at SS.
+one size more, until no port register is over 20 ps late at SS. The
+global routes do not rank every leaf as the routed wires do, and a register
+that the tree builder put on a leaf of other registers can come out early
+once routed (route-9: one bit of the dispatch's record counter, 44.8 ps
+before the mean, where its nine neighbours' leaf was at -14 ps). A port ECO
+on the routed top, before the final report, moves the clock pin of any
+port register more than 20 ps before the mean at SS to the leaf of the
+nearest port register near the mean within 10 um, and routes the two clock
+nets again (``flow/otb_top/port_early.tcl``).
