@@ -14,12 +14,13 @@ What is seen at the ports and registers is specified in the interface
 specification, and the structure in the plan. The BIST register map is in
 ``doc/bist_registers.rst``, the scan chains in ``doc/scan_chains.rst`` and
 the slice budgets in ``doc/slice_budgets.rst``. The measured timing below
-comes from route-7, the routed layouts of slice run s9a and top run t9c
-built by the layout flow of commit cd0a7fb, through ``make clock-report``,
+comes from route-9, the routed layouts of slice run s10d and top run t11a
+built by the layout flow of commit 1f1b710, through ``make clock-report``,
 ``make slice-ports`` and ``make flat-timing``, and from sign-off's runs on
-them (signoff-7). The outline, pin and grid figures were read back from
-route-4, the routed databases of commit 6bde142, and were not read again
-on route-6 or route-7, whose floorplan and pins are those of route-4.
+them (signoff-8 for the slice, signoff-9 for the top). The outline, pin and
+grid figures were read back from route-4, the routed databases of commit
+6bde142, and were not read again on route-6 to route-9, whose floorplan and
+pins are those of route-4.
 
 Outline
 -------
@@ -133,8 +134,9 @@ Below M8, the grid has M7 pairs on a pitch of 8.64 um, M5 and M6 straps on
 pairs are phased so that one of each straddles the centre line of every
 slice, where the slice's own M6 supply straps take their current. The IR
 limit of 3% is split into 2% at the top and 1% inside a slice. Sign-off
-read 1.06% (``VDD``) and 1.15% (``VSS``) at the top (signoff-7, on route-7)
-and 0.74% and 0.58% in the slice (signoff-7, on route-7). Any drop in the
+read 1.06% (``VDD``) and 1.21% (``VSS``) at the top (signoff-9, on route-9)
+and 0.86% and 0.58% in the slice (signoff-8, on route-8's slice, which
+route-9 keeps). Any drop in the
 chip's grid up to the M9 straps comes on top of these.
 
 Clocks
@@ -145,8 +147,8 @@ from it to the top's registers and to the clock pin of every slice, and
 each slice has its own tree behind its pin. The tree builder sets each
 slice's pin early by the slice's insertion delay, and after the tree is
 built every slice pin more than 10 ps earlier than the latest gets clock
-buffers in front of it (``CTS_BLOCK_SKEW``). On route-7, ``make
-clock-report CLOCK_STAGE=6_final`` read the eight slice pins within 16.1 ps
+buffers in front of it (``CTS_BLOCK_SKEW``). On route-9, ``make
+clock-report CLOCK_STAGE=6_final`` read the eight slice pins within 19.9 ps
 of one another late at SS, on wires estimated from the placement.
 ``pclk`` enters on the west edge and clocks only the APB register file and
 the APB side of its synchronizers, through a clock mux that selects ``clk``
@@ -154,7 +156,7 @@ in scan test.
 
 The chip's clock tree sees the block as one sink per clock pin with the
 insertion delays below, from the pin to the register clock pins, measured
-flat on route-7 with extracted wires (``make slice-ports``,
+flat on route-9 with extracted wires (``make slice-ports``,
 the lines ``INSERTION``). Early values carry the 0.95 derate and late
 values the 1.05 derate of the constraints.
 
@@ -169,42 +171,40 @@ values the 1.05 derate of the constraints.
      - FF late
    * - ``clk``, top registers
      - 13,901
-     - 504.1 to 552.6 (mean 527.5)
-     - 570.3 to 631.0 (mean 607.1)
-     - 352.5 to 385.7 (mean 371.5)
-     - 397.4 to 439.4 (mean 425.3)
+     - 495.7 to 564.4 (mean 542.2)
+     - 564.1 to 650.3 (mean 622.6)
+     - 353.3 to 404.7 (mean 383.5)
+     - 400.6 to 462.3 (mean 438.3)
    * - ``clk``, slice registers
-     - 91,288
-     - 640.7 to 700.2 (mean 674.4)
-     - 729.2 to 796.9 (mean 768.1)
-     - 438.3 to 490.7 (mean 466.2)
-     - 496.8 to 557.3 (mean 529.0)
+     - 92,328
+     - 645.7 to 697.0 (mean 669.6)
+     - 735.6 to 794.7 (mean 764.3)
+     - 451.9 to 503.1 (mean 473.3)
+     - 513.3 to 571.8 (mean 538.0)
    * - ``clk``, SRAM clock pins
      - 80
-     - 645.1 to 686.6
-     - 731.7 to 777.3
-     - 444.2 to 479.5
-     - 502.8 to 541.7
+     - 660.7 to 694.1
+     - 749.2 to 788.2
+     - 457.6 to 497.2
+     - 517.8 to 563.4
    * - ``pclk``, APB registers
      - 206
-     - 274.5 to 317.4 (mean 284.0)
-     - 313.4 to 362.3 (mean 326.5)
-     - 189.8 to 231.2 (mean 201.3)
-     - 216.5 to 262.9 (mean 230.2)
+     - 317.9 to 365.8 (mean 343.1)
+     - 362.0 to 417.9 (mean 394.0)
+     - 224.7 to 265.9 (mean 248.8)
+     - 254.8 to 302.7 (mean 284.1)
 
 The port budgets below count from the mean clock arrival at the top's own
 registers, so the chip must balance its tree to ``clk`` against that mean
-(567.3 ps at SS and 398.4 ps at FF on route-7, each the mean of early and
-late). Sign-off's clocks check holds the registers behind the ports within
-37.0 ps of their mean at every corner; on route-7 they lie within
-24.2, 18.1 and 20.6 ps at SS, TT and FF (signoff-7). Note that the slices' registers arrive about
-161 ps after the top's mean at SS and about 100 ps after it at FF on
-route-7 (about 55 and 30 ps on route-6): the clock report puts the slice
-pins 478 to 494 ps late at SS on route-7 against 351 to 360 ps on route-6,
-on wires estimated from the placement. Flat timing and
-sign-off meet every path between the levels all the same;
-``doc/slice_budgets.rst`` shows, for route-6, what the lateness does to the
-slice ports, and its figures were not measured again on route-7.
+(582.4 ps at SS and 410.9 ps at FF on route-9, each the mean of early and
+late). Sign-off's clocks check holds the 791 registers on port paths within
+37.0 ps of their mean at every corner; on route-9 they lie within 28.8, 29.9
+and 32.0 ps at SS, TT and FF (signoff-9). Note that the slices' registers
+arrive about 140 ps after the top's mean at SS and about 90 ps after it at
+FF on route-9: the clock report puts the slice pins 526.0 to 545.9 ps late
+at SS, on wires estimated from the placement. Flat timing and sign-off meet
+every path between the levels all the same; ``doc/slice_budgets.rst``
+shows, for route-9, what the lateness does to the slice ports.
 
 Resets
 ------
@@ -397,7 +397,7 @@ and M9 its grid, so chip-level wires must go around it. The top's LEF view,
 written by ``make pnr-otb_top-abstract`` (``flow/abstract.tcl``,
 ``write_abstract_lef -bloat_occupied_layers``), blocks every layer that the
 block uses over the whole outline. ``make handoff`` wrote the top's LEF
-from route-7 with the same script, and its check found obstructions on 15
+from route-9 with the same script, and its check found obstructions on 15
 layers.
 
 Inside the block, the channels between slices (8.64 um) hold no rows and
@@ -415,7 +415,7 @@ Hand-off views
 
    * - view
      - file or target
-     - route-7
+     - route-9
    * - layout of the block with the slices merged
      - ``build/pnr/otb_top/results/asap7/otb_top/base/6_final.gds``
        (``make pnr-otb_top-gds``)
@@ -439,9 +439,10 @@ Hand-off views
 Status
 ------
 
-The slice is signed off: sign-off's whole run on route-7 ends in SIGNOFF
-PASS (signoff-7), with setup +3.1 ps at SS and hold +7.1 ps at FF. Flat
-timing on route-7 passes in every mode at SS and FF, with setup +0.2 ps and
-hold at least +5.2 ps. The top is not signed off: its scan chains hold
-3,293 to 3,295 flops against 3,000. The top's own sign-off figures are in
-the README. The README's status table lists every open item.
+Both levels are signed off: the slice's whole sign-off run on route-8 ends
+in SIGNOFF PASS (signoff-8), with setup +3.6 ps at SS and hold +7.7 ps at
+FF, and the top's on route-9 (signoff-9), with setup +1.0 ps at SS and hold
++7.4 ps at FF. Flat timing on route-9 passes in every mode at SS and FF,
+with setup +0.4 ps and hold at least +7.6 ps. The top misses the scan-chain
+limit: its chains hold 3,325 to 3,341 flops against 3,000. The README's
+status table lists every open item.

@@ -762,3 +762,35 @@ derate, so they are estimates.
      - not run
      - 106,354 and 8 slices
      - `Eighth sign-off <signoff-8.rst>`_
+   * - route-9 (t11a)
+     - top
+     - routed, GDS: t10c with the port ECO before the final report (flow of
+       commit 1f1b710); one clock pin moved
+     - +2.3
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 106,354 and 8 slices
+     - `Ninth routing <route-9.rst>`_
+   * - signoff-9 (t10c)
+     - top
+     - whole sign-off, stopped at DRC after clocks failed (one port register
+       37.3 ps early against 37.0)
+     - +1.0
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - not run
+     - 106,354 and 8 slices
+     - `Ninth sign-off <signoff-9.rst>`_
+   * - signoff-9 (t11a)
+     - top
+     - whole sign-off on route-9 (t11a), SIGNOFF PASS
+     - +1.0
+     - 0
+     - +7.4 (FF)
+     - n/a
+     - pass
+     - 106,354 and 8 slices
+     - `Ninth sign-off <signoff-9.rst>`_

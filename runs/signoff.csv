@@ -17,22 +17,22 @@ otb_slice,synth_cells,80594
 otb_slice,timed_endpoints,76551
 otb_slice,wire_length_um,1.056e+06
 otb_top,bench_bist_cycles,2700
-otb_top,bench_bucket_cycles,7006
+otb_top,bench_bucket_cycles,6967
 otb_top,bench_conflict_bucket_cycles,7317
 otb_top,bench_handover_node_idle,1
-otb_top,bench_handover_part_idle,2
-otb_top,bench_out_ppkc,995
+otb_top,bench_handover_part_idle,3
+otb_top,bench_out_ppkc,997
 otb_top,bench_sustained_ppkc,1000
-otb_top,cell_area_um2,15681.2
+otb_top,cell_area_um2,15742.3
 otb_top,core_area_um2,378631
 otb_top,die_area_um2,380750
-otb_top,excepted_endpoints,29066
+otb_top,excepted_endpoints,29072
 otb_top,exceptions,18
-otb_top,hold_slack_ns,0.004605
-otb_top,max_delays_ns,14.2981
+otb_top,hold_slack_ns,0.007427
+otb_top,max_delays_ns,14.3205
 otb_top,period_ns,0.7407
-otb_top,power_mw,84.2345
-otb_top,setup_slack_ns,0.005382
-otb_top,synth_cells,90089
-otb_top,timed_endpoints,107821
-otb_top,wire_length_um,1.11727e+06
+otb_top,power_mw,1095.83
+otb_top,setup_slack_ns,0.000968
+otb_top,synth_cells,89137
+otb_top,timed_endpoints,107830
+otb_top,wire_length_um,1.13098e+06
