@@ -3,12 +3,13 @@
 # parasitics must be those of the routed wires when it is sourced.
 #
 # The port balance after global routing evens out late port registers on
-# the global routes' estimate, which reads the clock about 150 ps later
+# the global routes' estimate, which reads the clock about 140 ps later
 # than the routed wires and can rank the leaves differently. On route-8's
-# top the dispatch's count_q[1] came out 44.9 ps before the mean of the 791
+# top the dispatch's count_q[1] came out 44.8 ps before the mean of the 791
 # port registers at SS on the routed wires (sign-off: 37.3 ps against the
-# specification's 37.0), on a leaf of the distribution stages, while its
-# nine neighbours, at most 2 um away, share a leaf 14 ps before the mean.
+# specification's 37.0), on a leaf of the distribution stages, while the
+# counter's other nine bits share a leaf 14 ps before the mean, the nearest
+# 0.6 um away.
 # A port register more than PORT_ECO_EARLY ps before the mean at the slow
 # corner moves its clock pin to the leaf of the nearest port register within
 # PORT_ECO_EARLY ps of the mean, if that register lies within
