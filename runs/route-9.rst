@@ -72,4 +72,6 @@ with their dates kept, and every stage stamp of both levels was made again
 and read: only the top's final stage had changed). A first start of the
 stage there, before the final stage's file list was stripped, also ran the
 slice's final stage; it was stopped, and the copied slice build was
-restored from route-8's before t11a ran.
+restored from route-8's before t11a ran. After commit 3c7847b, which
+changes only the port ECO's comment, the top's final stage ran again in
+that checkout and wrote t11a's DEF, netlist and SPEF byte for byte.
